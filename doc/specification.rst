@@ -1,0 +1,373 @@
+Specification
+=============
+
+Mazama-PDV checks a mask writer's shot stream before exposure. The data-path ASIC contains two copies of the block, one for each write channel, and the data-path splitter sends each copy the shots and reference maps of its channel. The block renders every shot into a coverage tile of 32 x 32 pixels of 1,024 nm and compares each finished tile with its reference tile. It also checks the shot count and CRC sum of each field against the field trailer, and returns one result record per tile and one per field. Ports, records, registers and reset behaviour are specified in Interface and are not repeated here.
+
+The block is an ASAP7 hard macro of about 50,000 cells and ten SRAM macros. It is implemented flat as level ``pdv`` with top module ``pdv``, because no unit is large enough or repeated often enough to be worth hardening on its own. Setup is closed at 1.0 GHz at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF (0.77 V, 0 C).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Source
+   * - ``clk``
+     - 1.000 ns
+     - 5.000 ns
+     - core clock, north edge
+   * - ``pclk``
+     - 10.000 ns
+     - 5.000 ns
+     - APB clock, east edge, asynchronous to ``clk``
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both modes. The ``func`` mode sets ``scan_en`` to 0 by case analysis. In ``shift`` mode ``scan_en`` is 1 and the tester drives ``clk`` and ``pclk`` at 200 MHz.
+
+The only paths between ``clk`` and ``pclk`` are the APB request and acknowledge with their held address and data, and the reset and ready synchronizers. They are bounded with ``set_max_delay -ignore_clock_latency`` of one core period and ``set_false_path -hold``. The synchronized request or acknowledge takes at least two cycles of the receiving clock, which is longer than this bound, so the held data has settled when it is sampled.
+
+Resets
+------
+
+Every flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. ``rst_n`` enters the ``clk`` domain through a synchronizer of two scan flops, and ``presetn`` enters the ``pclk`` domain in the same way. The ``pclk`` domain also synchronizes ``rst_n`` and the core-ready level for the APB slave. A reset therefore takes effect, and ends, only while its clock runs. What each reset does on its own is specified in Interface, Resets.
+
+After a core reset ends, a clearing pass writes zero to all eight coverage macros in 64 cycles. The core is ready once the pass is done. With the two synchronizer cycles, the core is not ready for at least 66 core cycles after any core reset.
+
+APB slave
+---------
+
+The registers live in the core domain. The APB slave passes each access to the core over a four-phase request and acknowledge handshake, holds the address and data stable, and keeps ``apb_pready`` low while it waits. Every outcome is decided in the core domain. The core half performs a request only while the core is ready and otherwise acknowledges it with an error. The not-ready period of at least 66 core cycles is longer than the round trip of the handshake, so a short core reset cannot pass unseen by a request in flight.
+
+The slave completes an access at once with ``apb_pslverr`` high while its synchronized core-ready level is low. After it captures the core's response it keeps ``apb_pready`` low for two more ``pclk`` cycles, and completes with an error if the synchronized ``rst_n`` or core-ready level fell in that time. The two cycles cover the slave's own synchronizer, so a core reset that cleared the read data or wiped a performed write is reported as an error.
+
+After an APB reset the slave raises no new request until the acknowledge of the abandoned one has fallen. An access in flight is therefore performed at most once.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Cells (estimate)
+   * - intake
+     - skid buffer, record decode, flag checks, tile tracking, beat issue
+     - 3,000
+   * - checksum
+     - four CRC-32 of 64 bits per cycle, sum and count, trailer check
+     - 5,000
+   * - coverage engine (x4)
+     - overlaps, ``ax_i`` x dose x ``ay_j``, shift, bank mapping
+     - 4 x 4,000
+   * - scatter-combine
+     - 4 x 4 crossbar by pixel parity, lane merge per bank
+     - 10,000
+   * - bank pipeline (x4)
+     - read, forward, saturating add, write, read and clear
+     - 4 x 1,500
+   * - reference path
+     - 128-bit pipeline eastward, word assembly, ping-pong write
+     - 1,500
+   * - compare
+     - 16 absolute differences, threshold, fail count, worst difference and its pixel
+     - 6,000
+   * - control
+     - tile sequencing, result queue, APB slave, CDC, registers, interrupt, clock gating
+     - 2,500
+
+The total is about 50,000 cells. The engine count is the parameter ``ENGINES`` (3 or 4), and it is set to 4 because both the peak and the sustained rate need four engines (see Throughput). If the first synthesis lands far from 50,000 cells, this table is corrected, and the design is neither padded nor cut to match it.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - input register
+     - 1
+   * - decode and issue
+     - 1
+   * - coverage engine
+     - 4
+   * - scatter and merge
+     - 2
+   * - bank read
+     - 1
+   * - read data register
+     - 1
+   * - forward, add and write
+     - 1
+
+Only the intake can stall. Beyond the issue stage the pipeline has a fixed latency and no stall. Contributions can be applied in any order, because every contribution is non-negative and saturation is a final clamp.
+
+Addressing
+~~~~~~~~~~
+
+Pixels are interleaved over four coverage banks by parity. Pixel (``px``, ``py``) of a tile lies in bank ``{py[0], px[0]}``. With ``u = px[4:1]`` and ``v = py[4:1]`` it lies in word ``{v, u[3:2]}`` and lane ``u[1:0]`` of that bank. A word thus holds four pixels of one row and one parity, and word ``i`` of the four banks together holds the 8 x 2 pixels that the compare pass reads in cycle ``i`` (see Interface, Reference tiles). The 2 x 2 footprint of a shot touches each bank at most once.
+
+Issue
+~~~~~
+
+The intake splits each beat so that no bank receives two different words in one cycle. It takes the records in order and starts a new issue cycle at the first record that reaches a bank on another word than a record already in the current cycle. When a shot reaches a bank is defined in Interface, Performance. A beat takes one to four cycles, and the skid buffer holds the next beat meanwhile. Records after a tile end or a field trailer in the same beat are issued in a later cycle than it.
+
+Conflicts are not transitive, so the cycle count of a beat is not the number of distinct words in its busiest bank. Three shots of row 0, 600 nm wide, at x = 6,800, 7,900 and 8,900 nm cover columns 6 to 7, 7 to 8 and 8 to 9. Bank 0 sees words 0, 1, 1 and bank 1 sees words 0, 0, 1, yet every pair of shots conflicts in one bank, and the beat takes three cycles.
+
+Merge and bank pipeline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The scatter-combine network steers the sixteen contributions of an issue cycle to the four banks by pixel parity and adds the contributions that fall on one lane. Each bank then receives one word address and four lane sums. A lane sum is at most 4 x 4,024 = 16,096 and fits in 14 bits.
+
+Each bank pipeline reads the word, registers the macro output and adds the four lane sums with saturation at 65,535 in the write stage. An update of the same word in the next cycle takes its old value from the write stage's result register (distance 1). This is the one-cycle bypass loop. An update two cycles later takes it from the previous result (distance 2), because its read meets the first update's write in the same cycle and the macro model returns undefined data then. The design forwards in every such case.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Wrapper
+     - Organisation
+     - Size (um)
+   * - coverage
+     - ``fakeregfile_64x64`` (1R1W, bit mask)
+     - 8
+     - ``pdv_sram_cov``
+     - two buffers of four banks, 64 words of four 16-bit pixels
+     - 8.36 x 28.00
+   * - reference
+     - ``fakeram7_64x256`` (single port)
+     - 2
+     - ``pdv_sram_ref``
+     - two tile buffers, 64 words of 16 pixels in compare read order
+     - 33.25 x 46.80
+
+The macros are reached only through their wrappers. The behavioural models behind the wrappers are written for the project, because the kit's model of ``fakeregfile_64x64`` does not have the macro's ports and the one of ``fakeram7_64x256`` is an empty stub. Both macros have Liberty only at the typical corner, so they are timed at every corner with a 10% derate on the kit's figures. This gives a clock to output of 0.240 ns and a setup and hold of 0.055 ns. Every figure in this specification that rests on these values is an estimate.
+
+Tile sequencing
+---------------
+
+Coverage buffers and reference buffers both ping-pong. A tile accumulates in one coverage buffer while the other is compared and cleared. The compare pass reads word ``i`` of the four banks (16 pixels) and reference word ``i`` in the same cycle for 64 cycles, and writes zero to each coverage word one cycle after reading it. A reference buffer is read only once it is complete and written only after its compare pass has read it. The reference path assembles each 256-bit word from two beats, which carry the two rows of the word.
+
+A tile end is accepted at the intake only when no earlier tile end is outstanding, its reference tile is complete and a result credit is free. A tile end is outstanding from its acceptance until its compare pass has issued its last read and clear, so the buffer that the following tile will use has always been cleared. There are four result credits, one for each entry of the result queue, and they count queued records and records still in the pipeline. The pipeline therefore never stalls for ``res_ready``. A field trailer takes a credit in the same way and is accepted only when no tile end is outstanding, so its field record is queued after the last tile record of its field.
+
+Shots are checked against the index of the first shot of their tile. The index of each tile end is compared with the same first-shot index, and a difference sets ``index_mismatch`` in the tile record. Without this check a tile whose every shot carries the same wrong index would pass.
+
+Latency
+-------
+
+Latency is counted from the cycle in which the beat carrying the tile end is taken at the port to the handshake of its result record, with ``res_ready`` high. The worst case is built up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - beat ahead in the skid buffer, issued in up to four cycles
+     - 4
+   * - records ahead of the tile end in its own beat
+     - 3
+   * - coverage engine
+     - 4
+   * - scatter and merge
+     - 2
+   * - bank read, read data register and write of the last contribution
+     - 3
+   * - compare pass
+     - 64
+   * - compare tail (read data, difference, reduction)
+     - 5
+   * - result record and output register
+     - 2
+   * - total
+     - 87
+
+This leaves 9 of the 96 cycles allowed. The total assumes that the reference tile is complete and that no earlier tile end is outstanding when the tile end reaches the intake.
+
+A tile end stays outstanding until its compare pass has made its last read, which is at most 4 + 3 + 4 + 2 + 3 + 64 = 80 cycles after its beat was taken at the port. A tile end taken 80 or more cycles after the previous one therefore never waits, and the total above applies. A tile end taken sooner waits at the intake for the previous pass, and its bound counts from the end of that wait (see Interface, Performance). A stream in steady state stays well clear of this case, because each tile needs 128 reference beats.
+
+Throughput
+----------
+
+The peak rate is four shots per cycle, one beat per cycle, while every beat fits in one issue cycle. On shots in raster order within each tile, one engine sustains 0.625 shots per cycle, so four engines give 2.5 shots per cycle. This corresponds to an average of 1.6 issue cycles per beat. Three engines would give 1.875 shots per cycle and no peak of four.
+
+A reference tile takes 128 beats at one beat per cycle. At 2.5 shots per cycle a tile of fewer than 320 shots is therefore bound by the reference stream rather than by the engines. The sustained workload has tiles of several thousand shots, and its throughput is measured as defined in Interface, Performance.
+
+Clocking and idle power
+-----------------------
+
+``clk`` enters at the middle of the north edge. Two root clock gates (``ICGx`` cells inside the wrapper ``pdv_clock_gate``) are placed next to the root. Leaf gates are inferred by synthesis from register enables. The test enable of every gate is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Feeds
+   * - front-end gate
+     - issue stage, four coverage engines, checksum
+   * - memory gate
+     - scatter-combine, four bank pipelines, compare, reference path, all ten macros
+   * - free clock
+     - shot and reference skid buffers, tile sequencing, result queue, registers, core half of the APB handshake, reset synchronizer of the core
+
+Every macro shares its subtree with every flop that drives or captures it, so the insertion delay of the memory gate is common to both ends of each macro path. Paths between either gated subtree and the free clock are budgeted with 40 ps of skew.
+
+Both gates are enabled while the synchronized core reset or the clearing pass is active, and while a record is in the skid buffer or in the front end. A gated clock starts one cycle after its enable rises, so the skid buffer releases a record only once both gated clocks run. The memory gate is also enabled while any contribution or reference word is in its units, and while a compare pass is pending or running. A compare is pending from the acceptance of its tile end until its pass starts. The registered ``shot_valid`` reopens both gates, and the registered ``ref_valid`` reopens the memory gate.
+
+Reference words that are stalled because both reference buffers are full do not enable the memory gate, and neither does ``ref_valid`` while both are full. Otherwise a prefetched reference tile would hold the gate open through an idle stretch. A stalled word counts again once a compare pass frees a buffer, and the pass itself holds the gate open until then.
+
+Each gate closes 16 cycles after the last of its enable conditions ends.
+
+The writer idles between stripes for long stretches, and leaf gating alone cannot meet the idle limit. Standard-cell power over the idle stretch of the sustained run must be at most 15% of standard-cell power over its streaming phase. Both are computed at the typical corner (0.70 V, 25 C) on the final netlist with the activity of that run.
+
+DFT
+---
+
+Every flop is a scan flop. Synthesis maps to plain flops, and SDFH scan flops are swapped in afterwards. The flops are stitched into 16 chains, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``. No chain mixes clocks, and no chain ends on the first stage of a synchronizer. An SDFH flop has only an inverted output, so every flop of a chain inverts the bit it shifts. ``scan_out`` is gated with ``scan_en`` and stays low in ``func``. Until scan insertion the RTL ties ``scan_out`` low. Chain lengths are given in Integration notes, Scan.
+
+Floorplan
+---------
+
+Starting utilization is the cell area after the scan-flop swap plus the macro area, over the core area, and it is set to 47%. Swapping about 7,000 flops from DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2) adds about 510 um2, which brings the present estimate to about 7,800 um2 of cells. The macros take 8 x 8.36 x 28.00 = 1,873 um2 for the coverage buffers and 2 x 33.25 x 46.80 = 3,112 um2 for the reference buffers, 4,985 um2 in all. The core is then (7,800 + 4,985) / 0.47 = 27,200 um2, which is about 202 x 135 um at 1.5:1 with the long side east-west. The cell area from the first synthesis replaces the estimate, and the core is sized again from it.
+
+Data flows from west to east, and the core is cut into bands in that order. The band edges are set from each unit's synthesized area so that every band starts at about the same density. At the present estimate 7,800 um2 of cells over 22,300 um2 of free core area gives about 35% in every band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um, approx.)
+     - Content
+     - Free area (um2)
+   * - 0 to 85
+     - shot and reference input registers at the pins, intake, checksum, four engines, combine of each bank at that bank's height
+     - 11,480
+   * - 85 to 93
+     - coverage buffer 0, four macros stacked, FN
+     - 140
+   * - 93 to 121
+     - four bank pipelines, bank k between the two macros of bank k
+     - 3,780
+   * - 121 to 129
+     - coverage buffer 1, four macros stacked, N
+     - 140
+   * - 129 to 155
+     - compare
+     - 3,510
+   * - 155 to 189
+     - two reference macros stacked, N
+     - 1,480
+   * - 189 to 202
+     - control, APB slave, CDC, result queue, output registers at the east pins
+     - 1,760
+
+Banks are numbered 0 to 3 from south to north in both coverage columns. A column of four coverage macros is 112 um high and the two reference macros are 93.6 um high, against a core height of 135 um. All macro pins lie on the west edge of the macro on M4. Buffer 0 is mirrored (FN) so that its pins face the bank pipelines to the east. Buffer 1 and the reference macros stay in N, so that their pins face west toward the bank pipelines and the compare. Every macro pin edge keeps a channel of at least 5 um for hold buffers.
+
+The reference stream runs eastward along the south side of the core with a register stage about every 70 um. Over the 155 um from the west pins to the reference macros this is two stages after the input register.
+
+The west edge carries the shot and reference streams, with the reference pins at its south end next to the reference pipeline. The east edge carries the result stream, ``irq``, ``pclk``, ``presetn`` and the APB signals. The north edge carries ``clk`` at its middle, ``rst_n``, ``scan_en`` and the scan ports. Pin counts and layers are listed in Integration notes, Pins. Every port is registered within 20 um of its pin.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use
+   * - M1, M2
+     - standard-cell rails
+   * - M5, M6, M7
+     - straps
+   * - M8, M9
+     - straps, supply pins ``VDD`` and ``VSS`` on M9
+
+The macros have their supply pins on M4 and are connected from the straps above them. Signal routing uses M2 to M7, and M1 only inside cells. M8 and M9 carry power only.
+
+Static IR drop must stay within 2% of the supply on each rail. For the analysis every ``fakeregfile_64x64`` is taken at 1.5 mW and every ``fakeram7_64x256`` at 3 mW at full load, 18 mW for the ten macros. Both figures are estimates. How this limit is divided with the parent is described in Integration notes, Power.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation at SS (ps)
+     - Logic and wire
+   * - bypass loop (result register, forward mux, 16-bit add, saturation, result register and macro write data)
+     - 1,000 less 30 uncertainty, about 90 scan-flop clock to output, 55 macro setup and about 20 clock OCV leaves 805
+     - about 765 ps after the 5% data derate (estimate)
+   * - register to register
+     - 1,000 less 30, 90, about 25 flop setup and 20 leaves 835
+     - about 800 ps after the derate
+   * - macro read data to read data register
+     - 1,000 less 30, 240 macro clock to output, 25 and 20 leaves 685
+     - about 650 ps after the derate (estimate)
+
+The bypass loop must close in its budget including the wire to the write port across the channel. Port budgets follow from the outside delays. An input has the period less its outside delay and 30 ps of uncertainty for the pin buffer, the wire and the register setup, and an output has the same for the clock to output and the wire to its pin. The budgets count from the mean clock arrival at the port registers, and every port register has its clock within 50 ps of that mean. Each budget is listed in Integration notes, Port timing.
+
+Flops and clock buffers use LVT. SLVT is used on critical paths, on at most 32% of cells, and RVT wherever slack allows.
+
+Risks
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Response
+   * - Sixteen contribution buses and two 256-bit compare read paths converge on ten macros, so the centre is bound by wire.
+     - The combine narrows the sixteen buses to four word buses at each bank's height before the first macro column. The reference bus runs along the south side.
+   * - The one-cycle bypass loop crosses the crowded centre into the macro write port.
+     - Each bank pipeline sits between its own two macros, so the loop crosses only its channel.
+   * - Root gating stretches the insertion delay on paths into the macros.
+     - Each macro shares the memory gate's subtree with every flop that drives or captures it. Paths to the free clock have a 40 ps skew budget.
+   * - The macros need 55 ps of hold at their inputs.
+     - Hold buffers are placed in the 5 um channels at the macro pin edges.
+   * - An early macro clock tap takes setup from the bypass loop.
+     - Only the coverage read clocks (``rclk``) may be tapped earlier than the neighbouring flops, which helps the read path and read-side hold. The write clocks stay with the bank flops, because the write port ends the bypass loop.
+
+Verification
+------------
+
+The reference model ``model/pdv_model.py`` computes every result record from a shot stream and a reference stream, counts issue cycles per beat under the rule above, and generates the sustained workload. The self-checking testbench ``tb/pdv_tb.sv`` checks every result record, handshake and register access against this specification and Interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``+test=workload``
+     - sustained raster workload with an idle stretch in which a reference tile is prefetched, throughput figure, activity for power
+   * - ``+test=peak``
+     - beats that each fit in one issue cycle, peak figure
+   * - ``+test=conflicts``
+     - beats split over two to four issue cycles, including the non-transitive case above
+   * - ``+test=flags``
+     - reserved records, footprints past row or column 31, wrong tile indices including a tile whose every shot carries the same wrong index
+   * - ``+test=checksum``
+     - CRC sum and count, null records in every slot position, missing and duplicated shots
+   * - ``+test=compare``
+     - thresholds, differences equal to the threshold, ties for the worst difference
+   * - ``+test=backpressure``
+     - ``res_ready`` low for long stretches while tiles and trailers continue, records held in the skid buffer past the gate close delay
+   * - ``+test=sequencing``
+     - empty and one-shot tiles after a long tile, two tile ends in one beat, tile ends closer than 80 cycles
+   * - ``+test=core_reset``
+     - long reset with idle streams, reset in mid-traffic and in the idle stretch, restart at a field start
+   * - ``+test=apb``
+     - register access, strobes and errors, accesses at short and long core resets and at an APB reset, an access in the first cycle after each reset ends
+
+The bench prints ``FIGURE sustained_shots_per_cycle``, ``FIGURE peak_shots_per_cycle`` and ``FIGURE result_latency_cycles`` (the worst tile with ``res_ready`` high). Scripts of the project cover a scan shift simulation through every chain, a four-state reset simulation in which no control output is unknown after reset, the idle-power ratio, the SLVT share, and the floorplan targets on the placed design.
+
+Measured
+--------
+
+The measured throughput and latency figures are given in the README with the run that made them.
