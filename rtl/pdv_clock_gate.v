@@ -1,0 +1,15 @@
+module pdv_clock_gate (
+    input clk,
+    input enable,
+    input test_enable,
+    output gated_clk
+);
+
+    ICGx2_ASAP7_75t_L u_cell (
+        .CLK(clk),
+        .ENA(enable),
+        .SE(test_enable),
+        .GCLK(gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,14 @@
+module pdv_sync (
+    input clk,
+    input d,
+    output reg q
+);
+
+    reg meta;
+
+    always @(posedge clk) begin
+        meta <= d;
+        q <= meta;
+    end
+
+endmodule
