@@ -31,8 +31,11 @@ module pdv_result_queue (
         end
     end
 
+    // output register is cleared so res_data is low in reset
     always @(posedge clk) begin
-        if (load[0])
+        if (rst)
+            data0 <= 64'd0;
+        else if (load[0])
             data0 <= push_data;
         else if (leave)
             data0 <= data1;
