@@ -16,42 +16,42 @@ The plan in the specification was reviewed before design work began by reviewers
      - Tile N is long and tile N+1 is empty, so both tile ends arrive in one beat. Tile end N+1 is accepted before compare N starts, the buffer select returns to buffer A, and tile N+2 accumulates into A while compare N still reads and clears it.
      - high
      - A tile end is outstanding until its compare pass has issued its last read and clear, and a tile end is accepted only when none is outstanding.
-     - ``+test=sequencing`` (planned)
+     - ``+test=sequencing``
    * - R2
      - With ``res_ready`` low and one queue entry free, the beat (shot, shot, tile end, trailer) lets the field record take that entry, and the tile record reaches a full queue about 82 cycles later from a pipeline that cannot stall. With ``res_ready`` high the field record leaves about 75 cycles ahead of the field's last tile record.
      - high
      - Result credits count queued and in-flight records. Tile ends and trailers are accepted only with a free credit, and a trailer only when no tile end is outstanding.
-     - ``+test=backpressure`` (planned)
+     - ``+test=backpressure``
    * - R3
      - Three 600 nm shots of row 0 at x = 6,800, 7,900 and 8,900 nm give bank 0 words 0, 1, 1 and bank 1 words 0, 0, 1. Issued in two cycles after the word count, one contribution is lost, because every pair conflicts and the beat needs three.
      - high
      - Each beat is split greedily in record order over one to four cycles. The sustained rate is measured on the model's workload, and the latency budget carries the worst case (87 of 96 cycles).
-     - ``+test=conflicts`` (planned), ``+test=workload`` (planned)
+     - ``+test=conflicts``, ``+test=workload``
    * - R4
      - ``rst_n`` is held low for 100 cycles with both streams idle. The empty gated units close their root gates 16 cycles in, so the clearing pass writes nothing and the first tile accumulates onto power-up contents.
      - high
      - Every root gate is enabled while the synchronized core reset or the clearing pass is active.
-     - ``+test=core_reset`` (planned)
+     - ``+test=core_reset``
    * - R5
      - The coverage macros were on the bank subtree while the compare drives and captures them. For the last tile before the idle stretch the bank gate closed after about 15 of 64 compare reads, and the rest of the tile was never read or cleared.
      - high
      - Two root gates. The memory gate feeds every macro and every flop that drives or captures one, and stays open while a compare pass runs. Paths between subtrees have a 40 ps skew budget.
-     - ``+test=workload`` (planned), placed timing report (planned)
+     - ``+test=workload``, placed timing report (planned)
    * - R6
      - A core reset after 70 of a tile's 128 reference beats makes the block pair beats 70 to 127 of that tile with beats 0 to 69 of the next, and every later tile fails.
      - high
      - CTRL ``enable`` resets to 0 and both input ports stay not ready until it is set. The parent restarts both streams at a field start before setting it.
-     - ``+test=core_reset`` (planned)
+     - ``+test=core_reset``
    * - R7
      - ``rst_n`` is low for 10 core cycles during an APB write. The ``pclk`` side can miss the pulse, the cleared core half still sees the request and performs the write, and the access ends with an error or OKAY depending on phase.
      - medium
      - Outcomes are decided in the core domain, which performs a request only while ready. The not-ready period of at least 66 core cycles outlasts the handshake, and the slave answers at once with an error while core-ready is low.
-     - ``+test=apb`` (planned)
+     - ``+test=apb``
    * - R8
      - A stripe of 4n + 1 records must fill three slots of its last beat before the idle stretch. A shot, tile end, trailer or reserved record used as filler changes the checksum, adds a record, is flagged or waits for a reference tile that never comes.
      - medium
      - A type-0 record with zero width or zero height is a null record and has no effect.
-     - ``+test=checksum`` (planned)
+     - ``+test=flags`` (null records in every slot position, with a checksum match)
    * - R9
      - The west band from 0 to 60 um (7,920 um2) held about 34,000 of the 50,000 cells, a starting density of 63% against 18% elsewhere, which scan and repair raise to 76 to 87%.
      - high
@@ -71,7 +71,7 @@ The plan in the specification was reviewed before design work began by reviewers
      - ``res_ready`` is low, so a tile end waits in the skid buffer for a credit while the front end is empty. Both root gates close after 16 cycles, and when the credit frees, the record is released into stopped engines.
      - high
      - The skid buffer releases a record only once both gated clocks run, and the memory gate stays open while the front end holds a record or a compare is pending.
-     - ``+test=backpressure`` (planned)
+     - ``+test=backpressure``
    * - S2
      - A core reset begins after the core has performed an APB access and before the slave completes it. The slave returns the cleared read data, or OKAY for a write that the reset has wiped.
      - medium
@@ -81,14 +81,14 @@ The plan in the specification was reviewed before design work began by reviewers
      - Two tile ends are taken at the port a few beats apart. The second waits at the intake for the first compare pass, which the 87-cycle budget does not count, so its record leaves long after 96 cycles.
      - medium
      - Latency is counted from the port handshake of the beat carrying the tile end, and the bound holds for tile ends at least 80 cycles apart, as stated in Interface, Performance.
-     - ``+test=sequencing`` (planned)
+     - ``+test=sequencing``
    * - S4
      - Through the idle stretch both reference buffers are full and the next reference word waits with ``ref_valid`` high. Counted as a word in the units, it keeps the memory gate open for the whole stretch, and the idle-power limit is missed.
      - high
      - Reference words stalled because both reference buffers are full, and ``ref_valid`` then, do not enable the memory gate.
-     - ``+test=workload``, whose idle stretch holds a prefetched reference state (planned)
+     - ``+test=workload``, whose idle stretch holds a prefetched reference state, for function; the idle-power ratio on the final netlist (planned)
    * - S5
      - Every shot of a tile carries the index of another tile. Each shot is checked only against the first, so none is flagged and the tile passes.
      - high
      - The index of each tile end is compared with the index of the tile's first shot, and a difference sets ``index_mismatch`` in the tile record.
-     - ``+test=flags`` (planned)
+     - ``+test=flags``

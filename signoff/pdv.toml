@@ -33,3 +33,9 @@ reason = "scan flops are swapped in and stitched into chains after synthesis"
 workload = "test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+# scan_in drives only scan inputs, which scan_en holds off in func; it still gets a budget
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]

@@ -1,0 +1,29 @@
+SIGNOFF_CONFIG = signoff/pdv.toml
+SIGNOFF = signoff run $(SIGNOFF_CONFIG)
+
+.PHONY: all test ci early cases signoff clean
+
+all: place
+
+include flow/Makefile.flow
+include tests/xcheck/xcheck.mk
+include tests/scan/scan.mk
+
+# landing checks: lock, sources, testbench
+test:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/test
+
+# constraints and taps of the placed design
+early: place
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+ci: test place early check-floorplan check-floorplan-bad
+
+cases:
+	python3 tests/gen_cases.py
+
+signoff:
+	$(SIGNOFF) --out build/signoff/pdv
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,81 @@
+PDV_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PDV_FLOW := $(PDV_ROOT)/flow
+
+export DESIGN_NAME = pdv
+export DESIGN_NICKNAME = pdv
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(PDV_ROOT)/rtl/*.v))
+export SDC_FILE = $(PDV_ROOT)/constraints/pdv_func.sdc
+
+# ORFS drops SDC_FILE after synthesis, and the stage checks and the clock tree step read the
+# committed constraints again
+export PDV_FUNC_SDC = $(SDC_FILE)
+export PDV_SHIFT_SDC = $(PDV_ROOT)/constraints/pdv_shift.sdc
+
+# scan_en stays free in every flow session, see the functional constraints
+export PDV_SCAN_EN_FREE = 1
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Vt: the first flavour gives the flops, ties and clock buffers
+export ASAP7_USE_VT = LVT SLVT
+
+# synthesis
+export SYNTH_SCRIPT = $(PDV_FLOW)/synth.tcl
+export SYNTH_KEEP_MODULES = pdv_intake pdv_checksum pdv_engine pdv_scatter_combine \
+                            pdv_bank pdv_ref_path pdv_compare pdv_control
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export PDV_LEAF_GATE_MIN_FLOPS = 8
+
+# No adder cells and no early ABC pass, so that the one ABC run maps every path for delay.
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# floorplan
+export PDV_TARGET_UTILIZATION = 0.47
+export PDV_ASPECT = 1.5
+export PDV_CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(PDV_FLOW)/core_size.tcl
+export POST_FLOORPLAN_TCL = $(PDV_FLOW)/scan_swap.tcl
+
+# Pins are placed and fixed in the floorplan step, so the io placement step of ORFS finds
+# none left to place.
+export FOOTPRINT_TCL = $(PDV_FLOW)/pins.tcl
+
+# macros and keep-outs
+export MACRO_PLACEMENT_TCL = $(PDV_FLOW)/macros.tcl
+export PDV_MACRO_CHANNEL = 5.0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# power grid
+export PDN_TCL = $(PDV_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(PDV_FLOW)/floorplan_checks.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PDV_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PDV_FLOW)/place_checks.tcl
+export PDV_SCAN_CHAINS = 16
+export TNS_END_PERCENT = 100
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# run
+export NUM_CORES = 8

@@ -1,0 +1,53 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# The units keep their hierarchy, so that the floorplan can size its bands from each unit's
+# area. Parameterized units carry derived names by now ($paramod\pdv_intake\...).
+foreach module [split [tee -q -s result.string select -list-mod *] \n] {
+    if {[regexp {^(?:\$paramod\\)?([^\\]+)} $module -> base] && $base in $::env(SYNTH_KEEP_MODULES)} {
+        setattr -mod -set keep_hierarchy 1 [string map {\\ \\\\} $module]
+    }
+}
+
+# generic synthesis
+synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$::env(SYNTH_ARGS) \
+    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS) \
+    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+yosys rename -wire
+opt -purge
+
+# Register enables become leaf clock gates. The test enable is tied low here and moved to
+# scan_en when the flops are swapped for scan flops after the floorplan.
+set gate_cell ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+clockgate -pos $gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(PDV_LEAF_GATE_MIN_FLOPS)
+tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:$gate_cell
+
+# flops
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# Logic maps to the first Vt flavour only. Faster flavours are left to the timing repair,
+# which swaps them in on critical paths alone and so keeps their share of cells low.
+set slow_vt_only {}
+foreach vt $::env(OTHER_VT) {
+    lappend slow_vt_only -dont_use *_ASAP7_75t_[string map {VT {}} $vt]
+}
+abc {*}$abc_args {*}$slow_vt_only
+
+# netlist cleanup
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# reports
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
