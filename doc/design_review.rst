@@ -76,7 +76,7 @@ The plan in the specification was reviewed before design work began by reviewers
      - A core reset begins after the core has performed an APB access and before the slave completes it. The slave returns the cleared read data, or OKAY for a write that the reset has wiped.
      - medium
      - After capturing the core's response the slave keeps ``apb_pready`` low two more ``pclk`` cycles, and completes with an error if the synchronized ``rst_n`` or core-ready fell.
-     - ``+test=apb`` (planned)
+     - ``+test=apb`` (108 core resets swept across an APB write and a read)
    * - S3
      - Two tile ends are taken at the port a few beats apart. The second waits at the intake for the first compare pass, which the 87-cycle budget does not count, so its record leaves long after 96 cycles.
      - medium

@@ -411,7 +411,7 @@ APB reset alone
    The APB slave and its half of the handshake return to idle. The core keeps running, with its registers unchanged. An access in flight is abandoned without a response. It has been performed once or not at all, never twice. The first access after ``presetn`` rises completes normally.
 
 APB access at a core reset
-   While the core is in reset or its clearing pass runs, an access completes with ``apb_pslverr`` high, reads zero and is not performed. An access that meets the start of a core reset also completes with an error. A write that completes with an error may have been performed before the reset, in which case the reset has wiped it. An access that completes without error was performed by the core. Its write is kept unless a core reset starts within the last three ``pclk`` cycles before the completion or later, which no synchronizer can report in time.
+   While the core is in reset or its clearing pass runs, an access completes with ``apb_pslverr`` high, reads zero and is not performed. An access that meets the start of a core reset also completes with an error. A write that completes with an error may have been performed before the reset, in which case the reset has wiped it. An access that completes without error was performed by the core. Its write is kept unless a core reset starts within the last three ``pclk`` cycles and five ``clk`` cycles before the completion, or later. No synchronizer can report such a reset in time, and a reset pulse shorter than a ``pclk`` cycle reaches the ``pclk`` side only through the core-ready level, which takes the five ``clk`` cycles.
 
 Where requests meet
 -------------------

@@ -3,7 +3,7 @@
 module pdv_tb;
 
   localparam int SHOT_DEPTH = 4096;
-  localparam int REF_DEPTH = 4096;
+  localparam int REF_DEPTH = 8192;
   localparam int RES_DEPTH = 256;
   localparam int SEG_WORDS = 2 + 8 * 16;
   localparam int TERM_DEPTH = 256;
@@ -532,6 +532,8 @@ module pdv_tb;
 
   logic [2:0] prot_next = 3'd0;
   int apb_accesses = 0;
+  realtime apb_start_ns = 0.0;
+  realtime apb_done_ns = 0.0;
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [3:0] strobe, output logic [31:0] read_data, output bit error,
@@ -553,6 +555,7 @@ module pdv_tb;
     apb_pstrb = write ? strobe : 4'd0;
     apb_pprot = prot_next;
     prot_next = prot_next + 3'd3;
+    apb_start_ns = $realtime;
     @(negedge pclk);
     apb_penable = 1'b1;
 
@@ -572,6 +575,8 @@ module pdv_tb;
         if (!write && error && read_data !== 32'd0) begin
           fail($sformatf("read of %03h with an error returns %08h, not zero", address, read_data));
         end
+        @(posedge pclk);
+        apb_done_ns = $realtime;
         @(negedge pclk);
         break;
       end
@@ -723,14 +728,15 @@ module pdv_tb;
   endtask
 
   // Both streams restart at a field start once the reset has closed the ports, with their first beats waiting.
-  task automatic restart_at(input int index);
+  // An empty restart leaves both streams at the end of the segment.
+  task automatic restart_at(input int index, input bit empty = 1'b0);
     wait_cycles(reset_fall + RESET_SETTLE - cycle);
     shot_limit = seg(index, SHOT_END);
     ref_limit = seg(index, REF_END);
     res_limit = seg(index, RES_END);
-    shot_restart = seg(index, SHOT_START);
-    ref_restart = seg(index, REF_START);
-    res_restart = seg(index, RES_START);
+    shot_restart = empty ? shot_limit : seg(index, SHOT_START);
+    ref_restart = empty ? ref_limit : seg(index, REF_START);
+    res_restart = empty ? res_limit : seg(index, RES_START);
     threshold_model = '0;
     irq_enable_model = '0;
     status_cleared = '{0, 0, 0};
@@ -1091,7 +1097,8 @@ module pdv_tb;
     expect_read(STATUS, 32'h100, 1'b0);
     set_irq_enable(3'b111);
 
-    // a passing field sets field_done alone
+    // a passing field sets field_done alone, with a clearing write as the last access before it
+    clear_status(3'b111);
     run_segment(1, 1'b1, 6000);
     if (status_model() != 3'b100) begin
       fail("a passing field should set field_done alone");
@@ -1264,14 +1271,97 @@ module pdv_tb;
     expect_read(ID, ID_VALUE, 1'b0);
   endtask
 
+  // An access that meets the start of a core reset completes with an error, unless the reset starts within the
+  // last three pclk cycles and five clk cycles before the completion. One that completes without error must have
+  // been performed: a read returns the value set before it, and a CTRL write raises shot_ready before the reset acts.
+  realtime unreported_ns;
+
+  int sweep_points = 0;
+  int sweep_late = 0;
+
+  task automatic apb_reset_point(input bit write, input realtime offset_ns, input realtime low_ns);
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    int ready_before;
+    realtime fall_ns;
+    string access_name;
+    unreported_ns = 30.0 + 5.0 * period_ns;
+    access_name = "THRESHOLD read";
+    if (write) begin
+      access_name = "CTRL write";
+    end
+    value = {16'd0, 16'h8000 | 16'(sweep_points * 37)};
+    if (!write) begin
+      set_threshold(value[15:0]);
+    end
+    ready_before = shot_ready_cycles;
+    if (write) begin
+      enable_model = 1'b1;
+    end
+    fork
+      apb_transfer(write, write ? CTRL : THRESHOLD, 32'd1, 4'b0001, data, error, completed);
+      begin
+        wait (apb_psel);
+        #(offset_ns);
+        fall_ns = $realtime;
+        core_reset_fall();
+        #(low_ns);
+        core_reset_rise();
+        restart_at(segment_count - 1, 1'b1);
+      end
+    join
+    sweep_points++;
+
+    if (!completed) begin
+      fail("access abandoned at a core reset");
+    end else if (fall_ns < apb_done_ns && !error) begin
+      sweep_late++;
+      if (fall_ns < apb_done_ns - unreported_ns) begin
+        fail($sformatf("%s completes without error although the core reset started %0.1f ns before",
+                       access_name, apb_done_ns - fall_ns));
+      end
+      if (!write && data !== value) begin
+        fail($sformatf("read completing without error at a core reset returns %08h, expected %08h", data, value));
+      end
+      if (write && shot_ready_cycles == ready_before) begin
+        fail("CTRL write completing without error at a core reset was not performed");
+      end
+    end
+
+    // whatever was performed is wiped, and nothing is performed after the reset
+    wait_core_ready();
+    expect_read(write ? CTRL : THRESHOLD, 32'd0, 1'b0);
+  endtask
+
+  // The reset falls every 3 ns from the setup phase to just past the completion, 0.4 ns off the clock grids so
+  // that no rst_n edge meets a clock edge. A 1.5 ns pulse can pass between two pclk edges and is then reported
+  // only through core-ready, while a 25 ns pulse always reaches the rst_n synchronizer.
+  task automatic apb_reset_sweep();
+    realtime pulses [2] = '{1.5, 25.0};
+    foreach (pulses[pulse]) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int step = 0; step < 27; step++) begin
+          apb_reset_point(kind == 1, 0.4 + 3.0 * step, pulses[pulse]);
+        end
+      end
+    end
+    $display("%0d core resets across APB accesses, %0d accesses completed without error", sweep_points, sweep_late);
+    if (sweep_late == 0) begin
+      fail("no access completed without error at a late core reset");
+    end
+  endtask
+
   task automatic test_apb();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 80000;
     bring_up(30, 1'b0);
     apb_register_map();
     apb_status_and_irq();
     apb_enable_toggle();
     apb_core_resets();
     apb_reset_mid_traffic();
+    apb_reset_sweep();
   endtask
 
   // run selection

@@ -267,6 +267,11 @@ def block_beat(rng, column, row):
     return [random_shot(rng, column, row, area, dose=(1, 63)) for _ in range(4)]
 
 
+def read_pixel(word, slot):
+    """Pixel (px, py) of slot 0 to 15 of compare word 0 to 63."""
+    return 8 * (word % 4) + slot % 8, 2 * (word // 4) + slot // 8
+
+
 def find_contribution(target):
     """A (width, height, dose) whose single-pixel contribution is exactly target."""
     for dose in range(63, 0, -1):
@@ -489,6 +494,15 @@ def flags():
     case.end_tile(column, row)
     case.end_field()
     case.end()
+
+    # enough reserved records to carry FLAG_COUNT past bit 11
+    case.begin()
+    case.add_all(inside(column, row, 7))
+    case.add_all(pm.reserved(rng.getrandbits(62)) for _ in range(2048))
+    case.add_all(inside(column, row, 7))
+    case.end_tile(column, row)
+    case.end_field()
+    case.end()
     return case
 
 
@@ -635,6 +649,37 @@ def compare():
     case.end_tile(column, row, lambda coverage: perturbed(coverage, rng, small=200, small_limit=80))
     case.end_field()
     case.end()
+
+    # large differences whose winner leads the runner-up only through one high bit, at every level of the
+    # maximum tree and with either pixel of a pair winning
+    case.begin(threshold=1 << 12)
+    bits = (13, 14, 15, 12)
+    contests = []
+    for slot in range(8):
+        for later in (1, 0):
+            contests.append((0, 2 * slot, 2 * slot + 1, later, bits[(slot + 2 * later) % 4]))
+    for quad in range(4):
+        contests.append((1, 4 * quad + rng.randrange(2), 4 * quad + 2 + rng.randrange(2), quad % 2, bits[quad]))
+    for half in range(2):
+        contests.append((2, 8 * half + rng.randrange(4), 8 * half + 4 + rng.randrange(4), half, bits[half + 1]))
+    contests.append((3, rng.randrange(8), 8 + rng.randrange(8), 1, 15))
+    contests.append((3, rng.randrange(8), 8 + rng.randrange(8), 0, 13))
+    contests.append((4, rng.randrange(16), rng.randrange(16), 1, 14))
+    contests.append((4, rng.randrange(16), rng.randrange(16), 0, 12))
+    for level, first, second, later, bit in contests:
+        case.add_all(spread(20))
+        words = sorted(rng.sample(range(64), 2)) if level == 4 else [rng.randrange(64)] * 2
+        winner = read_pixel(words[1], second) if later else read_pixel(words[0], first)
+        runner_up = read_pixel(words[0], first) if later else read_pixel(words[1], second)
+        lead = (1 << bit) + rng.randint(1, 200)
+        trail = (1 << bit) - rng.randint(1, 200)
+        changes = {winner: lead, runner_up: -trail}
+        for pixel in rng.sample(range(pm.PIXEL_COUNT), 40):
+            py, px = divmod(pixel, pm.TILE_PIXELS)
+            changes.setdefault((px, py), rng.randint(-trail + 1, trail - 1))
+        case.end_tile(column, row, offsets(changes))
+    case.end_field()
+    case.end()
     return case
 
 
@@ -729,6 +774,19 @@ def sequencing():
     case.add_all(shots(5, 1, 150))
     case.end_tile(5, 1, reference)
     case.end_field()
+    case.end()
+
+    # short failing tiles and empty fields, to carry the tile and field counters past bit 5
+    case.begin()
+    for number in range(24):
+        column, row = number % 8, 2 + number // 8
+        case.add_all(shots(column, row, number % 3))
+        pixel = (rng.randrange(32), rng.randrange(32))
+        case.end_tile(column, row, offsets({pixel: rng.randint(3, 900)}))
+        if number % 6 == 5:
+            case.end_field()
+    for _ in range(120):
+        case.end_field()
     case.end()
     return case
 
