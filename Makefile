@@ -1,5 +1,6 @@
 SIGNOFF_CONFIG = signoff/pdv.toml
-SIGNOFF = signoff run $(SIGNOFF_CONFIG)
+SIGNOFF_JOBS = 4
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 .PHONY: all test ci early cases signoff clean
 
