@@ -2,9 +2,12 @@ include = "signoff/pdv.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/pdv/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pdv/base/6_final.odb"
+odb = "build/flow/results/asap7/pdv/base/$stage.odb"
 gds = "build/flow/results/asap7/pdv/base/6_final.gds"
 
 [[macro]]
@@ -39,3 +42,43 @@ to_ns = "stream_end_ns"
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset port, taken through two-flop synchronizers in the clk and pclk domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "APB reset port, taken through a two-flop synchronizer in the pclk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request$*"]
+reason = "request level of the four-phase APB handshake, into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control/u_bridge.acknowledge*"]
+reason = "acknowledge level of the four-phase APB handshake, into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control/core_ready*"]
+reason = "core-ready level, into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_addr*", "u_apb_slave.request_data*", "u_apb_slave.request_strobe*", "u_apb_slave.request_write*"]
+reason = "address and data held from the request until the acknowledge, read in clk only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control/u_bridge.response_data*", "u_control/u_bridge.response_error*"]
+reason = "response held from the acknowledge until the request falls, captured in pclk only once the synchronized acknowledge is high"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[2]", "apb_pstrb[3]"]
+reason = "registers are word addressed, APB protection is accepted and not used, and no register has a writable bit above bit 15"
