@@ -12,7 +12,7 @@ include tests/scan/scan.mk
 
 # landing checks: lock, sources, testbench
 test:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/test
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out build/signoff/test
 
 # constraints and taps of the placed design
 early: place
