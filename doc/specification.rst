@@ -52,33 +52,46 @@ Units
 
    * - Unit
      - Function
-     - Cells (estimate)
+     - Cells (plan)
+     - Cells (synthesis)
    * - intake
      - skid buffer, record decode, flag checks, tile tracking, beat issue
      - 3,000
+     - 5,188
    * - checksum
      - four CRC-32 of 64 bits per cycle, sum and count, trailer check
      - 5,000
+     - 4,487
    * - coverage engine (x4)
      - overlaps, ``ax_i`` x dose x ``ay_j``, shift, bank mapping
      - 4 x 4,000
+     - 4 x 5,129
    * - scatter-combine
      - 4 x 4 crossbar by pixel parity, lane merge per bank
      - 10,000
+     - 6,870
    * - bank pipeline (x4)
      - read, forward, saturating add, write, read and clear
      - 4 x 1,500
+     - 4 x 1,801
    * - reference path
      - 128-bit pipeline eastward, word assembly, ping-pong write
      - 1,500
+     - 2,273
    * - compare
      - 16 absolute differences, threshold, fail count, worst difference and its pixel
      - 6,000
+     - 6,288
    * - control
-     - tile sequencing, result queue, APB slave, CDC, registers, interrupt, clock gating
+     - tile sequencing, result queue, core half of the APB handshake, registers, interrupt, clock-gate enables
      - 2,500
+     - 2,489
+   * - top level
+     - APB slave, reset synchronizers, root clock gates
+     -
+     - 272
 
-The total is about 50,000 cells. The engine count is the parameter ``ENGINES`` (3 or 4), and it is set to 4 because both the peak and the sustained rate need four engines (see Throughput). If the first synthesis lands far from 50,000 cells, this table is corrected, and the design is neither padded nor cut to match it.
+The plan totals about 50,000 cells. The first synthesis of the full design (run place-2 in the run records) gave 55,587 standard cells and the ten macros, 11% over the plan, mostly in the intake, whose decode and greedy issue logic for four records a cycle is larger than planned, and in the engines. The engine count is the parameter ``ENGINES`` (3 or 4), and it is set to 4 because both the peak and the sustained rate need four engines (see Throughput).
 
 Pipeline
 --------
