@@ -4,11 +4,12 @@ SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 .PHONY: all test ci early cases signoff clean
 
-all: place
+all: final
 
 include flow/Makefile.flow
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
+include tests/power/checks.mk
 
 # landing checks: lock, sources, testbench
 test:
@@ -23,7 +24,7 @@ ci: test place early check-floorplan check-floorplan-bad
 cases:
 	python3 tests/gen_cases.py
 
-signoff:
+signoff: final
 	$(SIGNOFF) --out build/signoff/pdv
 
 clean:

@@ -79,6 +79,11 @@ if {[info exists ::env(PDV_SCAN_EN_FREE)]} {
     # scan_en holds still through shift and through capture, and scan_out follows it only
     # between the two, so no transition travels from one port to the other.
     set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+
+    # scan_en changes only while clk and pclk are stopped, so it has no setup check. Its budget
+    # from the mean arrival cannot hold at the early clock pins of the root gates, and the repair
+    # would buffer its fanout to every flop for nothing.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # rst_n and presetn are asynchronous and enter only through synchronizers. They are referred to

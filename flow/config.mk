@@ -72,10 +72,44 @@ export POST_DETAIL_PLACE_TCL = $(PDV_FLOW)/place_checks.tcl
 export PDV_SCAN_CHAINS = 16
 export TNS_END_PERCENT = 100
 
+# clock tree
+export PRE_CTS_TCL = $(PDV_FLOW)/clock_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+                  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PDV_FLOW)/clock_finish.tcl
+
+# Timing repair, margins in ps. Extraction after routing reads slews on long nets up to a fifth
+# above the global route estimate, so slew and capacitance are repaired with that margin.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export PDV_SLVT_SHARE = 0.32
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
+# global route. The buses cross the macro columns through the gaps between macros, so M4 to M7
+# keep more of their tracks than the platform's 0.25, and M2 leaves more to pin access.
+export PRE_GLOBAL_ROUTE_TCL = $(PDV_FLOW)/route_prepare.tcl
+export PDV_LAYER_ADJUSTMENT = M2 0.4 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+export POST_GLOBAL_ROUTE_TCL = $(PDV_FLOW)/route_checks.tcl
+export PDV_GRT_WNS_LIMIT = -30
+
+# detailed route and fill, ASAP7 has no antenna rules
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export POST_FILLCELL_TCL = $(PDV_FLOW)/fill_checks.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PDV_FLOW)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(PDV_FLOW)/final_reports.tcl
+
 # run
 export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1

@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set chains $::env(PDV_SCAN_CHAINS)
 set async_ports {rst_n presetn}
 set gate_master [$db findMaster AND2x2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 
 # scan flops by clock
 set by_clock [dict create clk {} pclk {}]
@@ -121,7 +122,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     # scan_out is low unless shifting, and its tie cell goes
-    set output [chain_output [$block findBTerm "scan_out\[$chain\]"]]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set output [chain_output $port]
     set old_net [$output getNet]
     $output disconnect
     if {$old_net ne "NULL" && ![llength [$old_net getBTerms]] && [llength [$old_net getITerms]] == 1} {
@@ -139,7 +141,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_en
     [$gate findITerm Y] connect $out_net
-    $output connect $out_net
+
+    # The ports were buffered before the chains existed, while scan_out was still tied, so a
+    # port that now switches gets its buffer here.
+    if {$output eq $port} {
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+        set pin_box [[lindex [$port getBPins] 0] getBBox]
+        $buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - [$buffer_master getHeight]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $out_net
+        [$buffer findITerm Y] connect $port_net
+        $port connect $port_net
+    } else {
+        $output connect $out_net
+    }
 
     set clock [expr {$chain < $chains - 1 ? "clk" : "pclk"}]
     set note [expr {$chain in $tails ? "tail moved off a synchronizer" : ""}]

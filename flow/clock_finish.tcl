@@ -1,0 +1,179 @@
+source [file join [file dirname [info script]] clock_lib.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+# Root gates straight on the clock port beside them. The tree builder drives them from its tree
+# of gate sinks, which starts in the middle of the core and costs about 150 ps.
+set port_net [[$block findBTerm clk] getNet]
+foreach name {u_gate_front.u_cell u_gate_mem.u_cell} {
+    set clock [[$block findInst $name] findITerm CLK]
+    set net [$clock getNet]
+    $clock disconnect
+    $clock connect $port_net
+    while {$net ne $port_net && [llength [$net getITerms]] == 1} {
+        set buffer [[driver_pin $net] getInst]
+        set input [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# latencies of the tree as built
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The tree builder sizes the delay chains of the free side for root gates at the end of its
+# own gate tree. Each chain now loses stages (or gains them) until the free registers below it
+# meet the mean of the gated registers within half a stage.
+set groups [register_groups $block]
+set target [mean [lmap pin [concat [dict get $groups front] [dict get $groups mem]] {clock_arrival $pin}]]
+set free_pins [concat [dict get $groups free] [dict get $groups free_direct]]
+
+set added 0
+for {set round 0} {$round < 3} {incr round} {
+    set moved {}
+    set ranked [lmap chain [free_chains $port_net] {list [llength [clock_path [[lindex $chain 0] findITerm A]]] $chain}]
+    foreach entry [lsort -integer -index 0 $ranked] {
+        set chain [lindex $entry 1]
+        set below {}
+        set nested 0
+        foreach pin $free_pins {
+            set path [clock_path $pin]
+            if {[lindex $chain end] in $path} {
+                lappend below [clock_arrival $pin]
+                foreach inst $moved {
+                    if {$inst in $path} {
+                        set nested 1
+                    }
+                }
+            }
+        }
+        if {![llength $below] || $nested} {
+            continue
+        }
+        set offset [expr {[mean $below] - $target}]
+        set steps [expr {round($offset / [chain_stage $chain])}]
+        puts [format "chain of %d stages above %d free registers, %+.1f ps, %+d stages" [llength $chain] [llength $below] $offset [expr {-$steps}]]
+        if {$steps != 0} {
+            lappend moved [lindex $chain end]
+        }
+        foreach inst [lrange $chain 0 [expr {min($steps, [llength $chain] - 1) - 1}]] {
+            remove_stage $inst
+        }
+        for {set index 0} {$index < -$steps} {incr index} {
+            set chain [linsert $chain 0 [add_stage [lindex $chain 0] balance_[incr added]]]
+        }
+    }
+    estimate_parasitics -placement
+    if {![llength $moved]} {
+        break
+    }
+}
+set stage [mean [lmap chain [free_chains $port_net] {chain_stage $chain}]]
+
+# Each macro clock pin gets a buffer of its own in the channel, fed from the memory gate's
+# ungated tree through enough stages to match the registers that drive and take the pins it
+# clocks. Read clocks aim one stage earlier, for the read path and read side hold. Write clocks
+# stay with the bank registers, because the write port ends the one-cycle bypass loop.
+set mem_root [[[$block findInst u_gate_mem.u_cell] findITerm GCLK] getNet]
+set mem_nets [buffered_clock_nets $mem_root]
+
+set ::pdv_macro_buffers 0
+set taps [tap_arrivals $mem_nets]
+set macro_pins {}
+foreach pin [macro_clock_pins $block] {
+    if {[$pin getNet] ne "NULL"} {
+        continue
+    }
+    set macro [$pin getInst]
+    set name [[$pin getMTerm] getName]
+    set registers [neighbour_registers $macro [dict get {rclk r* wclk w* clk *} $name]]
+    if {![llength $registers]} {
+        error "no registers beside [pin_name $pin]"
+    }
+    set target [mean [lmap register $registers {clock_arrival $register}]]
+    if {$name eq "rclk"} {
+        set target [expr {$target - $stage}]
+    }
+
+    set macro_box [$macro getBBox]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [expr {round(1.5 * $dbu)}]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set x [expr {[$macro_box xMin] - $gap - [$clock_buffer getWidth]}]
+    } else {
+        set x [expr {[$macro_box xMax] + $gap}]
+    }
+
+    set choice [choose_tap $taps $target $stage [expr {2 * $stage}] $x $y]
+    drive_macro_clock $pin {*}$choice $x $y
+    lappend macro_pins [list $pin $target $x $y $choice]
+}
+
+# The buffer on a macro pin is slower than a chain stage and each new load moves the taps, so
+# the taps are chosen again from the delays seen.
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set taps [tap_arrivals $mem_nets]
+    set changed 0
+    foreach index [lsearch -all $macro_pins *] {
+        lassign [lindex $macro_pins $index] pin target x y choice
+        lassign $choice tap stages
+        set delay [expr {[clock_arrival $pin] - [clock_arrival [driver_pin $tap]] - $stages * $stage}]
+        set better [choose_tap $taps $target $stage $delay $x $y]
+        if {$better ne $choice} {
+            undrive_macro_clock $pin
+            drive_macro_clock $pin {*}$better $x $y
+            lset macro_pins $index 4 $better
+            incr changed
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+estimate_parasitics -placement
+foreach entry $macro_pins {
+    lassign $entry pin target
+    puts [format "%-48s %6.1f ps for %6.1f ps" [pin_name $pin] [clock_arrival $pin] $target]
+}
+detailed_placement
+
+# trunk rule on every tree net above the leaves
+set roots [list [[$block findBTerm clk] getNet] $mem_root [[[$block findInst u_gate_front.u_cell] findITerm GCLK] getNet]]
+set trunk_rule [$block findNonDefaultRule pdv_trunk]
+set trunk 0
+foreach root $roots {
+    foreach net [buffered_clock_nets $root] {
+        set leaf 0
+        foreach load [$net getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load getIoType] eq "INPUT" && ([$master isBlock] || [string match SDF* [$master getName]])} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf} {
+            $net setNonDefaultRule $trunk_rule
+            incr trunk
+        }
+    }
+}
+puts "trunk rule on $trunk clock nets"
+
+# timing with the tree, port budgets from the mean arrival
+set ::clock_tree_built 1
+source $::env(PDV_FUNC_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+limit_fast_vt $block $::env(PDV_SLVT_SHARE)
+pdv_stage_report $block $::env(REPORTS_DIR)/4_pdv_cts.rpt cts

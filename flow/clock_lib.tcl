@@ -1,0 +1,333 @@
+proc macro_clock_pins {block} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {rclk wclk clk}} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The cells that drive a clock pin, from the pin up to the clock port
+proc clock_path {clock_pin} {
+    set path {}
+    set net [$clock_pin getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [driver_pin $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        lappend path $inst
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $path
+}
+
+proc clock_port {clock_pin} {
+    set net [$clock_pin getNet]
+    set path [clock_path $clock_pin]
+    if {[llength $path]} {
+        set last [lindex $path end]
+        set input [$last findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$last findITerm A]
+        }
+        set net [$input getNet]
+    }
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    return ""
+}
+
+# front or mem behind a root gate, free for the core clock port, the name of any other clock
+# port, or none
+proc clock_subtree {clock_pin} {
+    set port [clock_port $clock_pin]
+    if {$port eq ""} {
+        return none
+    }
+    foreach inst [clock_path $clock_pin] {
+        switch -glob [$inst getName] {
+            u_gate_front* {
+                return front
+            }
+            u_gate_mem* {
+                return mem
+            }
+        }
+    }
+    return [expr {$port eq "clk" ? "free" : $port}]
+}
+
+proc is_leaf_gated {clock_pin} {
+    foreach inst [clock_path $clock_pin] {
+        if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_gate_* [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# latest rising arrival over the loaded corners, in ps
+proc clock_arrival {iterm} {
+    return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+# register clock pins of the core clock by group: front, mem, free (behind a leaf gate) and
+# free_direct
+proc register_groups {block} {
+    set groups [dict create front {} mem {} free {} free_direct {}]
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [$inst findITerm CLK]
+        set subtree [clock_subtree $pin]
+        if {$subtree eq "free" && ![is_leaf_gated $pin]} {
+            set subtree free_direct
+        }
+        if {[dict exists $groups $subtree]} {
+            dict lappend groups $subtree $pin
+        }
+    }
+    return $groups
+}
+
+# Registers within a few gates of the given macro pins: in the fan-in of its inputs and the
+# fan-out of its outputs
+proc neighbour_registers {macro pin_pattern {depth 6}} {
+    set registers {}
+    foreach iterm [$macro getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[$iterm getSigType] ne "SIGNAL" || $name in {rclk wclk clk} || ![string match $pin_pattern $name]} {
+            continue
+        }
+        set nets [list [$iterm getNet]]
+        set forward [expr {[$iterm getIoType] eq "OUTPUT"}]
+        for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+            set next {}
+            foreach net $nets {
+                if {$net eq "NULL"} {
+                    continue
+                }
+                set cells {}
+                if {$forward} {
+                    foreach load [$net getITerms] {
+                        if {[$load getIoType] eq "INPUT"} {
+                            lappend cells [$load getInst]
+                        }
+                    }
+                } else {
+                    set driver [driver_pin $net]
+                    if {$driver ne ""} {
+                        lappend cells [$driver getInst]
+                    }
+                }
+                foreach inst $cells {
+                    set master [$inst getMaster]
+                    if {[$master isBlock]} {
+                        continue
+                    }
+                    if {[string match SDF* [$master getName]]} {
+                        lappend registers [$inst findITerm CLK]
+                        continue
+                    }
+                    foreach pin [$inst getITerms] {
+                        if {[$pin getSigType] eq "SIGNAL" && [$pin getIoType] eq [expr {$forward ? "OUTPUT" : "INPUT"}]} {
+                            lappend next [$pin getNet]
+                        }
+                    }
+                }
+            }
+            set nets [lsort -unique $next]
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# clock nets below a root net, through buffers only
+proc buffered_clock_nets {root} {
+    set nets [list $root]
+    set found {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lappend found $net
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[$load getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# runs of buffers in the ungated tree whose input nets feed nothing else
+proc free_chains {port_net} {
+    set stages {}
+    foreach net [buffered_clock_nets $port_net] {
+        set single [expr {$net eq $port_net || [llength [$net getITerms]] == 2}]
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[$load getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]] && $single} {
+                lappend stages $inst
+            }
+        }
+    }
+    set chains {}
+    foreach inst $stages {
+        set driver [driver_pin [[$inst findITerm A] getNet]]
+        if {$driver ne "" && [$driver getInst] in $stages} {
+            continue
+        }
+        set chain [list $inst]
+        while 1 {
+            set next {}
+            foreach load [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+                if {[$load getInst] ne [lindex $chain end] && [$load getInst] in $stages} {
+                    lappend next [$load getInst]
+                }
+            }
+            if {[llength $next] != 1} {
+                break
+            }
+            lappend chain [lindex $next 0]
+        }
+        if {[llength $chain] > 1} {
+            lappend chains $chain
+        }
+    }
+    return $chains
+}
+
+proc chain_stage {chain} {
+    set first [clock_arrival [[lindex $chain 0] findITerm Y]]
+    set last [clock_arrival [[lindex $chain end] findITerm Y]]
+    return [expr {($last - $first) / ([llength $chain] - 1)}]
+}
+
+# Takes a buffer out of its chain, its loads going to its input net
+proc remove_stage {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Puts a copy of the first buffer of a chain in front of it
+proc add_stage {first name} {
+    set block [ord::get_db_block]
+    set input [$first findITerm A]
+    set upstream [$input getNet]
+    set buffer [odb::dbInst_create $block [$first getMaster] clkbuf_$name]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    $buffer setLocation {*}[$first getLocation]
+    $buffer setPlacementStatus PLACED
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    return $buffer
+}
+
+proc tap_arrivals {nets} {
+    set taps {}
+    foreach net $nets {
+        set driver [driver_pin $net]
+        lassign [[$driver getInst] getLocation] x y
+        lappend taps [list $net [clock_arrival $driver] $x $y]
+    }
+    return $taps
+}
+
+# tap and stage count whose arrival comes nearest the target, at 0.5 ps per um of distance
+proc choose_tap {taps target stage delay x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best ""
+    foreach tap $taps {
+        lassign $tap net arrival tap_x tap_y
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        for {set stages 0} {$stages <= 4} {incr stages} {
+            set cost [expr {abs($arrival + $stages * $stage + $delay - $target) + 0.5 * $distance}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $net $stages]
+            }
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+proc drive_macro_clock {pin tap stages x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set net $tap
+    for {set index 0} {$index <= $stages} {incr index} {
+        set name clkbuf_macro_[incr ::pdv_macro_buffers]
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+    }
+    $pin connect $net
+}
+
+proc undrive_macro_clock {pin} {
+    set net [$pin getNet]
+    $pin disconnect
+    while {$net ne "NULL"} {
+        set driver [driver_pin $net]
+        if {$driver eq "" || ![string match clkbuf_macro_* [[$driver getInst] getName]]} {
+            break
+        }
+        set buffer [$driver getInst]
+        set input [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}

@@ -1,0 +1,45 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+
+set view $::env(PDV_VIEW)
+set views $::env(PDV_VIEWS)
+set results $::env(RESULTS_DIR)
+
+# Sign-off's view of the modes: scan_en held by case analysis, not left free as in the flow.
+unset -nocomplain ::env(PDV_SCAN_EN_FREE)
+
+# Liberty of one corner only. With several corners loaded, a timing model takes the slow
+# corner's clock to output at the fast one too, which hides hold misses in the parent.
+set corner_libs {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES func WC_NLDM_LIB_FILES shift WC_NLDM_LIB_FILES}
+foreach file [concat $::env([dict get $corner_libs $view]) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $file
+}
+read_db $results/6_final.odb
+read_spef $results/6_final.spef
+set ::clock_tree_built 1
+
+switch $view {
+    ss - tt - ff {
+        # The timing model counts the clock port's driving cell into every arc, so the views
+        # are written from the functional constraints without set_driving_cell.
+        set source [open $::env(PDV_FUNC_SDC)]
+        set lines [split [read $source] \n]
+        close $source
+        set sdc $::env(OBJECTS_DIR)/pdv_func_views.sdc
+        set out [open $sdc w]
+        puts $out [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
+        close $out
+        read_sdc $sdc
+        write_timing_model -library_name pdv_$view -cell_name pdv $views/pdv_$view.lib
+    }
+    func {
+        read_sdc $::env(PDV_FUNC_SDC)
+        write_sdc -no_timestamp $views/pdv_func.sdc
+        write_abstract_lef -bloat_occupied_layers $views/pdv.lef
+        write_verilog -remove_cells [find_physical_only_masters] $views/pdv.v
+    }
+    shift {
+        read_sdc $::env(PDV_SHIFT_SDC)
+        write_sdc -no_timestamp $views/pdv_shift.sdc
+    }
+}
