@@ -2,7 +2,7 @@ SIGNOFF_CONFIG = signoff/pdv.toml
 SIGNOFF_JOBS = 4
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-.PHONY: all test ci early cases signoff clean
+.PHONY: all test ci early cases signoff picture clean
 
 all: final
 
@@ -26,6 +26,10 @@ cases:
 
 signoff: final
 	$(SIGNOFF) --out build/signoff/pdv
+
+# README picture from the flow's final image of the routed block
+picture:
+	convert $(FLOW_REPORTS)/final_all.webp.png -resize 560x -strip -colors 64 PNG8:doc/images/pdv_routed.png
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every flow run that decided something is listed here, failed ones too. Timing is at the SS corner with 5% derates and 30 ps setup uncertainty. Placement runs use ideal clocks and placement parasitics. A record of each run follows the table.
+Every flow run that decided something is listed here, failed ones too. Timing is at the SS corner with 5% derates and 30 ps setup uncertainty, and hold at FF with 8 ps. Placement runs use ideal clocks and placement parasitics. Routed runs give the figures of the whole ``signoff`` run, with parasitics that it extracts itself. A record of each run follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +33,15 @@ Every flow run that decided something is listed here, failed ones too. Timing is
      - not routed
      - not routed
      - 7,735
+   * - route-1
+     - before ``3085496``
+     - GDS, whole sign-off run
+     - +2.6
+     - 0
+     - +0.014 (FF)
+     - 0
+     - 0
+     - 8,719
 
 place-1: scan outputs timed as functional outputs
 -------------------------------------------------
@@ -73,3 +82,48 @@ With the scan ports constrained as above, the design placed with no failing endp
      - +76.4
 
 The worst path is the skid buffer's load select, about 12 gate levels from ``tile_open`` and the group split, fanning out to about 270 data flops. It also crosses from the gated front subtree to the free clock, so clock skew after the tree will eat into it. Band densities after placement are 0.40 (west), 0.46 (banks), 0.27 (compare) and 0.31 (east), because no fence holds cells in their band. The SLVT share is 0% because synthesis maps to LVT only. Not run: clock tree, routing, hold.
+
+route-1: first pass to GDS and the first whole sign-off run
+-----------------------------------------------------------
+
+The placed design of place-2 went through the project's clock tree script, timing repair at both corners, global and detailed routing on M2 to M7, fill and the final report. The root clock gates were placed beside the clock root and the ten macro clock pins were hung on the memory subtree after the tree, as the specification asks. The stages took 4.7 minutes (tree), 6.0 (global route), 18.8 (detailed route) and 5.7 (final report) on 8 threads. Global route ended with no overflow (M2 36.6% used, M3 25.4%), and detailed route with no violation.
+
+The whole ``signoff`` run took about 20 minutes with 6 cores. Every check passed except three, and ``record``, which needs a recorded run.
+
+::
+
+   ir           drop/VDD fail 2.3003 % (at most 2), 16.1 mV at gen_bank[3].u_bank/u_buffer0.u_macro (103.756, 119.76)
+   electrical   slew/func/SS fail 67 pins over; worst gen_bank[0].u_bank/add_sum[11]$_DFFE_PP_/SE 0.3711 ns (at most 0.32)
+   electrical   port_buffers fail 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, ``func``, SS / TT / FF
+     - +2.6 / +179.3 / +245.1 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +25.3 / +9.0 / +0.014 ps
+   * - setup slack, ``shift``, SS
+     - +411.3 ps
+   * - ``clk`` insertion at SS, min / mean / max
+     - 267.6 / 304.7 / 335.1 ps, skew 67.5 ps
+   * - port-flop skew (sign-off figure)
+     - 28.1 ps
+   * - placed cells, cell area, utilization
+     - 65,384, 8,719 um2, 50.8%
+   * - SLVT share
+     - 0.4% (271 cells)
+   * - power on the workload's streaming window
+     - 91.0 mW, of which 67.8 mW in macros
+   * - IR drop on VDD
+     - 2.30%
+   * - DRC and LVS
+     - no violation
+   * - idle-power ratio (own check, standard cells at TT)
+     - 0.049 (1.12 mW idle, 23.13 mW full load)
+
+The drop peaks at the coverage macro of bank 3 in buffer 0. Its cause has not been analyzed yet. The grid is built at the floorplan stage, so a change to it needs a new run from the floorplan. The slew misses are scan-enable pins of bank pipeline flops on the ``scan_en`` net. The scan outputs had no port buffer because the ports were buffered while ``scan_out`` was still tied low. The stitching now puts a buffer at each scan output, and the flow constraints drop the setup check from ``scan_en``, which only changes while the clocks are stopped. Neither change has been through sign-off yet.
+
+The project's clock check found 51.5 ps of skew between the front and free subtrees of ``clk`` (hold paths at SS) against the specification's 40 ps budget. Those paths all meet setup (25.1 ps worst) and hold. This stands in the pending list.

@@ -2,38 +2,43 @@
 
 Mazama-PDV is the pattern-data verifier of a mask writer's data-path ASIC. It takes a copy of one write channel's shot stream, renders every shot into 32 x 32 coverage tiles of 1,024 nm pixels in eight SRAM banks, compares each finished tile with a reference map held in two more SRAMs, checks each field's shot count and CRC sum against its trailer, and reports one result record per tile and per field. It is an ASAP7 hard macro of about 55,000 cells and ten SRAM macros, built for 1.0 GHz at SS (0.63 V, 100 C) with 5% OCV. The ASIC carries two copies, one per write channel.
 
-![Placed design](doc/images/pdv_placement.png)
+![Routed design](doc/images/pdv_routed.png)
 
-Run place-2 (commit `bcc25c1`), 206 x 139 um die, drawn by `scripts/layout_picture.py` from the placed database. West to east: shot intake (orange), checksum (pink), four coverage engines (light blue), scatter-combine (green), coverage buffer 0 (four macros), bank pipelines (yellow), coverage buffer 1, compare (red), reference path (dark blue cells), the two reference macros and control with APB (grey).
+Run route-1, 206 x 139 um die, from the flow's final image of the routed block (`make picture`). The shot intake, checksum and engines fill the west half, the two columns of coverage macros with the bank pipelines between them sit in the middle, then the compare, the two reference macros (the large block) and the control at the east edge. The M8 and M9 power straps cross the whole block.
 
-**The design is not signed off.** It has been placed, not yet routed, so no `signoff` run has judged timing, layout, power or the decks.
+**The design is not signed off.** The first whole `signoff` run (route-1) passed every check but three: static IR drop (2.30% against 2%), slew on the scan-enable pins of 67 flops, and the missing buffers at the 16 scan outputs. They stand in `signoff/pending` with the project's own clock-skew miss.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 2.5 shots per cycle | 2.977 | bench, `+test=workload`, commit `b853992` |
-| Peak throughput | 4 shots per cycle | 4.000 | bench, `+test=peak`, commit `b853992` |
-| Result latency, `res_ready` high | at most 96 cycles | 89 (worst over all runs), 82 in the workload | bench, all runs, commit `b853992` |
-| Core clock, setup at SS | 1.0 GHz | WNS 0 ps after placement, ideal clocks | place-2, commit `bcc25c1` |
-| Hold at SS and FF | no violation | not run | |
-| Size | about 50,000 cells | 55,597 with the ten macros at synthesis, 54,328 standard cells placed | place-2 |
-| Outline | 1.5:1, long side east-west | 202.12 x 134.73 um core | place-2 |
-| Starting utilization | 47% | 46.99% after the scan-flop swap | place-2 |
-| SLVT share | at most 32% of cells | 0% after placement | place-2 |
-| Static IR drop | at most 2% per rail | not run | |
-| Idle power | at most 15% of full load | not run | |
-| Coverage of lines and branches | 90% | passed | `signoff --only coverage`, commit `b853992` |
-| Mutants | 26 of 30, 14 of 20 in control | passed, with 6 survivors being answered | `signoff --only mutants`, commit `b853992` |
+| Sustained throughput | at least 2.5 shots per cycle | 2.977 | route-1 sign-off, bench `+test=workload` |
+| Peak throughput | 4 shots per cycle | 4.000 | route-1 sign-off, bench `+test=peak` |
+| Result latency, `res_ready` high | at most 96 cycles | 89 (worst over all runs), 82 in the workload | route-1 sign-off, bench |
+| Setup at 1.0 GHz, SS, 5% OCV, 30 ps | no violation | +2.6 ps (`func`), +411 ps (`shift`) | route-1 sign-off |
+| Hold at SS, TT and FF, 8 ps | no violation | +25.3, +9.0, +0.014 ps | route-1 sign-off |
+| Size | about 50,000 cells | 55,587 standard cells at synthesis, 65,384 placed after the tree and repair | route-1 sign-off |
+| Outline | 1.5:1, long side east-west | 202.12 x 134.73 um core, 206.44 x 139.05 um die | route-1 sign-off |
+| Starting utilization | 47% | 46.99% after the scan-flop swap (50.8% routed) | place-2, route-1 |
+| SLVT share | at most 32% of cells | 0.4% (271 cells) | route-1, `make check-vt` |
+| Static IR drop | at most 2% per rail | 2.30% on VDD, **missed** | route-1 sign-off |
+| Idle power, standard cells at TT | at most 15% of full load | 4.9% (1.12 mW idle, 23.13 mW streaming) | route-1, `make idle-power` |
+| Skew between gated subtrees | 40 ps (specification budget) | 51.5 ps, **missed**, paths still meet timing | route-1, `make check-clocks` |
+| Port-flop skew | within 50 ps of the mean | 28.1 ps | route-1 sign-off |
+| DRC, LVS | no error beyond a stock ASAP7 block's | none | route-1 sign-off |
+| Coverage of lines and branches | 90% | 100%, 100% | route-1 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 93%, 90% | route-1 sign-off |
 | Scan | 16 chains, 15 on `clk`, 1 on `pclk` | 15 chains of 490 or 491 flops and one of 110, shift check passes | place-2, `make scan-check` |
 
-The locked limits give a planned size of 100,000 cells, twice the requirements' estimate of 50,000. The design is counted against 50,000 here, and is 11% over it with all four coverage engines.
+Route-1 ran on the flow scripts just before commit `3085496` and the RTL of commit `087d7d0`. That commit then added port buffers on the scan outputs and dropped the setup check from `scan_en` in flow sessions, which have not yet been through a whole run.
+
+The locked limits give a planned size of 100,000 cells, twice the requirements' estimate of 50,000. The design is counted against 50,000 here, and is 11% over it at synthesis with all four coverage engines.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the reference model, the RTL of every unit at full size, the self-checking testbench with ten runs, coverage and mutants in CI, the constraints of both modes, the flow through placement with the project's own synthesis, floorplan, macro, pin, power grid and scan scripts, the floorplan target check, the four-state reset check and the scan shift check, each shown failing on a bad input (`make check-floorplan-bad`, `make xcheck-bad`, `make scan-check-bad`).
+Closed: the specification and interface (doc/), the reference model, the RTL of every unit at full size, the self-checking testbench with ten runs, coverage and mutants in CI, the constraints of both modes, the flow to GDS with the project's own synthesis, floorplan, macro, pin, power grid, scan, clock tree, routing and finishing scripts, and the project's own checks, each shown failing on a bad input: floorplan and scan targets (`make check-floorplan-bad`), four-state reset (`make xcheck-bad`), scan shift (`make scan-check-bad`), idle power, Vt mix and clocks (`make idle-power-bad`, `check-vt-bad`, `check-clocks-bad`).
 
-Open: clock tree, routing and finishing, the hand-off views, the first whole `signoff` run and its pending list, the idle-power and IR-drop figures, six mutant survivors, and one case of the design review (S2) that the testbench does not yet reach directly. The runs are recorded in `runs/README.rst`, the review findings in `doc/design_review.rst`.
+Open, with their figures in `signoff/pending`: the IR drop, the slew on the scan-enable net, the scan output buffers (fixed in the flow, not yet through sign-off), the skew between gated subtrees, and the recorded figures of a whole run (`runs/signoff.csv`). Also open: the hand-off views (`make views` exists and has not been checked against its run), RTL freeze, and four mutant survivors that no port-visible test can reach: a write-mask bit stuck at 1 (the bank rewrites unchanged lanes with their own value), the memory clock inverted (results arrive one cycle earlier, within the latency bound), the scatter-combine's bank 2 mask register never loading (visible only from a zero start, which the mutant runs do not use) and the memory gate's hold counter stuck (power only). The runs are recorded in `runs/README.rst`, the review findings in `doc/design_review.rst`.
 
 ## Use
 
