@@ -80,11 +80,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PDV_FLOW)/clock_finish.tcl
 
-# Timing repair, margins in ps. Extraction after routing reads slews on long nets up to a fifth
-# above the global route estimate, so slew and capacitance are repaired with that margin.
-export HOLD_SLACK_MARGIN = 15
+# Timing repair, margins in ps. Extraction after routing took up to 15 ps of hold from the shift
+# paths, and read slews on the long scan_en nets up to a quarter above the global route
+# estimate, so both are repaired with that much to spare.
+export HOLD_SLACK_MARGIN = 22
 export SETUP_SLACK_MARGIN = 10
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export PDV_SLVT_SHARE = 0.32
 
