@@ -384,3 +384,8 @@ Measured
 --------
 
 The measured throughput and latency figures are given in the README with the run that made them.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state in which all ten testbench runs cover every line and branch and the first routed netlist was proved equal to it. The README names the commit. A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its commit.

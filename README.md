@@ -34,11 +34,15 @@ Route-1 ran on the flow scripts just before commit `3085496` and the RTL of comm
 
 The locked limits give a planned size of 100,000 cells, twice the requirements' estimate of 50,000. The design is counted against 50,000 here, and is 11% over it at synthesis with all four coverage engines.
 
+## RTL freeze
+
+The RTL is frozen as of commit `b853992`, the last commit that changed `rtl/`. Coverage of lines and branches is 100% over the ten runs, and the whole sign-off run route-1 proved the routed netlist equal to this RTL. From here on, a change to `rtl/` names in its commit the report, review finding or failing test that calls for it.
+
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the reference model, the RTL of every unit at full size, the self-checking testbench with ten runs, coverage and mutants in CI, the constraints of both modes, the flow to GDS with the project's own synthesis, floorplan, macro, pin, power grid, scan, clock tree, routing and finishing scripts, and the project's own checks, each shown failing on a bad input: floorplan and scan targets (`make check-floorplan-bad`), four-state reset (`make xcheck-bad`), scan shift (`make scan-check-bad`), idle power, Vt mix and clocks (`make idle-power-bad`, `check-vt-bad`, `check-clocks-bad`).
 
-Open, with their figures in `signoff/pending`: the IR drop, the slew on the scan-enable net, the scan output buffers (fixed in the flow, not yet through sign-off), the skew between gated subtrees, and the recorded figures of a whole run (`runs/signoff.csv`). Also open: the hand-off views (`make views` exists and has not been checked against its run), RTL freeze, and four mutant survivors that no port-visible test can reach: a write-mask bit stuck at 1 (the bank rewrites unchanged lanes with their own value), the memory clock inverted (results arrive one cycle earlier, within the latency bound), the scatter-combine's bank 2 mask register never loading (visible only from a zero start, which the mutant runs do not use) and the memory gate's hold counter stuck (power only). The runs are recorded in `runs/README.rst`, the review findings in `doc/design_review.rst`.
+Open, with their figures in `signoff/pending`: the IR drop, the slew on the scan-enable net, the scan output buffers (fixed in the flow, not yet through sign-off), the skew between gated subtrees, and the recorded figures of a whole run (`runs/signoff.csv`). Also open: the hand-off views (`make views` exists and has not been checked against its run), and four mutant survivors that no port-visible test can reach: a write-mask bit stuck at 1 (the bank rewrites unchanged lanes with their own value), the memory clock inverted (results arrive one cycle earlier, within the latency bound), the scatter-combine's bank 2 mask register never loading (visible only from a zero start, which the mutant runs do not use) and the memory gate's hold counter stuck (power only). The runs are recorded in `runs/README.rst`, the review findings in `doc/design_review.rst`.
 
 ## Use
 
