@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan in the specification was reviewed before design work began by reviewers who had only the requirements and the plan, and who tried to break it with concrete cases worked step by step. Every finding was fixed in the plan. Rows R1 to R11 come from that review and rows S1 to S5 from a second review of the fixed plan. Bench runs are runs of the testbench ``tb/pdv_tb.sv``, and "(planned)" marks a run or check that has not passed yet.
+The plan in the specification was reviewed before design work began by reviewers who had only the requirements and the plan, and who tried to break it with concrete cases worked step by step. Every finding was fixed in the plan. Rows R1 to R11 come from that review and rows S1 to S5 from a second review of the fixed plan. Bench runs are runs of the testbench ``tb/pdv_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ The plan in the specification was reviewed before design work began by reviewers
      - The coverage macros were on the bank subtree while the compare drives and captures them. For the last tile before the idle stretch the bank gate closed after about 15 of 64 compare reads, and the rest of the tile was never read or cleared.
      - high
      - Two root gates. The memory gate feeds every macro and every flop that drives or captures one, and stays open while a compare pass runs. Paths between subtrees have a 40 ps skew budget.
-     - ``+test=workload``, placed timing report (planned)
+     - ``+test=workload``, paths between subtrees in the placed timing report (run place-2) and the routed sign-off run (route-1), where the skew reached 51.5 ps against the 40 ps budget with every path met, listed as open
    * - R6
      - A core reset after 70 of a tile's 128 reference beats makes the block pair beats 70 to 127 of that tile with beats 0 to 69 of the next, and every later tile fails.
      - high
@@ -56,17 +56,17 @@ The plan in the specification was reviewed before design work began by reviewers
      - The west band from 0 to 60 um (7,920 um2) held about 34,000 of the 50,000 cells, a starting density of 63% against 18% elsewhere, which scan and repair raise to 76 to 87%.
      - high
      - Band edges follow each unit's synthesized area for an even starting density. The west band is 85 um wide at the present estimate.
-     - ``scripts/check_floorplan`` (planned)
+     - ``scripts/check_floorplan``, in CI
    * - R10
      - Swapping about 7,000 flops from DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2) adds about 510 um2, so a core sized for 47% before the swap starts at 49 to 50%.
      - medium
      - Starting utilization counts the cell area after the scan swap, which gives a core of about 202 x 135 um.
-     - ``scripts/check_floorplan`` (planned)
+     - ``scripts/check_floorplan``, in CI
    * - R11
      - The coverage write port ends the one-cycle loop, which has about 805 ps at SS. An early macro clock tap of about 86 ps at SS, set for 50 ps of hold at FF, leaves about 720 ps.
      - medium
      - Only ``rclk`` may be tapped early. The write clocks stay with the bank flops, write-side hold is fixed with buffers in the channel, and the loop budget is about 765 ps of logic and wire.
-     - placed timing report (planned)
+     - bypass loop and macro paths in the placed timing report (run place-2), hold at every macro input at FF in the routed sign-off run (route-1)
    * - S1
      - ``res_ready`` is low, so a tile end waits in the skid buffer for a credit while the front end is empty. Both root gates close after 16 cycles, and when the credit frees, the record is released into stopped engines.
      - high
@@ -86,7 +86,7 @@ The plan in the specification was reviewed before design work began by reviewers
      - Through the idle stretch both reference buffers are full and the next reference word waits with ``ref_valid`` high. Counted as a word in the units, it keeps the memory gate open for the whole stretch, and the idle-power limit is missed.
      - high
      - Reference words stalled because both reference buffers are full, and ``ref_valid`` then, do not enable the memory gate.
-     - ``+test=workload``, whose idle stretch holds a prefetched reference state, for function; the idle-power ratio on the final netlist (planned)
+     - ``+test=workload``, whose idle stretch holds a prefetched reference state, for function, and the idle-power ratio on the routed netlist (4.9%, run route-1)
    * - S5
      - Every shot of a tile carries the index of another tile. Each shot is checked only against the first, so none is flagged and the tile passes.
      - high
