@@ -2,7 +2,7 @@ SIGNOFF_CONFIG = signoff/pdv.toml
 SIGNOFF_JOBS = 4
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-.PHONY: all test ci early cases signoff picture clean
+.PHONY: all test ci early cases signoff own-checks scan-check-final xcheck-final picture clean
 
 all: final
 
@@ -24,8 +24,19 @@ ci: test place early check-floorplan check-floorplan-bad
 cases:
 	python3 tests/gen_cases.py
 
+# the whole sign-off run, then every own check on the final database
+FINAL_NETLIST = $(CURDIR)/build/scan/pdv_final.v
+
 signoff: final
-	$(SIGNOFF) --out build/signoff/pdv
+	$(SIGNOFF) --out build/signoff/pdv; status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
+
+own-checks: check-floorplan scan-check-final xcheck-final idle-power check-vt check-clocks
+
+scan-check-final:
+	$(MAKE) scan-check NETLIST=$(FINAL_NETLIST) DB=$(FLOW_RESULTS)/6_final.odb
+
+xcheck-final: scan-check-final
+	$(MAKE) xcheck-netlist NETLIST=$(FINAL_NETLIST)
 
 # README picture from the flow's final image of the routed block
 picture:
