@@ -123,6 +123,10 @@ The whole ``signoff`` run took about 20 minutes with 6 cores. Every check passed
      - no violation
    * - idle-power ratio (own check, standard cells at TT)
      - 0.049 (1.12 mW idle, 23.13 mW full load)
+   * - scan shift through all 16 chains of the final netlist (own check)
+     - pass, 7,472 flops
+   * - four-state reset check on the final netlist (own check)
+     - pass
 
 The drop peaks at the coverage macro of bank 3 in buffer 0. Its cause has not been analyzed yet. The grid is built at the floorplan stage, so a change to it needs a new run from the floorplan. The slew misses are scan-enable pins of bank pipeline flops on the ``scan_en`` net. The scan outputs had no port buffer because the ports were buffered while ``scan_out`` was still tied low. The stitching now puts a buffer at each scan output, and the flow constraints drop the setup check from ``scan_en``, which only changes while the clocks are stopped. Neither change has been through sign-off yet.
 

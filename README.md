@@ -28,7 +28,8 @@ Run route-1, 206 x 139 um die, from the flow's final image of the routed block (
 | DRC, LVS | no error beyond a stock ASAP7 block's | none | route-1 sign-off |
 | Coverage of lines and branches | 90% | 100%, 100% | route-1 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 93%, 90% | route-1 sign-off |
-| Scan | 16 chains, 15 on `clk`, 1 on `pclk` | 15 chains of 490 or 491 flops and one of 110, shift check passes | place-2, `make scan-check` |
+| Scan | 16 chains, 15 on `clk`, 1 on `pclk` | 15 chains of 490 or 491 flops and one of 110, shift check passes on the final netlist | route-1, `make scan-check-final` |
+| Control outputs known after reset (four-state) | no X | none in 1,308 `clk` and 128 `pclk` samples, RTL and final netlist | route-1, `make xcheck`, `make xcheck-final` |
 
 Route-1 ran on the flow scripts just before commit `3085496` and the RTL of commit `087d7d0`. That commit then added port buffers on the scan outputs and dropped the setup check from `scan_en` in flow sessions, which have not yet been through a whole run.
 
