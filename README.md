@@ -31,7 +31,7 @@ Run route-1, 206 x 139 um die, from the flow's final image of the routed block (
 | Scan | 16 chains, 15 on `clk`, 1 on `pclk` | 15 chains of 490 or 491 flops and one of 110, shift check passes on the final netlist | route-1, `make scan-check-final` |
 | Control outputs known after reset (four-state) | no X | none in 1,308 `clk` and 128 `pclk` samples, RTL and final netlist | route-1, `make xcheck`, `make xcheck-final` |
 
-Route-1 ran on the flow scripts just before commit `3085496` and the RTL of commit `087d7d0`. That commit then added port buffers on the scan outputs and dropped the setup check from `scan_en` in flow sessions, which have not yet been through a whole run.
+Route-1 ran on the flow scripts just before commit `3085496` and the RTL of commit `087d7d0`. Later commits added port buffers on the scan outputs, dropped the setup check from `scan_en` in flow sessions, put the M8 and M9 power straps at half their former pitch for the IR drop, and widened the hold and slew margins of repair. CI has taken these through placement. None has been through routing and sign-off yet, so the figures above are those of route-1.
 
 The locked limits give a planned size of 100,000 cells, twice the requirements' estimate of 50,000. The design is counted against 50,000 here, and is 11% over it at synthesis with all four coverage engines.
 
