@@ -81,6 +81,10 @@ With the scan ports constrained as above, the design placed with no failing endp
    * - between gated subtrees and the free clock, worst (checksum to intake)
      - +76.4
 
+.. image:: ../doc/images/pdv_placement.png
+
+The picture is drawn by ``scripts/layout_picture.py`` from the placed database, one colour a unit: intake orange, checksum pink, engines light blue, scatter-combine green, bank pipelines yellow, compare red, reference path dark blue, control grey, macros navy.
+
 The worst path is the skid buffer's load select, about 12 gate levels from ``tile_open`` and the group split, fanning out to about 270 data flops. It also crosses from the gated front subtree to the free clock, so clock skew after the tree will eat into it. Band densities after placement are 0.40 (west), 0.46 (banks), 0.27 (compare) and 0.31 (east), because no fence holds cells in their band. The SLVT share is 0% because synthesis maps to LVT only. Not run: clock tree, routing, hold.
 
 route-1: first pass to GDS and the first whole sign-off run
