@@ -171,7 +171,9 @@ puts "trunk rule on $trunk clock nets"
 set ::clock_tree_built 1
 source $::env(PDV_FUNC_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+
+# Hold on the shift paths of 7,472 scan flops takes more buffers than the repair allows by default.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 

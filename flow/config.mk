@@ -83,7 +83,7 @@ export POST_CTS_TCL = $(PDV_FLOW)/clock_finish.tcl
 # Timing repair, margins in ps. Extraction after routing took up to 15 ps of hold from the shift
 # paths, and read slews on the long scan_en nets up to a quarter above the global route
 # estimate, so both are repaired with that much to spare.
-export HOLD_SLACK_MARGIN = 22
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
@@ -100,6 +100,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PDV_FLOW)/route_prepare.tcl
 export PDV_LAYER_ADJUSTMENT = M2 0.4 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 export POST_GLOBAL_ROUTE_TCL = $(PDV_FLOW)/route_checks.tcl
 export PDV_GRT_WNS_LIMIT = -30
+
+# Clock pin slew at slow, in ps, above which a leaf clock buffer is upsized after global routing.
+# The global route estimate read 86 ps on a net that extraction put at 67 ps at slow and 61 ps at
+# typical, against the 60 ps limit at typical.
+export PDV_CLOCK_SLEW_LIMIT = 55
 
 # detailed route and fill, ASAP7 has no antenna rules
 export SKIP_ANTENNA_REPAIR = 1

@@ -115,6 +115,20 @@ set scan_en [[[lindex $orders 0 0] findITerm SE] getNet]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set order [lindex $orders $chain]
     set previous [chain_input $block [$block findBTerm "scan_in\[$chain\]"]]
+
+    # The ports were buffered before the chains existed, when scan_in drove nothing and
+    # scan_out was tied, so both get their buffers here. Hold repair on the first flop of a
+    # chain also needs a net that is not the port's own.
+    if {[llength [$previous getBTerms]]} {
+        set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+        set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        set pin_box [[lindex [[lindex [$previous getBTerms] 0] getBPins] 0] getBBox]
+        $buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - [$buffer_master getHeight]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $net
+        set previous $net
+    }
     foreach flop $order {
         [$flop findITerm SI] disconnect
         [$flop findITerm SI] connect $previous
@@ -142,8 +156,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$gate findITerm B] connect $scan_en
     [$gate findITerm Y] connect $out_net
 
-    # The ports were buffered before the chains existed, while scan_out was still tied, so a
-    # port that now switches gets its buffer here.
     if {$output eq $port} {
         set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
         set port_net [odb::dbNet_create $block "scan_out_port_$chain"]

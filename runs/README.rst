@@ -42,6 +42,15 @@ Every flow run that decided something is listed here, failed ones too. Timing is
      - 0
      - 0
      - 8,719
+   * - route-3
+     - the commit that records it
+     - GDS, whole sign-off run
+     - +31.4
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 9,053
 
 place-1: scan outputs timed as functional outputs
 -------------------------------------------------
@@ -135,3 +144,38 @@ The whole ``signoff`` run took about 20 minutes with 6 cores. Every check passed
 The drop peaks at the coverage macro of bank 3 in buffer 0. Its cause has not been analyzed yet. The grid is built at the floorplan stage, so a change to it needs a new run from the floorplan. The slew misses are scan-enable pins of bank pipeline flops on the ``scan_en`` net. The scan outputs had no port buffer because the ports were buffered while ``scan_out`` was still tied low. The stitching now puts a buffer at each scan output, and the flow constraints drop the setup check from ``scan_en``, which only changes while the clocks are stopped. Neither change has been through sign-off yet.
 
 The project's clock check found 51.5 ps of skew between the front and free subtrees of ``clk`` (hold paths at SS) against the specification's 40 ps budget. Those paths all meet setup (25.1 ps worst) and hold. This stands in the pending list.
+
+route-3: grid, scan ports and clock slew fixed
+---------------------------------------------
+
+Route-3 ran from the floorplan with the M8 and M9 straps at 10.8 um instead of 21.6 um, a buffer at every ``scan_in`` and ``scan_out`` port, a hold margin of 20 ps with a larger buffer share for hold repair after the tree, and leaf clock buffers over 55 ps of slew at SS upsized after global route. An intermediate run (route-2a) with a 22 ps hold margin stopped when hold repair reached its buffer limit (RSZ-0060) at 12,063 buffers, because chain inputs wired straight to the ``scan_in`` ports could not be delayed. Route-2 then passed IR drop, slew and port buffers but missed the clock-pin slew limit at TT (60.9 ps on 3 pins against 60), which the upsizing fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-1
+     - route-3
+   * - setup slack at SS
+     - +2.6 ps
+     - +31.4 ps
+   * - hold slack at FF
+     - +0.014 ps
+     - +8.0 ps
+   * - IR drop on VDD
+     - 2.30%
+     - 1.33%
+   * - scan-enable slew misses
+     - 67 pins
+     - none
+   * - scan outputs without a port buffer
+     - 16
+     - none
+   * - clock-pin slew at TT
+     - 50.0 ps
+     - 40.6 ps
+   * - placed cells, cell area, utilization
+     - 65,384, 8,719 um2, 50.8%
+     - 69,778, 9,053 um2, 52.0%
+
+The whole sign-off run failed only on the three pending rows that no longer had anything under them, which are now removed, and on ``record``. The project's clock check still finds 51.1 ps between the front and memory subtrees and 49.7 ps between front and free at SS, against the 40 ps budget, with every such path meeting setup and hold. The spread inside each subtree is 45 to 64 ps at SS, and the front subtree comes out about 14 ps earlier after extraction than the tree-stage estimate said. Not run on route-3: the idle-power, scan shift and four-state checks, which passed on route-1.

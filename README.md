@@ -6,7 +6,7 @@ Mazama-PDV is the pattern-data verifier of a mask writer's data-path ASIC. It ta
 
 Run route-1, 206 x 139 um die, from the flow's final image of the routed block (`make picture`). The shot intake, checksum and engines fill the west half, the two columns of coverage macros with the bank pipelines between them sit in the middle, then the compare, the two reference macros (the large block) and the control at the east edge. The M8 and M9 power straps cross the whole block.
 
-**The design is not signed off.** The first whole `signoff` run (route-1) passed every check but three: static IR drop (2.30% against 2%), slew on the scan-enable pins of 67 flops, and the missing buffers at the 16 scan outputs. They stand in `signoff/pending` with the project's own clock-skew miss.
+**The design is not signed off.** The last whole `signoff` run (route-3) passed every check but `record`, because `runs/signoff.csv` has not been written with `--record` yet. The project's own clock check also misses the 40 ps skew budget between gated subtrees. Both stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -15,23 +15,23 @@ Run route-1, 206 x 139 um die, from the flow's final image of the routed block (
 | Sustained throughput | at least 2.5 shots per cycle | 2.977 | route-1 sign-off, bench `+test=workload` |
 | Peak throughput | 4 shots per cycle | 4.000 | route-1 sign-off, bench `+test=peak` |
 | Result latency, `res_ready` high | at most 96 cycles | 89 (worst over all runs), 82 in the workload | route-1 sign-off, bench |
-| Setup at 1.0 GHz, SS, 5% OCV, 30 ps | no violation | +2.6 ps (`func`), +411 ps (`shift`) | route-1 sign-off |
-| Hold at SS, TT and FF, 8 ps | no violation | +25.3, +9.0, +0.014 ps | route-1 sign-off |
-| Size | about 50,000 cells | 55,587 standard cells at synthesis, 65,384 placed after the tree and repair | route-1 sign-off |
+| Setup at 1.0 GHz, SS, 5% OCV, 30 ps | no violation | +31.4 ps (`func`) | route-3 sign-off |
+| Hold at SS, TT and FF, 8 ps | no violation | +29.9, +19.5, +8.0 ps | route-3 sign-off |
+| Size | about 50,000 cells | 55,587 standard cells at synthesis, 69,778 placed after the tree and repair | route-3 sign-off |
 | Outline | 1.5:1, long side east-west | 202.12 x 134.73 um core, 206.44 x 139.05 um die | route-1 sign-off |
-| Starting utilization | 47% | 46.99% after the scan-flop swap (50.8% routed) | place-2, route-1 |
-| SLVT share | at most 32% of cells | 0.4% (271 cells) | route-1, `make check-vt` |
-| Static IR drop | at most 2% per rail | 2.30% on VDD, **missed** | route-1 sign-off |
+| Starting utilization | 47% | 46.99% after the scan-flop swap (52.0% routed) | place-2, route-3 |
+| SLVT share | at most 32% of cells | 0.4% (271 cells) | route-3 |
+| Static IR drop | at most 2% per rail | 1.33% on VDD (2.30% in route-1, before the M8 and M9 straps were halved in pitch) | route-3 sign-off |
 | Idle power, standard cells at TT | at most 15% of full load | 4.9% (1.12 mW idle, 23.13 mW streaming) | route-1, `make idle-power` |
-| Skew between gated subtrees | 40 ps (specification budget) | 51.5 ps, **missed**, paths still meet timing | route-1, `make check-clocks` |
-| Port-flop skew | within 50 ps of the mean | 28.1 ps | route-1 sign-off |
-| DRC, LVS | no error beyond a stock ASAP7 block's | none | route-1 sign-off |
+| Skew between gated subtrees | 40 ps (specification budget) | 51.1 ps, **missed**, paths still meet timing | route-3, `make check-clocks` |
+| Port-flop skew | within 50 ps of the mean | 31.4 ps | route-3 sign-off |
+| DRC, LVS | no error beyond a stock ASAP7 block's | none | route-3 sign-off |
 | Coverage of lines and branches | 90% | 100%, 100% | route-1 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 93%, 90% | route-1 sign-off |
 | Scan | 16 chains, 15 on `clk`, 1 on `pclk` | 15 chains of 490 or 491 flops and one of 110, shift check passes on the final netlist | route-1, `make scan-check-final` |
 | Control outputs known after reset (four-state) | no X | none in 1,308 `clk` and 128 `pclk` samples, RTL and final netlist | route-1, `make xcheck`, `make xcheck-final` |
 
-Route-1 ran on the flow scripts just before commit `3085496` and the RTL of commit `087d7d0`. Later commits added port buffers on the scan outputs, dropped the setup check from `scan_en` in flow sessions, put the M8 and M9 power straps at half their former pitch for the IR drop, and widened the hold and slew margins of repair. CI has taken these through placement. None has been through routing and sign-off yet, so the figures above are those of route-1.
+Route-3 ran on the flow scripts of the commit that adds this sentence and the RTL of commit `b853992`. The idle-power, scan shift and four-state figures are from route-1 and have not been measured again on route-3.
 
 The locked limits give a planned size of 100,000 cells, twice the requirements' estimate of 50,000. The design is counted against 50,000 here, and is 11% over it at synthesis with all four coverage engines.
 
@@ -43,7 +43,7 @@ The RTL is frozen as of commit `b853992`, the last commit that changed `rtl/`. C
 
 Closed: the specification and interface (doc/), the reference model, the RTL of every unit at full size, the self-checking testbench with ten runs, coverage and mutants in CI, the constraints of both modes, the flow to GDS with the project's own synthesis, floorplan, macro, pin, power grid, scan, clock tree, routing and finishing scripts, and the project's own checks, each shown failing on a bad input: floorplan and scan targets (`make check-floorplan-bad`), four-state reset (`make xcheck-bad`), scan shift (`make scan-check-bad`), idle power, Vt mix and clocks (`make idle-power-bad`, `check-vt-bad`, `check-clocks-bad`).
 
-Open, with their figures in `signoff/pending`: the IR drop, the slew on the scan-enable net, the scan output buffers (fixed in the flow, not yet through sign-off), the skew between gated subtrees, and the recorded figures of a whole run (`runs/signoff.csv`). Also open: the hand-off views (`make views` exists and has not been checked against its run), and four mutant survivors that no port-visible test can reach: a write-mask bit stuck at 1 (the bank rewrites unchanged lanes with their own value), the memory clock inverted (results arrive one cycle earlier, within the latency bound), the scatter-combine's bank 2 mask register never loading (visible only from a zero start, which the mutant runs do not use) and the memory gate's hold counter stuck (power only). The runs are recorded in `runs/README.rst`, the review findings in `doc/design_review.rst`.
+Open, with their figures in `signoff/pending`: the skew between gated subtrees, and the recorded figures of a whole run (`runs/signoff.csv`). Also open: the hand-off views (`make views` exists and has not been checked against its run), and four mutant survivors that no port-visible test can reach: a write-mask bit stuck at 1 (the bank rewrites unchanged lanes with their own value), the memory clock inverted (results arrive one cycle earlier, within the latency bound), the scatter-combine's bank 2 mask register never loading (visible only from a zero start, which the mutant runs do not use) and the memory gate's hold counter stuck (power only). The runs are recorded in `runs/README.rst`, the review findings in `doc/design_review.rst`.
 
 ## Use
 
