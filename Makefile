@@ -24,11 +24,13 @@ ci: test place early check-floorplan check-floorplan-bad
 cases:
 	python3 tests/gen_cases.py
 
-# the whole sign-off run, then every own check on the final database
+# the whole sign-off run, then every own check on the final database. The run writes its
+# figures to runs/signoff.csv (SIGNOFF_RECORD empty to leave the file alone).
 FINAL_NETLIST = $(CURDIR)/build/scan/pdv_final.v
+SIGNOFF_RECORD = --record
 
 signoff: final
-	$(SIGNOFF) --out build/signoff/pdv; status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
+	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/pdv; status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
 
 own-checks: check-floorplan scan-check-final xcheck-final idle-power check-vt check-clocks
 
