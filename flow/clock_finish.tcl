@@ -75,6 +75,38 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set stage [mean [lmap chain [free_chains $port_net] {chain_stage $chain}]]
 
+# Leaf trim. The tree builder leaves some leaf nets of each subtree 25 to 30 ps before the others,
+# and paths from them into another subtree then exceed the 40 ps skew budget of the specification
+# (run route-3: front leaves at 271 ps against a front mean of 299 ps launched into free registers
+# at 315 ps, mem leaves at 284 ps captured from front registers at 333 ps). The leaves are ranked
+# by the mean arrival of their registers, and the median of all clk leaves as built is the
+# reference. Each leaf more than PDV_LEAF_BAND ps before it gets one more buffer stage ahead of its
+# registers, in up to two rounds.
+set band $::env(PDV_LEAF_BAND)
+set register_pins [concat {*}[dict values $groups]]
+set leaves [lsort -real -index 1 [leaf_means $register_pins]]
+set reference [lindex $leaves [expr {[llength $leaves] / 2}] 1]
+set trimmed 0
+for {set round 0} {$round < 2} {incr round} {
+    set count 0
+    foreach leaf $leaves {
+        lassign $leaf net arrival members
+        if {$reference - $arrival <= $band} {
+            break
+        }
+        leaf_stage $net $members $clock_buffer trim_[incr trimmed]
+        incr count
+    }
+    puts [format "leaf trim round %d: %d leaves, reference %.1f ps, earliest %.1f ps, latest %.1f ps, %d leaves given a stage" \
+              $round [llength $leaves] $reference [lindex $leaves 0 1] [lindex $leaves end 1] $count]
+    estimate_parasitics -placement
+    set leaves [lsort -real -index 1 [leaf_means $register_pins]]
+    if {!$count} {
+        break
+    }
+}
+puts [format "leaf trim: earliest %.1f ps, latest %.1f ps after %d stages" [lindex $leaves 0 1] [lindex $leaves end 1] $trimmed]
+
 # Each macro clock pin gets a buffer of its own in the channel, fed from the memory gate's
 # ungated tree through enough stages to match the registers that drive and take the pins it
 # clocks. Read clocks aim one stage earlier, for the read path and read side hold. Write clocks

@@ -331,3 +331,39 @@ proc undrive_macro_clock {pin} {
         set net $input
     }
 }
+
+# Mean clock arrival of the given register clock pins, by the net that clocks them
+proc leaf_means {pins} {
+    set leaves [dict create]
+    foreach pin $pins {
+        dict lappend leaves [$pin getNet] $pin
+    }
+    set means {}
+    dict for {net members} $leaves {
+        lappend means [list $net [mean [lmap pin $members {clock_arrival $pin}]] $members]
+    }
+    return $means
+}
+
+# One buffer stage between a leaf net and the given register clock pins on it, placed at their
+# centre
+proc leaf_stage {net pins master name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master clkbuf_$name]
+    set leaf [odb::dbNet_create $block clknet_$name]
+    $leaf setSigType CLOCK
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        $pin disconnect
+        $pin connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}

@@ -79,6 +79,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                   -sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PDV_FLOW)/clock_finish.tcl
+# Leaf nets of clk more than this many ps early get another buffer stage (clock_finish.tcl).
+export PDV_LEAF_BAND = 15
 
 # Timing repair, margins in ps. Extraction after routing took up to 15 ps of hold from the shift
 # paths, and read slews on the long scan_en nets up to a quarter above the global route
@@ -105,6 +107,9 @@ export PDV_GRT_WNS_LIMIT = -30
 # The global route estimate read 86 ps on a net that extraction put at 67 ps at slow and 61 ps at
 # typical, against the 60 ps limit at typical.
 export PDV_CLOCK_SLEW_LIMIT = 55
+# Half perimeter of a leaf's registers, in um, above which the leaf is split rather than its
+# buffer upsized (route_checks.tcl).
+export PDV_CLOCK_SPLIT_UM = 60
 
 # detailed route and fill, ASAP7 has no antenna rules
 export SKIP_ANTENNA_REPAIR = 1

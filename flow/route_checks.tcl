@@ -4,22 +4,35 @@ set block [ord::get_db_block]
 
 # Sign-off holds clock pins to 60 ps at typical. Placement moves registers away from their leaf
 # buffers after the tree is built, so leaf buffers whose registers see more than the limit at
-# slow with the global route estimate go up to BUFx24.
+# slow with the global route estimate go up to BUFx24. Where the registers of a leaf spread over
+# more than PDV_CLOCK_SPLIT_UM of half perimeter, the wire is the cause and a bigger driver does
+# not cure it (run route-4: 65 ps at typical behind a BUFx24 on a leaf of a clock gate whose seven
+# registers spread over 92 um). The registers further than the middle of that spread from the
+# driver then get a buffer of their own at their centre, fed from the leaf.
 estimate_parasitics -global_routing
 set bigger [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set splitter [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set split_um $::env(PDV_CLOCK_SPLIT_UM)
+set dbu [$block getDbUnitsPerMicron]
 global_route -start_incremental
 set resized 0
+set split 0
+set over {}
 foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
         continue
     }
-    set net [[$inst findITerm Y] getNet]
+    set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+    set net [[$inst findITerm $output] getNet]
     if {$net eq "NULL"} {
         continue
     }
     set worst 0.0
+    set sinks {}
     foreach load [$net getITerms] {
         if {[$load getIoType] eq "INPUT" && [[$load getMTerm] getName] in {CLK rclk wclk clk}} {
+            lappend sinks $load
             set slew [get_property [get_pins [pin_name $load]] slew_max]
             if {[string is double -strict $slew]} {
                 set worst [expr {max($worst, $slew)}]
@@ -27,13 +40,39 @@ foreach inst [$block getInsts] {
         }
     }
     if {$worst > $::env(PDV_CLOCK_SLEW_LIMIT)} {
+        lappend over [list $inst $net $sinks]
+    }
+}
+foreach entry $over {
+    lassign $entry inst net sinks
+    set xs [lmap pin $sinks {lindex [[$pin getInst] getLocation] 0}]
+    set ys [lmap pin $sinks {lindex [[$pin getInst] getLocation] 1}]
+    set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$spread > $split_um && [llength $sinks] > 1} {
+        lassign [$inst getLocation] x0 y0
+        set distances [lmap pin $sinks {
+            lassign [[$pin getInst] getLocation] x y
+            expr {abs($x - $x0) + abs($y - $y0)}
+        }]
+        set middle [expr {([tcl::mathfunc::max {*}$distances] + [tcl::mathfunc::min {*}$distances]) / 2.0}]
+        set far {}
+        foreach pin $sinks distance $distances {
+            if {$distance > $middle} {
+                lappend far $pin
+            }
+        }
+        leaf_stage $net $far $splitter split_[incr split]
+        puts [format "leaf of %s: %d registers over %.0f um, %d moved to a buffer of their own" \
+                  [$inst getName] [llength $sinks] $spread [llength $far]]
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
         $inst swapMaster $bigger
         incr resized
     }
 }
 detailed_placement
 global_route -end_incremental
-puts "$resized leaf clock buffers up to BUFx24"
+puts "$resized leaf clock buffers up to BUFx24, $split leaves split"
 
 limit_fast_vt $block $::env(PDV_SLVT_SHARE)
 estimate_parasitics -global_routing
