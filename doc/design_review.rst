@@ -36,7 +36,7 @@ The plan in the specification was reviewed before design work began by reviewers
      - The coverage macros were on the bank subtree while the compare drives and captures them. For the last tile before the idle stretch the bank gate closed after about 15 of 64 compare reads, and the rest of the tile was never read or cleared.
      - high
      - Two root gates. The memory gate feeds every macro and every flop that drives or captures one, and stays open while a compare pass runs. Paths between subtrees have a 40 ps skew budget.
-     - ``+test=workload``, paths between subtrees in the placed timing report (run place-2) and the routed sign-off run (route-1), where the skew reached 51.5 ps against the 40 ps budget with every path met, listed as open
+     - ``+test=workload``, paths between subtrees in the placed timing report (run place-2) and the routed sign-off runs (route-1, route-5), where the skew reached 51.5 and 53.8 ps against the 40 ps budget with every path met, listed as open
    * - R6
      - A core reset after 70 of a tile's 128 reference beats makes the block pair beats 70 to 127 of that tile with beats 0 to 69 of the next, and every later tile fails.
      - high
@@ -86,7 +86,7 @@ The plan in the specification was reviewed before design work began by reviewers
      - Through the idle stretch both reference buffers are full and the next reference word waits with ``ref_valid`` high. Counted as a word in the units, it keeps the memory gate open for the whole stretch, and the idle-power limit is missed.
      - high
      - Reference words stalled because both reference buffers are full, and ``ref_valid`` then, do not enable the memory gate.
-     - ``+test=workload``, whose idle stretch holds a prefetched reference state, for function, and the idle-power ratio on the routed netlist (4.9%, run route-1)
+     - ``+test=workload``, whose idle stretch holds a prefetched reference state, for function, and the idle-power ratio on the routed netlist (4.9%, runs route-1 and route-5)
    * - S5
      - Every shot of a tile carries the index of another tile. Each shot is checked only against the first, so none is flagged and the tile passes.
      - high

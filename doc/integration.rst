@@ -8,6 +8,8 @@ Views
 
 ``make views`` builds every hand-off view from the routed database and writes it to ``build/views/``. The views are not kept in the repository and are rebuilt from a checkout.
 
+Each Liberty view is written in a session that has loaded only its own corner's libraries, since with several corners loaded the timing model takes the slow corner's clock-to-output at the fast corner too and hides hold misses in the parent. The views are written from the ``func`` constraints without their ``set_driving_cell`` on the inputs, because the timing model would count the clock port's driving cell into every arc. The parent applies its own drive at these pins. ASAP7 has one set of extraction rules, so the SPEF of each corner is the same file under three names.
+
 .. list-table::
    :header-rows: 1
 
@@ -63,7 +65,7 @@ The reference pins are at the south end of the west edge, with the shot pins nor
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are straps on M9. M8 and M9 carry only power inside the block, and its signals use M2 to M7.
+The supply pins ``VDD`` and ``VSS`` are straps on M9. M8 and M9 carry only power inside the block, and its signals use M2 to M7. The straps on M7, M8 and M9 repeat every 10.8 um, one ``VDD`` and one ``VSS`` strap in each period, 0.544 um wide on M7 and 1.6 um wide on M8 and M9. The parent's bumps or straps can land on any of the M9 straps.
 
 The static IR drop inside the block is held to at most 2% of the supply per rail, from its M9 pins down to the cells and macros. Drops of the levels add along the supply path, so the chip's limit is divided between the levels. The parent must budget this block's own drop, and keep the drop of its own grid to the block's pins within what remains. The block's measured drop is given in the README with the run that made it.
 
@@ -86,7 +88,25 @@ Clocks
      - 10.000 ns
      - 5.000 ns
 
-``clk`` and ``pclk`` have no phase relation. The insertion delay of each clock is taken from the routed run. It is carried in the Liberty views and given in the README with that run.
+``clk`` and ``pclk`` have no phase relation. The insertion delay of each clock is taken from the routed run. It is carried in the Liberty views and given in the README with that run. In run route-5, the mean clock arrival at the registers, midway between early and late, was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 316 ps
+     - 231 ps
+     - 183 ps
+   * - ``pclk``
+     - 128 ps
+     - 95 ps
+     - 76 ps
+
+The parent balances its own registers that talk to this block's ports against these figures. The port registers of ``clk`` lie within 32 ps of the mean at SS.
 
 Asynchronous inputs
 -------------------

@@ -43,7 +43,7 @@ Every flow run that decided something is listed here, failed ones too. Timing is
      - 0
      - 8,719
    * - route-3
-     - the commit that records it
+     - ``b59824d``, earlier stages older
      - GDS, whole sign-off run
      - +31.4
      - 0
@@ -51,6 +51,24 @@ Every flow run that decided something is listed here, failed ones too. Timing is
      - 0
      - 0
      - 9,053
+   * - route-4
+     - ``69aef62``, clean checkout
+     - GDS, whole sign-off run (``make signoff``)
+     - +2.5
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 9,116
+   * - route-5
+     - ``d720e6a``, clean checkout
+     - GDS, whole sign-off run (``make signoff``)
+     - -0.6
+     - -0.6
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 9,134
 
 place-1: scan outputs timed as functional outputs
 -------------------------------------------------
@@ -179,3 +197,97 @@ Route-3 ran from the floorplan with the M8 and M9 straps at 10.8 um instead of 2
      - 69,778, 9,053 um2, 52.0%
 
 The whole sign-off run failed only on the three pending rows that no longer had anything under them, which are now removed, and on ``record``. The project's clock check still finds 51.1 ps between the front and memory subtrees and 49.7 ps between front and free at SS, against the 40 ps budget, with every such path meeting setup and hold. The spread inside each subtree is 45 to 64 ps at SS, and the front subtree comes out about 14 ps earlier after extraction than the tree-stage estimate said. Not run on route-3: the idle-power, scan shift and four-state checks, which passed on route-1.
+
+route-4: the first ``make signoff`` from a clean checkout
+---------------------------------------------------------
+
+Route-4 is ``make signoff`` on a fresh clone of commit ``69aef62`` with an empty ``build/``: synthesis to GDS, the whole ``signoff`` run with ``--record``, then every own check on the final database. It took 75 minutes on 8 threads for the flow and 6 jobs for the sign-off command. The flow files are those of route-3, but it did not reproduce route-3's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-3
+     - route-4
+   * - setup slack at SS (``func``)
+     - +31.4 ps
+     - +2.5 ps
+   * - hold slack at SS / TT / FF
+     - +29.9 / +19.5 / +8.0 ps
+     - +21.4 / +16.9 / +8.0 ps
+   * - clock-pin slew at TT
+     - 40.6 ps
+     - 65.4 ps, **2 of 7,472 pins over 60 ps**
+   * - worst skew between subtrees of ``clk`` at SS (own check)
+     - 51.1 ps
+     - 62.9 ps (mem to free, hold paths)
+   * - port-flop skew at SS
+     - 31.4 ps
+     - 41.0 ps
+   * - placed cells, cell area
+     - 69,778, 9,053 um2
+     - 70,173, 9,116 um2
+   * - IR drop, DRC, LVS
+     - 1.33%, clean, clean
+     - 1.33%, clean, clean
+   * - power on the streaming window
+     - 
+     - 91.8 mW
+
+Cause of the difference: route-3 ran in a work folder whose synthesis and floorplan results came from before commit ``b59824d``. Its synthesis SDC lacks the flow's false setup path from ``scan_en``, so placement repaired a different netlist. The flow's stages are rerun on file dates, not on content, so that older result stood. Route-3's figures therefore do not rebuild from its commit; route-4's do. From route-4 on, only runs from a clean checkout are recorded as whole runs.
+
+Sign-off verdict: FAIL on ``clocks`` and ``record``. ``record`` failed only because the pending row for the missing record had nothing left under it, since this run wrote ``runs/signoff.csv``. ``clocks`` failed on clock-pin slew at TT: 65.4 ps at ``u_checksum/out_count[0]`` and one more pin, on a leaf of a clock gate in the checksum unit. Its driver was already a BUFx24, and its seven registers spread over 92 um, so the wire causes the slew. The flow's upsizing after global route cannot cure that.
+
+Own checks on the final database: scan shift through all 16 chains passes (7,472 flops, chains of 490 or 491 and one of 110), the four-state reset check on the final netlist passes (1,308 ``clk`` and 128 ``pclk`` samples), idle power 0.048 (1.15 mW idle against 23.92 mW full load, standard cells at TT), SLVT 0.4% (269 cells), port-flop skew within the limit. The clock check fails: 62.9 ps between mem and free, 59.3 ps between front and mem and 55.2 ps between free and front at SS, against 40 ps. At FF every subtree pair is within 39 ps.
+
+Diagnosis of the subtree skew, read from the paths over 40 ps in route-3 and route-4: every one runs between a leaf that the tree builder left 25 to 30 ps before its subtree's mean and a leaf late in another subtree. In route-3 front registers at 271 ps (front mean 299 ps) launch into free registers at 315 ps, and front registers at 333 ps launch into mem registers at 284 ps. The tree builder balances each gated subtree on its own, and the free chains are balanced to the gated subtrees' mean only, so the early and late tails of each subtree meet on the paths between them.
+
+Fixes for the next run, both in the clock scripts:
+
+- Leaf trim after the tree: each ``clk`` leaf whose registers arrive more than 15 ps before the median leaf gets one more buffer stage ahead of its registers. On route-3's placement it gave 48 leaves a stage, and the tree-stage report's worst front-to-mem path skew went from -58.0 to -10.6 ps, mem to front from -44.4 to -19.3 ps. The late tail is not touched: at global route the latest leaves of front and mem were still 40 to 45 ps after the median.
+- Leaf split: a leaf over the slew limit whose registers spread over more than 60 um of half perimeter gets a second buffer at the centre of its farther registers, instead of a bigger driver. On route-3's placement it split two leaves, and upsized none.
+
+route-5: leaf trim and leaf split
+---------------------------------
+
+Route-5 is ``make signoff`` on a fresh clone of commit ``d720e6a``, which adds the leaf trim and the leaf split to the clock scripts. The trim gave 116 leaves a stage; the split divided one leaf and one leaf buffer was upsized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-4
+     - route-5
+   * - setup slack at SS (``func``)
+     - +2.5 ps
+     - **-0.6 ps**, one endpoint
+   * - hold slack at SS / TT / FF
+     - +21.4 / +16.9 / +8.0 ps
+     - +25.1 / +16.2 / +7.4 ps
+   * - clock-pin slew at TT
+     - 65.4 ps, 2 pins over
+     - 47.1 ps
+   * - ``clk`` arrival at SS, min / mean / max (own check)
+     - 276.1 / 313.4 / 364.0 ps
+     - 288.6 / 315.7 / 375.3 ps
+   * - worst skew between subtrees at SS (own check)
+     - 62.9 ps
+     - 53.8 ps
+   * - port-flop skew at SS
+     - 41.0 ps
+     - 31.3 ps
+   * - placed cells, cell area, utilization
+     - 70,173, 9,116 um2, 52.3%
+     - 70,164, 9,134 um2, 52.3%
+   * - IR drop, DRC, LVS
+     - 1.33%, clean, clean
+     - 1.34%, clean, clean
+   * - power on the streaming window
+     - 91.8 mW
+     - 92.4 mW
+
+Sign-off verdict: FAIL on ``slack`` and ``record``. The setup miss is one path, 0.6 ps, from ``u_intake/credits[0]`` to the enable of the leaf clock gate ``u_intake/_7622_``, the same endpoint that was worst in route-4 (+2.5 ps). A clock gate's enable is checked against the gate's own clock pin, which sits higher in the tree than the registers, so the trim, which delays some launching registers, ate the margin there. ``record`` failed because this run wrote ``runs/signoff.csv`` and the pending row for it had nothing left under it; the row is removed.
+
+Own checks on the final database: scan shift passes on all 16 chains, the four-state reset check on the final netlist passes, idle power 0.049 (1.21 mW idle against 24.58 mW full load), SLVT 0.4% (268 cells). The clock check fails on the subtree skew: 53.8 ps between free and front and 51.7 ps between front and mem at SS, down from 62.9 ps. The trim lifted the earliest registers by 12 ps (276 to 289 ps), but the late tail of the mem subtree stands at 375 ps against its mean of 320 ps. Those late leaves are the next cause to remove, by moving their registers to an earlier tap or taking a stage off their branch.
+
+Next: a scripted ECO stage on the routed database for the setup endpoint (a Vt swap on the path needs no new routing), and work on the late leaves.
