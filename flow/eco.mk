@@ -1,12 +1,21 @@
-.PHONY: eco
+.PHONY: eco eco-hold-bad
 
 # ECO stage on the routed database. It reads the final database and its extracted parasitics,
 # swaps Vt on the paths under the setup margin with hold checked after each swap, and is then
 # extracted, reported and streamed again as the flow variant eco.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/pdv/eco
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco PDV_ECO_SETUP_MARGIN=$(PDV_ECO_SETUP_MARGIN) PDV_ECO_HOLD_MARGIN=$(PDV_ECO_HOLD_MARGIN)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco PDV_ECO_SETUP_MARGIN=$(PDV_ECO_SETUP_MARGIN) PDV_ECO_HOLD_MARGIN=$(PDV_ECO_HOLD_MARGIN) \
+	PDV_ECO_HOLD_TARGET=$(PDV_ECO_HOLD_TARGET) PDV_ECO_HOLD_REPAIR=$(PDV_ECO_HOLD_REPAIR) PDV_ECO_HOLD_ROUNDS=$(PDV_ECO_HOLD_ROUNDS)
+# Margins in ps. Vt swaps for setup stop at PDV_ECO_HOLD_MARGIN of hold. Hold is repaired on the
+# routed database until no endpoint is under PDV_ECO_HOLD_TARGET at any corner, which the block
+# keeps for the parent's timing. The resizer aims at PDV_ECO_HOLD_REPAIR, since it sees the nets
+# of its new buffers without their wires: in run hold-1 it aimed at 5 ps and two endpoints came
+# out at 3.4 ps once routed and extracted, which cost a second round.
 PDV_ECO_SETUP_MARGIN = 5
 PDV_ECO_HOLD_MARGIN = 3
+PDV_ECO_HOLD_TARGET = 5
+PDV_ECO_HOLD_REPAIR = 7
+PDV_ECO_HOLD_ROUNDS = 3
 
 # The stage is short and runs again whenever it is asked for, so it never rests on file dates.
 eco: final
@@ -20,3 +29,22 @@ eco: final
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 	test -s $(ECO_RESULTS)/6_final.gds
+
+# The hold rounds must stop the stage when endpoints stay under the target. Given no round and a
+# target of 50 ps on the final database, the stage must fail with that message before it writes a
+# database. This target passes only if it does.
+ECO_BAD = $(FLOW_WORK)/eco_bad
+ECO_BAD_RESULTS = $(ECO_BAD)/results/asap7/pdv/eco
+
+eco-hold-bad:
+	rm -rf $(ECO_BAD)
+	mkdir -p $(ECO_BAD_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_BAD_RESULTS)/6_0_routed.odb
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_BAD_RESULTS)/6_0_routed.spef
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_BAD_RESULTS)/6_1_fill.sdc
+	! $(ORFS) WORK_HOME=$(ECO_BAD) FLOW_VARIANT=eco PDV_ECO_SETUP_MARGIN=$(PDV_ECO_SETUP_MARGIN) \
+		PDV_ECO_HOLD_MARGIN=$(PDV_ECO_HOLD_MARGIN) PDV_ECO_HOLD_TARGET=50 PDV_ECO_HOLD_REPAIR=52 PDV_ECO_HOLD_ROUNDS=0 \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO_BAD)/eco.log 2>&1
+	grep 'eco hold: [0-9]* endpoints still under 50 ps after 0 rounds' $(ECO_BAD)/eco.log
+	test ! -e $(ECO_BAD_RESULTS)/6_1_fill.odb
+	@echo "eco-hold-bad: the stage stopped on endpoints left under the hold target, as it must"

@@ -5,8 +5,6 @@ source [file join [file dirname [info script]] stage_report.tcl]
 load_design 6_0_routed.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 
-# the func mode as sign-off reads it, scan_en held low
-set_case_analysis 0 [get_ports scan_en]
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
 }
@@ -61,6 +59,12 @@ proc same_footprint {old new} {
 
 set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
 puts "eco: timing the routed database"
+
+# hold first, on the flow's constraints with scan_en free
+source [file join [file dirname [info script]] eco_hold.tcl]
+
+# then setup in the func mode as sign-off reads it, scan_en held low
+set_case_analysis 0 [get_ports scan_en]
 set setup_before [worst_of max]
 set hold_before [worst_of min]
 set hold_limit [expr {min($hold_before, $hold_margin)}]

@@ -145,6 +145,7 @@ proc flow_origin {inst} {
     }
     switch -regexp -- [leaf_name $inst] {
         {^hold[0-9]} { return "hold buffers" }
+        {^hold_(eco_)?mend_[0-9]} { return "hold buffers" }
         {^rebuffer[0-9]} { return "setup repair, rebuffer" }
         {^split[0-9]} { return "setup repair, split" }
         {^clone[0-9]} { return "setup repair, clone" }

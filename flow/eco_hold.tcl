@@ -1,0 +1,187 @@
+# Hold repair on the routed database, sourced by eco.tcl with the parasitics extracted from the
+# routed wires already read at every corner.
+#
+# Before routing, hold is repaired to HOLD_SLACK_MARGIN on estimated parasitics. Here every
+# endpoint that the extracted parasitics put under PDV_ECO_HOLD_TARGET at any corner starts a
+# round, in which the resizer gives hold buffers to every endpoint under PDV_ECO_HOLD_REPAIR. It
+# aims higher because it sees the nets of its new buffers without wires. The cells already
+# placed are locked, so only the new buffers are legalised, into free sites after the fill is
+# taken out. The nets of the new buffers lose their wires and are routed again, the fill goes
+# back, and the block is extracted and timed again. Rounds repeat until no endpoint is under the
+# target, or stop the stage after PDV_ECO_HOLD_ROUNDS.
+#
+# scan_en is left free here, as in the flow's constraints, so that the shift paths between scan
+# flops are repaired as well as the functional ones.
+
+set ::eco_flow_dir [file dirname [info script]]
+set hold_target $::env(PDV_ECO_HOLD_TARGET)
+set hold_repair $::env(PDV_ECO_HOLD_REPAIR)
+set hold_rounds $::env(PDV_ECO_HOLD_ROUNDS)
+
+# endpoints under the target at any corner, worst slack of each, as {name slack} pairs
+proc hold_short {target} {
+    set short [dict create]
+    foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+        set name [get_full_name [$end pin]]
+        set slack [get_property $end slack]
+        if {![dict exists $short $name] || $slack < [dict get $short $name]} {
+            dict set short $name $slack
+        }
+    }
+    return $short
+}
+
+# logic cells: every standard cell but fill, decap and taps
+proc is_logic {master} {
+    return [expr {![$master isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}]
+}
+
+proc cell_area_um2 {} {
+    set block [ord::get_db_block]
+    set area 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[is_logic $master]} {
+            set area [expr {$area + wide([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    return [expr {$area / double([$block getDbUnitsPerMicron]) ** 2}]
+}
+
+proc logic_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_logic [$inst getMaster]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Parasitics extracted from the routed wires, written and read back at every corner.
+proc eco_extract {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    file delete $::env(DESIGN_NAME).totCap
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Endpoints that the resizer leaves short (RSZ-0064) get BUFx2 cells of their own ahead of the
+# pin, one per 9 ps that they lack, where setup allows it.
+proc eco_mend {target} {
+    set mended 0
+    dict for {name slack} [hold_short $target] {
+        set pin [get_pins $name]
+        set setup [get_property $pin slack_max]
+        set buffers [expr {max(1, int(ceil(($target - $slack) / 9.0)))}]
+        if {![string is double -strict $setup] || $setup < 25.0 * $buffers} {
+            puts "eco hold: $name left at [format %.1f $slack] ps, setup slack $setup"
+            continue
+        }
+        for {set index 0} {$index < $buffers} {incr index} {
+            incr mended
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+                -buffer_name hold_eco_mend_$::eco_round\_$mended -net_name hold_eco_mend_net_$::eco_round\_$mended
+        }
+    }
+    return $mended
+}
+
+proc eco_hold_round {target repair report} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    set cells_before [logic_cells]
+    set area_before [cell_area_um2]
+
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
+    global_route -start_incremental
+    set_dont_use $::env(DONT_USE_CELLS)
+    repair_timing -hold -hold_margin $repair -setup_margin 0 -max_buffer_percent 10 -verbose
+    set mended [eco_mend $repair]
+
+    # only the new cells move
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    # every net of a new cell is routed again, whole
+    set added {}
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} {
+            continue
+        }
+        lappend added $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_$::eco_round.rpt \
+        -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1
+    set drc $::env(REPORTS_DIR)/6_eco_drc_$::eco_round.rpt
+    set violations 0
+    if {[file exists $drc]} {
+        set handle [open $drc]
+        set violations [regexp -all -line {^\s*violation type} [read $handle]]
+        close $handle
+    }
+    if {$violations} {
+        error "eco hold: detailed routing left $violations violations ($drc)"
+    }
+    filler_placement $::env(FILL_CELLS)
+    # the fill stage's own check: a legal placement with every row full
+    source $::eco_flow_dir/fill_checks.tcl
+    global_connect
+
+    eco_extract $::env(RESULTS_DIR)/6_0_eco_$::eco_round.spef
+    puts $report [format "round %d: %d cells added (%d by the resizer, %d mended), %d nets routed again, logic cells %d -> %d, logic cell area %.1f -> %.1f um2" \
+        $::eco_round [llength $added] [expr {[llength $added] - $mended}] $mended [dict size $nets] \
+        $cells_before [logic_cells] $area_before [cell_area_um2]]
+    return [llength $added]
+}
+
+define_process_corner -ext_model_index 0 X
+set ::eco_round 0
+set short [hold_short $hold_target]
+puts $report [format "hold before: WNS %.1f ps (all corners, scan_en free), %d endpoints under the %.1f ps target, %d logic cells, logic cell area %.1f um2" \
+    [worst_of min] [dict size $short] $hold_target [logic_cells] [cell_area_um2]]
+set hold_added 0
+while {[dict size $short]} {
+    if {$::eco_round == $hold_rounds} {
+        error "eco hold: [dict size $short] endpoints still under $hold_target ps after $hold_rounds rounds"
+    }
+    incr ::eco_round
+    incr hold_added [eco_hold_round $hold_target $hold_repair $report]
+    set short [hold_short $hold_target]
+    puts $report [format "round %d: hold WNS %.1f ps, %d endpoints under the target" $::eco_round [worst_of min] [dict size $short]]
+}
+puts $report [format "hold after: WNS %.1f ps, %d hold cells added in %d rounds, %d logic cells, logic cell area %.1f um2" \
+    [worst_of min] $hold_added $::eco_round [logic_cells] [cell_area_um2]]
+flush $report
