@@ -18,14 +18,15 @@ set hold_target $::env(PDV_ECO_HOLD_TARGET)
 set hold_repair $::env(PDV_ECO_HOLD_REPAIR)
 set hold_rounds $::env(PDV_ECO_HOLD_ROUNDS)
 
-# endpoints under the target at any corner, worst slack of each, as {name slack} pairs
+# endpoints under the target at any corner: for each pin name, the pin and its worst slack
 proc hold_short {target} {
     set short [dict create]
     foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
-        set name [get_full_name [$end pin]]
+        set pin [$end pin]
+        set name [get_full_name $pin]
         set slack [get_property $end slack]
-        if {![dict exists $short $name] || $slack < [dict get $short $name]} {
-            dict set short $name $slack
+        if {![dict exists $short $name] || $slack < [lindex [dict get $short $name] 1]} {
+            dict set short $name [list $pin $slack]
         }
     }
     return $short
@@ -72,8 +73,8 @@ proc eco_extract {spef} {
 # pin, one per 9 ps that they lack, where setup allows it.
 proc eco_mend {target} {
     set mended 0
-    dict for {name slack} [hold_short $target] {
-        set pin [get_pins $name]
+    dict for {name item} [hold_short $target] {
+        lassign $item pin slack
         set setup [get_property $pin slack_max]
         set buffers [expr {max(1, int(ceil(($target - $slack) / 9.0)))}]
         if {![string is double -strict $setup] || $setup < 25.0 * $buffers} {
@@ -109,7 +110,12 @@ proc eco_hold_round {target repair report} {
 
     global_route -start_incremental
     set_dont_use $::env(DONT_USE_CELLS)
-    repair_timing -hold -hold_margin $repair -setup_margin 0 -max_buffer_percent 10 -verbose
+    if {$::eco_round == 1} {
+        repair_timing -hold -hold_margin $repair -setup_margin 0 -max_buffer_percent 10 -verbose
+    }
+    # In later rounds the endpoints left are those whose repair the resizer misjudged, and each
+    # gets buffers of its own from the extracted slack. In run hold-1 the resizer aimed at 5 ps
+    # in every round and the same endpoints came back at 3.4 ps three times.
     set mended [eco_mend $repair]
 
     # only the new cells move
@@ -135,6 +141,9 @@ proc eco_hold_round {target repair report} {
                 dict set nets [$net getName] $net
             }
         }
+    }
+    if {![llength $added]} {
+        error "eco hold: round $::eco_round added no buffer, since setup allows none on the endpoints left"
     }
     foreach net [dict values $nets] {
         set wire [$net getWire]
@@ -164,6 +173,7 @@ proc eco_hold_round {target repair report} {
     puts $report [format "round %d: %d cells added (%d by the resizer, %d mended), %d nets routed again, logic cells %d -> %d, logic cell area %.1f -> %.1f um2" \
         $::eco_round [llength $added] [expr {[llength $added] - $mended}] $mended [dict size $nets] \
         $cells_before [logic_cells] $area_before [cell_area_um2]]
+    flush $report
     return [llength $added]
 }
 
@@ -172,6 +182,7 @@ set ::eco_round 0
 set short [hold_short $hold_target]
 puts $report [format "hold before: WNS %.1f ps (all corners, scan_en free), %d endpoints under the %.1f ps target, %d logic cells, logic cell area %.1f um2" \
     [worst_of min] [dict size $short] $hold_target [logic_cells] [cell_area_um2]]
+flush $report
 set hold_added 0
 while {[dict size $short]} {
     if {$::eco_round == $hold_rounds} {
@@ -181,6 +192,10 @@ while {[dict size $short]} {
     incr hold_added [eco_hold_round $hold_target $hold_repair $report]
     set short [hold_short $hold_target]
     puts $report [format "round %d: hold WNS %.1f ps, %d endpoints under the target" $::eco_round [worst_of min] [dict size $short]]
+    dict for {name item} $short {
+        puts $report [format "  %-60s %6.1f ps" $name [lindex $item 1]]
+    }
+    flush $report
 }
 puts $report [format "hold after: WNS %.1f ps, %d hold cells added in %d rounds, %d logic cells, logic cell area %.1f um2" \
     [worst_of min] $hold_added $::eco_round [logic_cells] [cell_area_um2]]
