@@ -89,9 +89,10 @@ export PDV_LEAF_BAND = 15
 
 # Timing repair, margins in ps. Hold is repaired to 5 ps before routing, and the ECO stage
 # repairs it again on the routed database with extracted parasitics (flow/eco_hold.tcl), so the
-# margin no longer has to cover the up to 15 ps that extraction takes from the shift paths. In
-# run hold-1 this margin left 145 endpoints under the ECO's 5 ps target for 83 ECO buffers, and
-# 10 ps (hold-2) left 15 for 16 buffers but placed 1,000 more hold buffers before routing.
+# margin no longer has to cover the up to 15 ps that extraction takes from the shift paths. From
+# route-11's placement this margin left 145 endpoints under the ECO's 5 ps target, which took 157
+# buffers (hold-4), and 10 ps left 15 for 16 buffers but placed about 1,000 more hold buffers
+# before routing (hold-2).
 # Read slews on the long scan_en nets came out up to a quarter above the global route estimate,
 # so slew is repaired with that much to spare.
 export HOLD_SLACK_MARGIN = 5

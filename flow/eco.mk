@@ -9,8 +9,8 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco PDV_ECO_SETUP_MARGIN=$(PDV_ECO_SETUP_MARGIN)
 # Margins in ps. Vt swaps for setup stop at PDV_ECO_HOLD_MARGIN of hold. Hold is repaired on the
 # routed database until no endpoint is under PDV_ECO_HOLD_TARGET at any corner, which the block
 # keeps for the parent's timing. The resizer aims at PDV_ECO_HOLD_REPAIR, since it sees the nets
-# of its new buffers without their wires: in run hold-1 it aimed at 5 ps and two endpoints came
-# out at 3.4 ps once routed and extracted, which cost a second round.
+# of its new buffers without their wires: in run hold-1 it aimed at 5 ps and four endpoints came
+# out at 3.4 to 4.0 ps once routed and extracted, which cost a second round.
 PDV_ECO_SETUP_MARGIN = 5
 PDV_ECO_HOLD_MARGIN = 3
 PDV_ECO_HOLD_TARGET = 5

@@ -115,7 +115,7 @@ proc eco_hold_round {target repair report} {
     }
     # In later rounds the endpoints left are those whose repair the resizer misjudged, and each
     # gets buffers of its own from the extracted slack. In run hold-1 the resizer aimed at 5 ps
-    # in every round and the same endpoints came back at 3.4 ps three times.
+    # in every round, and in each of three rounds some endpoints came back at about 3.4 ps.
     set mended [eco_mend $repair]
 
     # only the new cells move

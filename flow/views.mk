@@ -17,9 +17,15 @@ views: $(if $(filter-out $(wildcard $(VIEWS_SOURCES)),$(VIEWS_SOURCES)),eco)
 			PDV_VIEW=$$view PDV_VIEWS=$(VIEWS) PDV_VIEWS_RESULTS=$(VIEWS_RESULTS) || exit 1; \
 	done
 
-# views read back as a parent reads them, one session for each corner
+# Views read back as a parent reads them: LEF and Liberty in one session for each corner, the
+# GDS with KLayout, and each mode's SDC on the netlist view. Use make -o views views-read to read
+# the views in $(VIEWS) as they are.
 VIEWS_READ_WORK = $(CURDIR)/build/views_read
 VIEWS_READ = openroad -exit -no_init -no_splash -threads 2 $(CURDIR)/scripts/read_views.tcl
+# The kit's SRAM macros have no layout, and the flow streams them as empty cells.
+VIEWS_GDS_EMPTY = $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(CURDIR)/flow/config.mk)
+VIEWS_READ_GDS = $(PYTHON_EXE) $(CURDIR)/scripts/read_views_gds.py --allow-empty '$(VIEWS_GDS_EMPTY)'
+VIEWS_READ_SDC = openroad -exit -no_init -no_splash -threads 2 $(CURDIR)/scripts/read_views_sdc.tcl
 
 views-read: views
 	mkdir -p $(VIEWS_READ_WORK)
@@ -29,10 +35,19 @@ views-read: views
 			$(VIEWS_READ) > $(VIEWS_READ_WORK)/read_$$corner.log 2>&1 || status=1; \
 		grep -E '^(views-read|Error)' $(VIEWS_READ_WORK)/read_$$corner.log; \
 	done; \
+	$(VIEWS_READ_GDS) $(VIEWS) > $(VIEWS_READ_WORK)/read_gds.log 2>&1 || status=1; \
+	grep -E '^(views-read|Traceback|\w*Error)' $(VIEWS_READ_WORK)/read_gds.log; \
+	for mode in func shift; do \
+		PDV_VIEWS=$(VIEWS) PDV_VIEWS_MODE=$$mode PDV_VIEWS_WORK=$(VIEWS_READ_WORK) \
+			$(VIEWS_READ_SDC) > $(VIEWS_READ_WORK)/read_$$mode.log 2>&1 || status=1; \
+		grep -E '^(views-read|Error)' $(VIEWS_READ_WORK)/read_$$mode.log; \
+	done; \
 	exit $$status
 
-# The check must fail on a LEF without the pin shot_valid, and on an SS Liberty without the
-# setup arc of res_ready. This target passes only if it fails on both, for those causes.
+# The check must fail on a LEF without the pin shot_valid, on an SS Liberty without the setup
+# arc of res_ready, on a GDS whose top cell is renamed, on a GDS whose outline is 1 um wider than
+# the LEF, on the empty SRAM cells when they are not allowed, and on a func SDC with shot_valid
+# misspelt once. This target passes only if it fails on each, for that cause.
 VIEWS_BAD = $(VIEWS_READ_WORK)/bad
 
 views-read-bad:
@@ -55,4 +70,24 @@ views-read-bad:
 		$(VIEWS_READ) > $(VIEWS_BAD)/lib.log 2>&1
 	grep '^views-read' $(VIEWS_BAD)/lib.log
 	grep -q '^views-read ss: res_ready has no setup or hold arc to clk' $(VIEWS_BAD)/lib.log
-	@echo "views-read-bad: the check failed on the LEF without shot_valid and on the Liberty without the setup arc of res_ready, as it must"
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		layout.top_cell().name = "pdv_block"; layout.write(sys.argv[2])' $(VIEWS)/pdv.gds $(VIEWS_BAD)/pdv_renamed.gds
+	! $(VIEWS_READ_GDS) $(VIEWS) --gds $(VIEWS_BAD)/pdv_renamed.gds > $(VIEWS_BAD)/gds_renamed.log 2>&1
+	grep '^views-read' $(VIEWS_BAD)/gds_renamed.log
+	grep -q '^views-read gds: .* has the top cells pdv_block, not pdv alone' $(VIEWS_BAD)/gds_renamed.log
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+		outline = top.dbbox(); top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, outline.right + 1, outline.top)); \
+		layout.write(sys.argv[2])' $(VIEWS)/pdv.gds $(VIEWS_BAD)/pdv_wide.gds
+	! $(VIEWS_READ_GDS) $(VIEWS) --gds $(VIEWS_BAD)/pdv_wide.gds > $(VIEWS_BAD)/gds_wide.log 2>&1
+	grep '^views-read' $(VIEWS_BAD)/gds_wide.log
+	grep -q '^views-read gds: the bounding box is .* um, not the LEF SIZE' $(VIEWS_BAD)/gds_wide.log
+	rm $(VIEWS_BAD)/pdv_renamed.gds $(VIEWS_BAD)/pdv_wide.gds
+	! $(PYTHON_EXE) $(CURDIR)/scripts/read_views_gds.py $(VIEWS) > $(VIEWS_BAD)/gds_empty.log 2>&1
+	grep -q '^views-read gds: master fakeram7_64x256 (2 in the netlist) is an empty cell in the GDS$$' $(VIEWS_BAD)/gds_empty.log
+	sed '0,/{shot_valid}/s//{shot_vaild}/' $(VIEWS)/pdv_func.sdc > $(VIEWS_BAD)/pdv_func.sdc
+	test $$(grep -c shot_vaild $(VIEWS_BAD)/pdv_func.sdc) -eq 1
+	! PDV_VIEWS=$(VIEWS) PDV_VIEWS_MODE=func PDV_VIEWS_SDC=$(VIEWS_BAD)/pdv_func.sdc PDV_VIEWS_WORK=$(VIEWS_BAD) \
+		$(VIEWS_READ_SDC) > $(VIEWS_BAD)/sdc.log 2>&1
+	grep '^views-read' $(VIEWS_BAD)/sdc.log
+	grep -q "^views-read sdc: func: .* port 'shot_vaild' not found" $(VIEWS_BAD)/sdc.log
+	@echo "views-read-bad: the check failed on each bad view for its cause, as it must"
