@@ -330,7 +330,7 @@ The bypass loop must close in its budget including the wire to the write port ac
 
 Flops and clock buffers use LVT. SLVT is used on critical paths, on at most 32% of cells. The flow loads LVT and SLVT only, so no cell is RVT. Leakage recovery by a swap to RVT on paths with slack is left for a later revision.
 
-The flow repairs setup to 10 ps and hold to 20 ps of slack before routing, and the margins follow from what routing took in run route-6 (``make timing-correlation``). From global route to the routed block, register-to-register setup at SS lost 10.1 ps and clock gate enables lost 15.2 ps, while input-to-register hold at FF lost 8.3 ps and macro inputs 3.1 ps. The 10 ps setup margin covers the register paths. Leaf clock gates are modelled 85 ps early until the tree, the median of their clock pins' lead over their registers, so their enables are repaired as tight as the tree makes them, and the ECO stage on the routed database takes any path left under 5 ps to SLVT with hold checked at both corners. The 20 ps hold margin covers the input loss and the 13 to 15 ps that extraction took from scan hops in the earlier runs. Hold repair on the routed database with extracted parasitics would remove most of that margin and about half of the hold buffers, and is not done yet.
+The flow repairs setup to 10 ps and hold to 20 ps of slack before routing, and the margins follow from what routing took in run route-6 (``make timing-correlation``). From global route to the routed block, register-to-register setup at SS lost 10.1 ps and clock gate enables lost 15.2 ps, while input-to-register hold at FF lost 8.3 ps and macro inputs 3.1 ps. The 10 ps setup margin covers the register paths. Leaf clock gates are modelled 85 ps early until the tree, the median of their clock pins' lead over their registers, so their enables are repaired as tight as the tree makes them, and the ECO stage on the routed database takes any path left under 5 ps to SLVT with hold checked at both corners. Hold is repaired to 5 ps before routing, and then again on the routed database with the parasitics extracted from its wires: the ECO stage gives buffers to every endpoint under 5 ps at SS or FF, routes their nets again, refills the rows and extracts again, until none is left. The 5 ps that the block keeps at FF leave room for the parent's timing, where a block's internal hold can read a few ps worse than alone. A 20 ps margin before routing, which covered the 13 to 15 ps that extraction took from scan hops, placed about 6,600 more hold buffers than the 5 ps margin does (runs route-11 and hold-1), and a 10 ps margin about 900 more than 5 ps with fewer left for the ECO stage (run hold-2).
 
 Risks
 -----

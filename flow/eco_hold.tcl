@@ -59,11 +59,25 @@ proc logic_cells {} {
     return $count
 }
 
-# Parasitics extracted from the routed wires, written and read back at every corner.
+# Extraction drops the wires' patches from the database, which then streams without them and
+# breaks minimum area and corner spacing all over the block (seen in sign-off). The routed
+# database is therefore extracted in a session of its own, and this one reads the SPEF.
 proc eco_extract {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    file delete $::env(DESIGN_NAME).totCap
+    set odb [file rootname $spef].odb
+    write_db $odb
+    set script [file rootname $spef]_extract.tcl
+    set out [open $script w]
+    puts $out "read_db $odb"
+    puts $out "define_process_corner -ext_model_index 0 X"
+    puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $out "write_spef $spef"
+    close $out
+    file delete $spef
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+    if {![file exists $spef]} {
+        error "eco hold: extraction wrote no $spef"
+    }
+    file delete $odb $::env(DESIGN_NAME).totCap
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -177,7 +191,6 @@ proc eco_hold_round {target repair report} {
     return [llength $added]
 }
 
-define_process_corner -ext_model_index 0 X
 set ::eco_round 0
 set short [hold_short $hold_target]
 puts $report [format "hold before: WNS %.1f ps (all corners, scan_en free), %d endpoints under the %.1f ps target, %d logic cells, logic cell area %.1f um2" \
