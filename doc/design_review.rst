@@ -116,7 +116,7 @@ A reading of the routed block, its flow and its records after run route-5 gave s
      - Hold buffers made 14,064 of the 18,122 cells that the flow added, 9,917 of them on scan hops, because chains stitched by location before the tree cross from leaf to leaf on 4,439 of their hops.
      - medium
      - Chains are reordered leaf by leaf after the tree, with their ends in place, and hold endpoints that the resizer leaves short get buffers of their own. Hold is repaired to 5 ps before routing, and again on the routed database with extracted parasitics by the ECO stage, in place of a 20 ps margin before routing.
-     - ``make cell-origin`` on route-6, route-11 and route-12, cts-6, hold-1 to hold-4
+     - ``make cell-origin`` on route-6, route-11 and route-13, cts-6, hold-1 to hold-4
    * - C3
      - The mem subtree's leaf gates and the ungated leaves below the macro clock taps come 30 to 55 ps after the other registers, and paths between subtrees exceed the 40 ps skew budget (53.8 ps in route-5).
      - medium

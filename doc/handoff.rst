@@ -1,7 +1,7 @@
 Hand-off note
 =============
 
-Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. Every figure comes from run route-11, which is ``make signoff`` on a clean checkout of commit ``2d4c44d``, unless another run is named. The Specification, Interface and Integration notes hold the full rules.
+Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. Every figure comes from run route-13, which is ``make signoff`` on a clean checkout of commit ``b5fabe6``, unless another run is named. The Specification, Interface and Integration notes hold the full rules.
 
 Outline and pins
 ----------------
@@ -27,7 +27,7 @@ The block is 206.442 x 139.050 um (28,706 um2), with a core of 202.122 x 134.730
 Views
 -----
 
-``make views`` writes the GDS, the abstract LEF, Liberty timing models at SS, TT and FF, the final netlist with its scan chains, one SPEF and the SDC of ``func`` and ``shift`` into ``build/views/``, and ``make views-read`` loads the LEF and the three models in a one-instance parent as chip integration will (run views-1, see Integration notes, Views). The timing models are nominal. They carry neither the 5% OCV derate nor the 10% derate of the SRAM macros, whose own views are typical only, so the parent applies both. The models must be timed with propagated clocks, because they carry the block's clock insertion in every arc.
+``make views`` writes the GDS, the abstract LEF, Liberty timing models at SS, TT and FF, the final netlist with its scan chains, one SPEF and the SDC of ``func`` and ``shift`` into ``build/views/``, and ``make views-read`` loads the LEF and the three models in a one-instance parent as chip integration will, reads the GDS with KLayout and reads each mode's SDC on the netlist (run route-13, see Integration notes, Views). The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, and the parent merges the memories' own layouts in their place. The timing models are nominal. They carry neither the 5% OCV derate nor the 10% derate of the SRAM macros, whose own views are typical only, so the parent applies both. The models must be timed with propagated clocks, because they carry the block's clock insertion in every arc.
 
 Clocks
 ------
@@ -39,23 +39,20 @@ Clocks
 
    * - Clock
      - SS
-     - TT
      - FF
    * - ``clk``
      - 308 ps
-     - 225 ps
      - 178 ps
    * - ``pclk``
-     - 132 ps
-     - 98 ps
-     - 78 ps
+     - 129 ps
+     - 77 ps
 
-The port registers of ``clk`` lie within 41 ps of that mean at SS. The parent balances its own registers that meet the block's ports against these figures.
+The port registers of ``clk`` lie within 43 ps of that mean at SS and 47 ps at FF. The parent balances its own registers that meet the block's ports against these figures.
 
 Scan
 ----
 
-Sixteen chains shift on ``scan_en`` high, 15 on ``clk`` (490 or 491 flops) and one on ``pclk`` (110 flops), at the tester's 200 MHz. Each scan flop shifts the inverse of its scan input. All clock gates pass the clock while ``scan_en`` is high, and ``scan_out`` is low while it is low. ``scan_en`` reaches its 7,570 scan enables and clock gate test enables 4,390 ps after the tester's clock edge at SS at the latest, with its 2 ns input budget, so the tester must hold ``scan_en`` steady for one tester period (5 ns) after each change before the next shift or capture edge. ``make scan-check-final`` shifts a pattern through every chain of the final netlist.
+Sixteen chains shift on ``scan_en`` high, 15 on ``clk`` (490 or 491 flops) and one on ``pclk`` (110 flops), at the tester's 200 MHz. Each scan flop shifts the inverse of its scan input. All clock gates pass the clock while ``scan_en`` is high, and ``scan_out`` is low while it is low. ``scan_en`` reaches its 7,570 scan enables and clock gate test enables 4,356 ps after the tester's clock edge at SS at the latest, with its 2 ns input budget, so the tester must hold ``scan_en`` steady for one tester period (5 ns) after each change before the next shift or capture edge. ``make scan-check-final`` shifts a pattern through every chain of the final netlist.
 
 Power and Vt
 ------------
@@ -67,28 +64,28 @@ Power and Vt
      - Value
      - Run
    * - standard-cell power at TT, streaming window of the workload
-     - 23.48 mW
-     - route-11, ``make idle-power``
+     - 22.86 mW
+     - route-13, ``make idle-power``
    * - the same over the idle stretch (both reference buffers full, next word waiting)
-     - 1.11 mW, 4.7% of streaming, against at most 15%
-     - route-11, ``make idle-power``
+     - 1.10 mW, 4.8% of streaming, against at most 15%
+     - route-13, ``make idle-power``
    * - static IR drop, ``VDD`` and ``VSS``
      - 1.33% and 1.34% of the supply, against at most 2%, worst at the coverage macros of banks 3 and 1 (buffer 0, x = 103.8 um)
-     - route-11, sign-off run
+     - route-13, sign-off run
    * - SLVT
-     - 260 cells (0.4%), 29.1 um2
-     - route-11, ``make check-vt``
+     - 259 cells (0.4%), 29.0 um2
+     - route-13, ``make check-vt``
    * - LVT
-     - 65,639 cells (99.6%), 8,746.4 um2
-     - route-11, ``make check-vt``
+     - 59,256 cells (99.6%), 8,283.8 um2
+     - route-13, ``make check-vt``
    * - RVT
      - none, the flow loads LVT and SLVT only
-     - route-11, ``make check-vt``
+     - route-13, ``make check-vt``
 
 Status
 ------
 
-``make signoff`` on a clean checkout of commit ``2d4c44d`` (run route-11) gave SIGNOFF PASS: setup +14.6 ps at SS in ``func`` and +379.8 ps in ``shift``, hold +32.8, +24.2 and +7.6 ps at SS, TT and FF, clock-pin slew 42.0 ps at TT, IR drop 1.34%, DRC and LVS clean, and the routed netlist proved equal to the RTL and passing every bench run (sustained 2.977 shots per cycle, peak 4.000, worst latency 89 cycles, the same as the RTL). The project's own checks pass on the final database (scan shift on all 16 chains, four-state reset, idle power, Vt mix, ``scan_en`` timing, the views read back), except one. The skew between gated subtrees is 52.0 ps against the 40 ps budget of the Specification. Every path between the subtrees meets setup and hold, and the item stands in the pending list with its cause. The README gives the verdict of the release run and the list of open items.
+``make signoff`` on a clean checkout of commit ``b5fabe6`` (run route-13) gave SIGNOFF PASS: setup +21.4 ps at SS in ``func`` and +410.0 ps in ``shift``, hold +20.3, +11.7 and +5.3 ps at SS, TT and FF, clock-pin slew 39.1 ps at TT, IR drop 1.34%, DRC and LVS clean, and the routed netlist proved equal to the RTL and passing every bench run (sustained 2.977 shots per cycle, peak 4.000, worst latency 89 cycles, the same as the RTL). The project's own checks pass on the final database (scan shift on all 16 chains, four-state reset, idle power, Vt mix, ``scan_en`` timing, the views read back), except one. The skew between gated subtrees is 53.4 ps against the 40 ps budget of the Specification. Every path between the subtrees meets setup and hold, and the item stands in the pending list with its cause. Hold at FF is repaired on the routed database to 5 ps, which is all the block keeps for the parent's own timing. The README gives the verdict of the latest run and the list of open items.
 
 Known weaknesses
 ----------------

@@ -6,16 +6,16 @@ pdv,bench_result_latency_cycles,82
 pdv,bench_stream_end_ns,2703.5
 pdv,bench_stream_start_ns,357.5
 pdv,bench_sustained_shots_per_cycle,2.977
-pdv,cell_area_um2,8775.45
+pdv,cell_area_um2,8312.86
 pdv,core_area_um2,27231.9
 pdv,die_area_um2,28705.8
 pdv,excepted_endpoints,723
 pdv,exceptions,14
-pdv,hold_slack_ns,0.007588
+pdv,hold_slack_ns,0.005253
 pdv,max_delays_ns,6
 pdv,period_ns,1
-pdv,power_mw,91.3386
-pdv,setup_slack_ns,0.014567
+pdv,power_mw,90.7111
+pdv,setup_slack_ns,0.021425
 pdv,synth_cells,55587
 pdv,timed_endpoints,41202
-pdv,wire_length_um,339081
+pdv,wire_length_um,331147

@@ -4,7 +4,7 @@ Mazama-PDV is the pattern-data verifier of a mask writer's data-path ASIC. It ta
 
 ![Routed design](doc/images/pdv_routed.png)
 
-Run route-11 (`make signoff` on a clean checkout of commit `2d4c44d`), 206.44 x 139.05 um die, drawn from the final database by `make picture` (`scripts/routed_picture.py`). The supply grid is left out, and the signal and clock routing is drawn in light grey beneath the cells. Standard cells are coloured by unit. Repair, hold and scan buffers are named outside the unit hierarchy, so each one is given the unit of the cells on its nets. The shot intake, checksum and engines fill the west half, and the two columns of coverage macros sit in the middle with the bank pipelines between them. The compare, the two reference macros and the control follow toward the east edge.
+Run route-13 (`make signoff` on a clean checkout of commit `b5fabe6`), 206.44 x 139.05 um die, drawn from the final database by `make picture` (`scripts/routed_picture.py`). The supply grid is left out, and the signal and clock routing is drawn in light grey beneath the cells. Standard cells are coloured by unit. Repair, hold and scan buffers are named outside the unit hierarchy, so each one is given the unit of the cells on its nets. The shot intake, checksum and engines fill the west half, and the two columns of coverage macros sit in the middle with the bank pipelines between them. The compare, the two reference macros and the control follow toward the east edge.
 
 | Colour | Cells |
 |---|---|
@@ -22,60 +22,60 @@ Run route-11 (`make signoff` on a clean checkout of commit `2d4c44d`), 206.44 x 
 | navy outline | SRAM macros: coverage buffers 0 and 1 of banks 0 to 3, and reference buffers 0 and 1 |
 | light grey | signal and clock routing |
 
-**The block is signed off: `make signoff` on a clean checkout of commit `2d4c44d` (run route-11) gave SIGNOFF PASS**, and commit `2d4c44d` is release 1.0. The figures below come from that run, and later commits change only the records and documents. The release bars (`signoff run signoff/pdv.toml --release` in the same checkout) also gave SIGNOFF PASS. The lock check was not applicable in that checkout, which lies outside the project's home, and it passes in this repository (`make test`). One own check stays open: the skew between gated subtrees is 52.0 ps against the 40 ps budget of the specification, after three attempts, and stands in `signoff/pending` with its cause. Every path between the subtrees meets setup and hold.
+**The block is signed off: `make signoff` on a clean checkout of commit `b5fabe6` (run route-13) gave SIGNOFF PASS.** The figures below come from that run, and later commits change only the records and documents. Since release 1.0 (commit `2d4c44d`, run route-11), hold is repaired on the routed database with extracted parasitics, which took the block from 65,899 to 59,515 cells, and the GDS and SDC views are read back. The release bars (`signoff run signoff/pdv.toml --release` in the same checkout) also gave SIGNOFF PASS, and commit `b5fabe6` is release 1.1. The lock check is not applicable in a checkout outside the project's home, and it passes in this repository (`make test`). One own check stays open: the skew between gated subtrees is 53.4 ps against the 40 ps budget of the specification, after three attempts, and stands in `signoff/pending` with its cause. Every path between the subtrees meets setup and hold.
 
 ## Targets and results
 
-All figures are from run route-11 (`make signoff` on a clean checkout of commit `2d4c44d`) unless the row names another run. The RTL figures are from the bench on the RTL in the same run, and the netlist figures from the same bench on the routed netlist in the sign-off run (`gatesim`).
+All figures are from run route-13 (`make signoff` on a clean checkout of commit `b5fabe6`) unless the row names another run. The RTL figures are from the bench on the RTL in the same run, and the netlist figures from the same bench on the routed netlist in the sign-off run (`gatesim`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 2.5 shots per cycle | 2.977 on the RTL, 2.977 on the routed netlist | route-11, bench `+test=workload` |
-| Peak throughput | 4 shots per cycle | 4.000 on the RTL, 4.000 on the routed netlist | route-11, bench `+test=peak` |
-| Result latency, `res_ready` high | at most 96 cycles | 89 worst over all runs, 82 in the workload, the same on the RTL and the routed netlist | route-11, bench |
-| Setup at 1.0 GHz, SS, 5% OCV, 30 ps | no violation | +14.6 ps (TT +183.5, FF +253.5); no path needed the ECO stage | route-11 sign-off |
-| Setup in `shift` at 200 MHz, SS | no violation | +379.8 ps | route-11 sign-off |
-| Hold at SS, TT and FF, 8 ps | no violation | +32.8, +24.2, +7.6 ps | route-11 sign-off |
-| Size | about 50,000 cells | 55,587 standard cells at synthesis, 65,899 placed after the tree and repair | route-11 sign-off |
-| Outline | 1.5:1, long side east-west, frozen | 202.122 x 134.730 um core, 206.442 x 139.050 um die (28,706 um2, goal at most 28,706) | route-11 sign-off |
-| Starting utilization | 47% | 47.0% after the scan-flop swap (51.0% routed) | route-11 |
-| SLVT share | at most 32% of cells | 0.4% (260 cells, 29.1 um2), LVT 99.6% (65,639 cells, 8,746.4 um2), no RVT | route-11, `make check-vt` |
-| Static IR drop | at most 2% per rail | VDD 1.33% (9.3 mV at the macro of bank 3, buffer 0, at 103.8, 119.8 um), VSS 1.34% (9.35 mV at the macro of bank 1, buffer 0, at 103.8, 52.8 um), at the workload's power, from the M9 pins | route-11 sign-off |
-| Idle power, standard cells at TT | at most 15% of full load | 4.7% (1.11 mW idle, 23.48 mW streaming; windows 2,991.5 to 4,991.5 ns and 357.5 to 2,703.5 ns) | route-11, `make idle-power` |
-| Skew between gated subtrees | 40 ps (specification budget) | 52.0 ps (free to mem), **missed**, paths still meet setup and hold; three attempts in `runs/README.rst` | route-11, `make check-clocks` |
-| Port-flop skew | within 50 ps of the mean | 40.8 ps at SS, 45.4 ps at FF | route-11, `make check-clocks` |
-| Clock-pin slew | at most 60 ps at TT | 42.0 ps | route-11 sign-off |
-| DRC, LVS | no error beyond a stock ASAP7 block's | none | route-11 sign-off |
-| Coverage of lines and branches | 90% | 100%, 100% | route-11 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 93%, 90% | route-11 sign-off |
-| Scan | 16 chains, 15 on `clk`, 1 on `pclk` | 15 chains of 490 or 491 flops and one of 110, shift check passes on the final netlist | route-11, `make scan-check-final` |
-| `scan_en` settling in `shift` | within the 5 ns tester period | arrives at all 7,570 scan and test enables by 4,390 ps after the clock edge at SS (2 ns budget included), 722.6 ps of setup slack | route-11, `make scan-enable-timing` |
-| Control outputs known after reset (four-state) | no X | none, RTL and final netlist | route-11, `make xcheck-final` |
+| Sustained throughput | at least 2.5 shots per cycle | 2.977 on the RTL, 2.977 on the routed netlist | route-13, bench `+test=workload` |
+| Peak throughput | 4 shots per cycle | 4.000 on the RTL, 4.000 on the routed netlist | route-13, bench `+test=peak` |
+| Result latency, `res_ready` high | at most 96 cycles | 89 worst over all runs, 82 in the workload, the same on the RTL and the routed netlist | route-13, bench |
+| Setup at 1.0 GHz, SS, 5% OCV, 30 ps | no violation | +21.4 ps (TT +199.5, FF +269.4); no path needed the ECO stage's Vt swap | route-13 sign-off |
+| Setup in `shift` at 200 MHz, SS | no violation | +410.0 ps | route-13 sign-off |
+| Hold at SS, TT and FF, 8 ps | no violation | +20.3, +11.7, +5.3 ps, after the ECO stage's repair to 5 ps with extracted parasitics (335 buffers) | route-13 sign-off |
+| Size | about 50,000 cells | 55,587 standard cells at synthesis, 59,515 placed after the tree, repair and ECO stage (3,654 of them hold buffers) | route-13 sign-off, `make cell-origin` |
+| Outline | 1.5:1, long side east-west, frozen | 202.122 x 134.730 um core, 206.442 x 139.050 um die (28,706 um2, goal at most 28,706) | route-13 sign-off |
+| Starting utilization | 47% | 47.0% after the scan-flop swap (49.3% routed) | route-13 |
+| SLVT share | at most 32% of cells | 0.4% (259 cells, 29.0 um2), LVT 99.6% (59,256 cells, 8,283.8 um2), no RVT | route-13, `make check-vt` |
+| Static IR drop | at most 2% per rail | VDD 1.33% (9.29 mV at the macro of bank 3, buffer 0, at 103.8, 119.8 um), VSS 1.34% (9.35 mV at the macro of bank 1, buffer 0, at 103.8, 52.8 um), at the workload's power (90.7 mW), from the M9 pins | route-13 sign-off |
+| Idle power, standard cells at TT | at most 15% of full load | 4.8% (1.10 mW idle, 22.86 mW streaming; windows 2,991.5 to 4,991.5 ns and 357.5 to 2,703.5 ns) | route-13, `make idle-power` |
+| Skew between gated subtrees | 40 ps (specification budget) | 53.4 ps at SS and 53.7 ps at FF (free to mem), **missed**, paths still meet setup and hold; three attempts in `runs/README.rst` | route-13, `make check-clocks` |
+| Port-flop skew | within 50 ps of the mean | 42.8 ps at SS, 46.6 ps at FF (48.1 ps in the sign-off run's own measure) | route-13, `make check-clocks` and sign-off |
+| Clock-pin slew | at most 60 ps at TT | 39.1 ps | route-13 sign-off |
+| DRC, LVS | no error beyond a stock ASAP7 block's | none | route-13 sign-off |
+| Coverage of lines and branches | 90% | 100%, 100% | route-13 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 93%, 90% | route-13 sign-off |
+| Scan | 16 chains, 15 on `clk`, 1 on `pclk` | 15 chains of 490 or 491 flops and one of 110, shift check passes on the final netlist | route-13, `make scan-check-final` |
+| `scan_en` settling in `shift` | within the 5 ns tester period | arrives at all 7,570 scan and test enables by 4,356 ps after the clock edge at SS (2 ns budget included), 731.7 ps of setup slack | route-13, `make scan-enable-timing` |
+| Control outputs known after reset (four-state) | no X | none, RTL and final netlist | route-13, `make xcheck-final` |
 
 The locked limits give a planned size of 100,000 cells, twice the requirements' estimate of 50,000. The design is counted against 50,000 here, and is 11% over it at synthesis with all four coverage engines.
 
 ## RTL freeze
 
-The RTL is frozen as of commit `b853992`, the last commit that changed `rtl/`, and the freeze holds: no file under `rtl/` has changed since. Coverage of lines and branches is 100% over the ten runs, and every whole sign-off run from route-1 to route-11 proved the routed netlist equal to this RTL. A change to `rtl/` must name in its commit the report, review finding or failing test that calls for it.
+The RTL is frozen as of commit `b853992`, the last commit that changed `rtl/`, and the freeze holds: no file under `rtl/` has changed since. Coverage of lines and branches is 100% over the ten runs, and every whole sign-off run from route-1 to route-13 proved the routed netlist equal to this RTL. A change to `rtl/` must name in its commit the report, review finding or failing test that calls for it.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the reference model, the RTL of every unit at full size, the self-checking testbench with ten runs, coverage and mutants in CI, the constraints of both modes with `scan_en` timed in `shift`, the flow to GDS with the project's own synthesis, frozen outline, floorplan, macro, pin, power grid, scan, clock tree, routing and finishing scripts, the ECO stage on the routed database, stages that rerun on the content of their inputs, `make signoff` from a clean checkout with SIGNOFF PASS (route-11), the hand-off views written and read back in a parent session (`make views-read`), the hand-off note (`doc/handoff.rst`), and the project's own checks on the final database, each shown failing on a bad input. Every own check passes on route-11 except the clock check.
+Closed: the specification and interface (doc/), the reference model, the RTL of every unit at full size, the self-checking testbench with ten runs, coverage and mutants in CI, the constraints of both modes with `scan_en` timed in `shift`, the flow to GDS with the project's own synthesis, frozen outline, floorplan, macro, pin, power grid, scan, clock tree, routing and finishing scripts, the ECO stage on the routed database with hold repair on extracted parasitics, stages that rerun on the content of their inputs, `make signoff` from a clean checkout with SIGNOFF PASS (route-11, release 1.0, and route-13), the hand-off views written and read back (`make views-read`: LEF and timing models in a parent session, the GDS with KLayout, the SDC of both modes on the netlist view), the hand-off note (`doc/handoff.rst`), and the project's own checks on the final database, each shown failing on a bad input. Every own check passes on route-13 except the clock check.
 
 Open:
 
-- Skew between gated subtrees (own check `check-clocks`): 52.0 ps between free and mem at SS against 40 ps, in `signoff/pending`. Three attempts are recorded (route-5, route-9 and route-11, skew-3). The tree is balanced with placement parasitics, and once routed the free registers come late and the front subtree early. A balance on the global route parasitics is the next step.
-- Hold is repaired to a 20 ps margin before routing, and the ECO stage only checks hold. Hold repair on the routed database with extracted parasitics would remove most of that margin and many of the 10,050 hold buffers (5,425 on scan hops), and is not done.
-- Port-flop skew is 45.4 ps at FF against the 50 ps limit, closer to it than in route-5 (31.3 ps).
+- Skew between gated subtrees (own check `check-clocks`): 53.4 ps between free and mem at SS against 40 ps (52.0 ps in route-11), in `signoff/pending`. Three attempts are recorded (route-5, route-9 and route-11, skew-3). The tree is balanced with placement parasitics, and once routed the free registers come late and the front subtree early. A balance on the global route parasitics is the next step.
+- Hold at FF is +5.3 ps, the ECO stage's target, so the block keeps only that much for the parent's timing. Hold inside a block can read a few ps worse in a parent's flat timing.
+- Port-flop skew is 46.6 ps at FF against the 50 ps limit (48.1 ps in the sign-off run's measure), closer to it than in route-5 (31.3 ps).
 - The `scan_en` tree is a chain of placement buffers about 1.8 ns deep at SS. It meets the 5 ns shift period with margin.
-- Unchecked in the views: the scan ports in `shift` (no timing model of that mode), the GDS and SDC views (written, not read back), and a parent router's access to the M9 straps.
+- Unchecked in the views: the scan ports in `shift` (no timing model of that mode), the delay values of the SDC views against the source constraints, and a parent router's access to the M9 straps. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, which the parent must replace with the memories' layouts.
 - Four mutant survivors that no test at the ports can catch (run mutants-2): a write-mask bit stuck at 1 and the scatter-combine's bank 2 mask register never loading both make a bank write back lanes that no shot reached with their own value (the register has no reset and the mutant runs start from all ones, so it holds 1111, and from a start with a zero bit all ten runs fail at the first tile); the memory clock inverted returns each record one cycle sooner, within the 96-cycle bound; the memory gate's hold counter stuck keeps the memory clock running through idle, which costs power only.
 
 The runs are recorded in `runs/README.rst`, the review findings in `doc/design_review.rst`.
 
 ## How a stage decides to rerun
 
-Each flow target (`synth`, `floorplan`, `place`, `cts`, `route`, `final`) computes a key for its stage with `flow/stage_key.py` before ORFS is called. The key is a SHA-256 hash over the key of the previous stage and the content of the stage's own inputs: the RTL and the functional constraints for synthesis, the hook scripts named in `flow/config.mk` with every script or constraint file they source, the settings of `flow/config.mk` that the stage is the first to read, the `DONT_USE_CELLS` list and any setting given on the make command line. Synthesis also takes the Yosys and OpenROAD versions and a hash of the ORFS scripts and the ASAP7 platform, and the final stage takes the KLayout version. A stage whose key equals the one stamped in `build/flow/stamps` after its last good run, and whose results exist, is skipped, so a file date alone never reruns anything. Otherwise the results, logs and reports of the stage and of every later stage are removed and the stage runs, and its key is stamped only once it has finished. A work folder without stamps is therefore rebuilt from synthesis, and a stage that stopped with unchanged inputs continues from its last saved step. The thread count (`NUM_CORES`) is not part of any key. A setting added to `flow/config.mk` must be given its first stage in the table of `flow/stage_key.py`, or every flow target stops. The ECO stage (`make eco`) is short and runs whenever it is asked for. `make stage-key-bad` shows on a copy of the sources that each change moves exactly the keys it must.
+Each flow target (`synth`, `floorplan`, `place`, `cts`, `route`, `final`) computes a key for its stage with `flow/stage_key.py` before ORFS is called. The key is a SHA-256 hash over the key of the previous stage and the content of the stage's own inputs: the RTL and the functional constraints for synthesis, the hook scripts named in `flow/config.mk` with every script or constraint file they source, the settings of `flow/config.mk` that the stage is the first to read, the `DONT_USE_CELLS` list and any setting given on the make command line. Synthesis also takes the Yosys and OpenROAD versions and a hash of the ORFS scripts and the ASAP7 platform, and the final stage takes the KLayout version. A stage whose key equals the one stamped in `build/flow/stamps` after its last good run, and whose results exist, is skipped, so a file date alone never reruns anything. Otherwise the results, logs and reports of the stage and of every later stage are removed and the stage runs, and its key is stamped only once it has finished. A work folder without stamps is therefore rebuilt from synthesis, and a stage that stopped with unchanged inputs continues from its last saved step. The thread count (`NUM_CORES`) is not part of any key. A setting added to `flow/config.mk` must be given its first stage in the table of `flow/stage_key.py`, or every flow target stops. The ECO stage (`make eco`) runs whenever it is asked for. `make stage-key-bad` shows on a copy of the sources that each change moves exactly the keys it must.
 
 ## Use
 
@@ -85,13 +85,15 @@ The test command, which CI runs from a clean checkout:
 
 It calls `make ci`: the testbench, coverage and mutants under `signoff run signoff/pdv.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check with its bad-input demonstration, and `make stage-key-bad`. The goals need a whole run and are judged in `make signoff`.
 
+The ECO stage works on the routed database with the parasitics extracted from its wires at both corners. It gives hold buffers to every endpoint under 5 ps, with only the new cells placed and only their nets routed again, and extracts and times again until none is left. It then swaps cells to SLVT on any path under 5 ps of setup slack, with hold checked after each swap. Before routing, hold is repaired to 5 ps only.
+
 `make signoff` runs the flow to GDS, the ECO stage, the whole sign-off run with `--record`, and then every own check on the final database: `check-floorplan`, `scan-check-final`, `xcheck-final`, `idle-power`, `check-vt`, `check-clocks`, `cell-origin`, `scan-enable-timing` and `views-read`, which writes the hand-off views first.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `make views` (hand-off views in `build/views/`), `make picture` (the README picture), `make timing-correlation` (timing by path group from placement to the routed block), `make xcheck` (four-state reset check on the RTL), `make xcheck-netlist NETLIST=...`, `make scan-check`, `make cases` (regenerates `tests/cases/` from `tests/gen_cases.py`). Each own check is shown failing on a bad input by its `-bad` target: `check-floorplan-bad`, `xcheck-bad`, `scan-check-bad`, `idle-power-bad`, `check-vt-bad`, `check-clocks-bad`, `cell-origin-bad`, `timing-correlation-bad`, `views-read-bad` and `stage-key-bad`. Build products go to `build/`.
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `make views` (hand-off views in `build/views/`), `make picture` (the README picture), `make timing-correlation` (timing by path group from placement to the routed block), `make xcheck` (four-state reset check on the RTL), `make xcheck-netlist NETLIST=...`, `make scan-check`, `make cases` (regenerates `tests/cases/` from `tests/gen_cases.py`). Each own check is shown failing on a bad input by its `-bad` target: `check-floorplan-bad`, `xcheck-bad`, `scan-check-bad`, `idle-power-bad`, `check-vt-bad`, `check-clocks-bad`, `cell-origin-bad`, `timing-correlation-bad`, `views-read-bad`, `eco-hold-bad` and `stage-key-bad`. Build products go to `build/`.
 
 ## Tools
 
-The project needs the installed `signoff` command (version 1.6d), which is its sign-off, and OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, KLayout, Verilator 5, Icarus Verilog 13 and Python 3. `make picture` needs KLayout's Python module, through `$PYTHON_EXE` or else `python3`.
+The project needs the installed `signoff` command (version 1.6d), which is its sign-off, and OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, KLayout, Verilator 5, Icarus Verilog 13 and Python 3. `make picture` and `make views-read` need KLayout's Python module, through `$PYTHON_EXE` or else `python3`.
 
 ## Layout of the repository
 
