@@ -27,6 +27,10 @@ Views
      - ``pdv_ss.lib``, ``pdv_tt.lib``, ``pdv_ff.lib``
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), all in ``func``
      - ``write_timing_model`` with the routed parasitics, in one OpenROAD session for each corner
+   * - timing model
+     - ``pdv_shift_ss.lib``, ``pdv_shift_ff.lib``
+     - SS and FF, both in ``shift``
+     - as the ``func`` models, from the ``shift`` constraints
    * - netlist
      - ``pdv.v``
      -
@@ -40,7 +44,7 @@ Views
      - one extraction for all three
      - the flow's SPEF from OpenRCX, copied under three names
 
-Each timing model is written in a session that has loaded only its own corner's libraries, since with several corners loaded the timing model takes the slow corner's clock-to-output at the fast corner too and hides hold misses in the parent. The models are written from the ``func`` constraints without their ``set_driving_cell``, because the timing model would count the clock port's driving cell into every arc. The parent applies its own drive at these pins.
+Each timing model is written in a session that has loaded only its own corner's libraries, since with several corners loaded the timing model takes the slow corner's clock-to-output at the fast corner too and hides hold misses in the parent. The models are written from their mode's constraints without the ``set_driving_cell``, because the timing model would count the clock port's driving cell into every arc. The parent applies its own drive at these pins. Each library is named after its file (``pdv_shift_ss`` in ``pdv_shift_ss.lib``).
 
 An input that reaches a register has a setup and a hold constraint to its clock, and an output has one clock-to-output table over its load. ``clk`` and ``pclk`` carry a minimum and a maximum clock tree path, which are the earliest and the latest clock arrival at the registers. The block's insertion delay is part of every arc, so the parent must time the models with propagated clocks. With ideal clocks the STA takes the clock tree path out of the arcs, as it does for a block before the parent's tree is built. ``VDD`` and ``VSS`` are supply pins at the corner's voltage. The tool writes them as signal inputs, and ``make views`` rewrites them.
 
@@ -62,7 +66,23 @@ An input that reaches a register has a setup and a hold constraint to its clock,
 
 These figures are from the views of run route-11, which ``make signoff`` writes and reads back (``make views-read``). Run views-1 first read the views of route-6 and is recorded with its findings.
 
-Some ports carry no arc. ``apb_paddr[1:0]``, ``apb_pprot``, ``apb_pstrb[3:2]`` and ``apb_pwdata[31:16]`` are connected to nothing inside the block. ``scan_en`` and ``scan_out`` have no arc, because ``scan_en`` is held low in ``func``, while ``scan_in`` keeps the setup and hold constraints of the first flop of its chain. ``rst_n`` and ``presetn`` have only the setup constraints of their bound of one core period, and they have no budget in Port timing.
+Some ports carry no arc. ``apb_paddr[1:0]``, ``apb_pprot``, ``apb_pstrb[3:2]`` and ``apb_pwdata[31:16]`` are connected to nothing inside the block. In the ``func`` models ``scan_en`` and ``scan_out`` have no arc, because ``scan_en`` is held low in ``func``, while ``scan_in`` keeps the setup and hold constraints of the first flop of its chain. ``rst_n`` and ``presetn`` have only the setup constraints of their bound of one core period, and they have no budget in Port timing.
+
+The ``shift`` models are for the scan ports, and the parent times the functional ports with the ``func`` models. In ``shift``, ``scan_en`` is timed rather than held, so a ``shift`` model differs from the ``func`` model of its corner at ``scan_en`` and ``scan_out`` only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Arcs in the ``shift`` models
+   * - ``scan_in[14:0]``, ``scan_in[15]``
+     - setup and hold to ``clk`` and to ``pclk`` respectively, the same as in ``func``
+   * - ``scan_out[14:0]``, ``scan_out[15]``
+     - clock-to-output from ``clk`` and from ``pclk`` respectively, and a combinational arc from ``scan_en`` through the ``scan_out`` gate
+   * - ``scan_en``
+     - setup and hold to ``clk`` and to ``pclk``
+   * - ``clk``, ``pclk``
+     - the same minimum and maximum clock tree path as in the ``func`` model
 
 The following parts of the views are estimates:
 
@@ -71,7 +91,7 @@ The following parts of the views are estimates:
 - An output's clock-to-output is the late arrival only. Hold at the parent's registers behind the block's outputs is checked with that late arrival, which is optimistic.
 - ASAP7 has a single set of extraction rules, so the parasitics are nominal, the same at every corner, and the three SPEF files are identical.
 
-``make views-read`` reads the views back as the parent does. The LEF and the timing models are read in one OpenROAD session for each corner. The session reads the kit's technology and standard-cell LEF, the block's LEF, the corner's standard-cell Liberty and the block's model, links a top level with one instance of ``pdv`` whose ports all reach top-level ports, and places the block inside a die. The clocks are propagated, the parent's port registers are clocked midway between the minimum and the maximum clock tree path of the model, each input is driven at its outside delay after them, and each output is loaded with 10 fF. The corner check fails if a view cannot be read, if the two views do not carry the same ports with the same directions, if a pin group is missing or lies off its edge, if an edge holds another number of pins than Pins gives, if a supply pin is not on M9 alone, if a connected port bit of Port timing has no arc, if a port group uses more than its block share, or if input hold needs an outside delay above 0 ps. KLayout reads the GDS, which must hold the single top cell ``pdv`` with a bounding box from the origin equal to the SIZE of the LEF, a cell with geometry for every master of the netlist view, each master placed in the top cell as often as the netlist instantiates it, and routing shapes on every metal layer that the LEF obstructs and on the via layers between them. Fill, tap and decap cells are not in the netlist and are counted apart. The kit has no layout for the SRAM macros (``fakeram7_64x256`` and ``fakeregfile_64x64``), and the flow streams them as empty cells, which the check allows for those masters only and names in its output. The parent must merge the memories' own layouts in their place. Each mode's SDC is read in an OpenROAD session of its own, on the netlist view linked with the SS Liberty of the standard cells and the macros, after the mode's source constraints have been read on the same netlist for reference. The SDC check fails on any warning or error of the reader, on a clock that is missing or has another period than in the source constraints, on another case value of ``scan_en``, and on a port that loses an input or output delay. ``make views-read-bad`` shows the checks failing on a LEF without ``shot_valid``, on an SS model without the setup arc of ``res_ready``, on a GDS whose top cell is renamed, on a GDS 1 um wider than the LEF, on the empty SRAM cells when they are not allowed, and on a ``func`` SDC in which ``shot_valid`` is misspelt once.
+``make views-read`` reads the views back as the parent does. The LEF and the timing models are read in one OpenROAD session for each corner. The session reads the kit's technology and standard-cell LEF, the block's LEF, the corner's standard-cell Liberty and the block's model, links a top level with one instance of ``pdv`` whose ports all reach top-level ports, and places the block inside a die. The clocks are propagated, the parent's port registers are clocked midway between the minimum and the maximum clock tree path of the model, each input is driven at its outside delay after them, and each output is loaded with 10 fF. The corner check fails if a view cannot be read, if the two views do not carry the same ports with the same directions, if a pin group is missing or lies off its edge, if an edge holds another number of pins than Pins gives, if a supply pin is not on M9 alone, if a connected port bit of Port timing has no arc, if a port group uses more than its block share, or if input hold needs an outside delay above 0 ps. Each ``shift`` model is read the same way in a session of its own at SS and FF. The clocks have the tester period of 5 ns, and ``scan_in``, ``scan_out`` and ``scan_en`` have the 2 ns outside delay of the scan ports. The ``shift`` check fails if a ``scan_in`` bit has no setup or hold arc to the clock of its chain, if a ``scan_out`` bit has no clock-to-output arc from that clock or no arc from ``scan_en``, if ``scan_en`` has no setup or hold arc to ``clk``, if a clock carries no clock tree path, if a path uses more than its share, or if input hold needs an outside delay above 0 ps. The path from ``scan_en`` to ``scan_out`` passes both outside delays, so the block's share of it is 970 ps. KLayout reads the GDS, which must hold the single top cell ``pdv`` with a bounding box from the origin equal to the SIZE of the LEF, a cell with geometry for every master of the netlist view, each master placed in the top cell as often as the netlist instantiates it, and routing shapes on every metal layer that the LEF obstructs and on the via layers between them. Fill, tap and decap cells are not in the netlist and are counted apart. The kit has no layout for the SRAM macros (``fakeram7_64x256`` and ``fakeregfile_64x64``), and the flow streams them as empty cells, which the check allows for those masters only and names in its output. The parent must merge the memories' own layouts in their place. Each mode's SDC is read in an OpenROAD session of its own, on the netlist view linked with the SS Liberty of the standard cells and the macros, after the mode's source constraints have been read on the same netlist for reference. The SDC check fails on any warning or error of the reader, on a clock that is missing or has another period than in the source constraints, on another case value of ``scan_en``, and on a port that loses an input or output delay. ``make views-read-bad`` shows the checks failing on a LEF without ``shot_valid``, on an SS model without the setup arc of ``res_ready``, on an SS ``shift`` model without the setup arc of ``scan_in[0]``, on a GDS whose top cell is renamed, on a GDS 1 um wider than the LEF, on the empty SRAM cells when they are not allowed, and on a ``func`` SDC in which ``shot_valid`` is misspelt once.
 
 Pins
 ----

@@ -12,7 +12,7 @@ views: $(if $(filter-out $(wildcard $(VIEWS_SOURCES)),$(VIEWS_SOURCES)),eco)
 	mkdir -p $(VIEWS)
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/pdv.gds
 	for corner in ss tt ff; do cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/pdv_$$corner.spef; done
-	for view in ss tt ff func shift; do \
+	for view in ss tt ff shift_ss shift_ff func shift; do \
 		$(ORFS) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$view \
 			PDV_VIEW=$$view PDV_VIEWS=$(VIEWS) PDV_VIEWS_RESULTS=$(VIEWS_RESULTS) || exit 1; \
 	done
@@ -35,6 +35,11 @@ views-read: views
 			$(VIEWS_READ) > $(VIEWS_READ_WORK)/read_$$corner.log 2>&1 || status=1; \
 		grep -E '^(views-read|Error)' $(VIEWS_READ_WORK)/read_$$corner.log; \
 	done; \
+	for corner in ss ff; do \
+		PDV_VIEWS=$(VIEWS) PDV_VIEWS_MODE=shift PDV_VIEWS_CORNER=$$corner PDV_VIEWS_WORK=$(VIEWS_READ_WORK) \
+			$(VIEWS_READ) > $(VIEWS_READ_WORK)/read_shift_$$corner.log 2>&1 || status=1; \
+		grep -E '^(views-read|Error)' $(VIEWS_READ_WORK)/read_shift_$$corner.log; \
+	done; \
 	$(VIEWS_READ_GDS) $(VIEWS) > $(VIEWS_READ_WORK)/read_gds.log 2>&1 || status=1; \
 	grep -E '^(views-read|Traceback|\w*Error)' $(VIEWS_READ_WORK)/read_gds.log; \
 	for mode in func shift; do \
@@ -45,22 +50,26 @@ views-read: views
 	exit $$status
 
 # The check must fail on a LEF without the pin shot_valid, on an SS Liberty without the setup
-# arc of res_ready, on a GDS whose top cell is renamed, on a GDS whose outline is 1 um wider than
-# the LEF, on the empty SRAM cells when they are not allowed, and on a func SDC with shot_valid
-# misspelt once. This target passes only if it fails on each, for that cause.
+# arc of res_ready, on an SS shift Liberty without the setup arc of scan_in[0], on a GDS whose
+# top cell is renamed, on a GDS whose outline is 1 um wider than the LEF, on the empty SRAM cells
+# when they are not allowed, and on a func SDC with shot_valid misspelt once. This target passes
+# only if it fails on each, for that cause.
 VIEWS_BAD = $(VIEWS_READ_WORK)/bad
+
+# a timing model without the setup arc of one pin
+VIEWS_DROP_SETUP = awk -v pin='pin("$(1)")' 'index($$0, pin) { inside = 1 } \
+	inside && /^      timing\(\)/ { held = $$0; next } \
+	held != "" { held = held "\n" $$0; \
+		if ($$0 ~ /^      }$$/) { if (held !~ /setup_rising/) print held; else inside = 0; held = "" } \
+		next } \
+	{ print }'
 
 views-read-bad:
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)
 	sed '/^  PIN shot_valid$$/,/^  END shot_valid$$/d' $(VIEWS)/pdv.lef > $(VIEWS_BAD)/pdv.lef
 	test $$(grep -c '^  PIN ' $(VIEWS_BAD)/pdv.lef) -eq $$(($$(grep -c '^  PIN ' $(VIEWS)/pdv.lef) - 1))
-	awk '/pin\("res_ready"\)/ { inside = 1 } \
-		inside && /^      timing\(\)/ { held = $$0; next } \
-		held != "" { held = held "\n" $$0; \
-			if ($$0 ~ /^      }$$/) { if (held !~ /setup_rising/) print held; else inside = 0; held = "" } \
-			next } \
-		{ print }' $(VIEWS)/pdv_ss.lib > $(VIEWS_BAD)/pdv_ss.lib
+	$(call VIEWS_DROP_SETUP,res_ready) $(VIEWS)/pdv_ss.lib > $(VIEWS_BAD)/pdv_ss.lib
 	test $$(grep -c setup_rising $(VIEWS_BAD)/pdv_ss.lib) -eq $$(($$(grep -c setup_rising $(VIEWS)/pdv_ss.lib) - 1))
 	! PDV_VIEWS=$(VIEWS) PDV_VIEWS_LEF=$(VIEWS_BAD)/pdv.lef PDV_VIEWS_CORNER=ss PDV_VIEWS_WORK=$(VIEWS_BAD) \
 		$(VIEWS_READ) > $(VIEWS_BAD)/lef.log 2>&1
@@ -70,6 +79,12 @@ views-read-bad:
 		$(VIEWS_READ) > $(VIEWS_BAD)/lib.log 2>&1
 	grep '^views-read' $(VIEWS_BAD)/lib.log
 	grep -q '^views-read ss: res_ready has no setup or hold arc to clk' $(VIEWS_BAD)/lib.log
+	$(call VIEWS_DROP_SETUP,scan_in[0]) $(VIEWS)/pdv_shift_ss.lib > $(VIEWS_BAD)/pdv_shift_ss.lib
+	test $$(grep -c setup_rising $(VIEWS_BAD)/pdv_shift_ss.lib) -eq $$(($$(grep -c setup_rising $(VIEWS)/pdv_shift_ss.lib) - 1))
+	! PDV_VIEWS=$(VIEWS) PDV_VIEWS_MODE=shift PDV_VIEWS_LIB=$(VIEWS_BAD)/pdv_shift_ss.lib PDV_VIEWS_CORNER=ss \
+		PDV_VIEWS_WORK=$(VIEWS_BAD) $(VIEWS_READ) > $(VIEWS_BAD)/shift_lib.log 2>&1
+	grep '^views-read' $(VIEWS_BAD)/shift_lib.log
+	grep -q '^views-read shift_ss: scan_in\[0\] has no setup or hold arc to clk' $(VIEWS_BAD)/shift_lib.log
 	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 		layout.top_cell().name = "pdv_block"; layout.write(sys.argv[2])' $(VIEWS)/pdv.gds $(VIEWS_BAD)/pdv_renamed.gds
 	! $(VIEWS_READ_GDS) $(VIEWS) --gds $(VIEWS_BAD)/pdv_renamed.gds > $(VIEWS_BAD)/gds_renamed.log 2>&1

@@ -10,7 +10,11 @@ unset -nocomplain ::env(PDV_SCAN_EN_FREE)
 
 # Liberty of one corner only. With several corners loaded, a timing model takes the slow
 # corner's clock to output at the fast one too, which hides hold misses in the parent.
-set corner_libs {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES func WC_NLDM_LIB_FILES shift WC_NLDM_LIB_FILES}
+set corner_libs {
+    ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES
+    shift_ss WC_NLDM_LIB_FILES shift_ff BC_NLDM_LIB_FILES
+    func WC_NLDM_LIB_FILES shift WC_NLDM_LIB_FILES
+}
 foreach file [concat $::env([dict get $corner_libs $view]) $::env(ADDITIONAL_LIBS)] {
     read_liberty $file
 }
@@ -19,13 +23,14 @@ read_spef $results/6_final.spef
 set ::clock_tree_built 1
 
 switch $view {
-    ss - tt - ff {
+    ss - tt - ff - shift_ss - shift_ff {
         # The timing model counts the clock port's driving cell into every arc, so the views
-        # are written from the functional constraints without set_driving_cell.
-        set source [open $::env(PDV_FUNC_SDC)]
+        # are written from the mode's constraints without set_driving_cell.
+        set constraints [expr {[string match shift_* $view] ? $::env(PDV_SHIFT_SDC) : $::env(PDV_FUNC_SDC)}]
+        set source [open $constraints]
         set lines [split [read $source] \n]
         close $source
-        set sdc $::env(OBJECTS_DIR)/pdv_func_views.sdc
+        set sdc $::env(OBJECTS_DIR)/pdv_views_$view.sdc
         set out [open $sdc w]
         puts $out [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
         close $out

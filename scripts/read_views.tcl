@@ -2,14 +2,16 @@ set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 set platform $flow_home/platforms/asap7
 set views $::env(PDV_VIEWS)
 set corner $::env(PDV_VIEWS_CORNER)
+set mode [expr {[info exists ::env(PDV_VIEWS_MODE)] ? $::env(PDV_VIEWS_MODE) : "func"}]
+set view [expr {$mode eq "shift" ? "shift_$corner" : $corner}]
 set work $::env(PDV_VIEWS_WORK)
 set lef [expr {[info exists ::env(PDV_VIEWS_LEF)] ? $::env(PDV_VIEWS_LEF) : "$views/pdv.lef"}]
-set lib [expr {[info exists ::env(PDV_VIEWS_LIB)] ? $::env(PDV_VIEWS_LIB) : "$views/pdv_$corner.lib"}]
+set lib [expr {[info exists ::env(PDV_VIEWS_LIB)] ? $::env(PDV_VIEWS_LIB) : "$views/pdv_$view.lib"}]
 set netlist $views/pdv.v
 set verdict PASS
 
 proc say {message} {
-    puts "views-read $::corner: $message"
+    puts "views-read $::view: $message"
 }
 
 proc miss {message} {
@@ -28,6 +30,9 @@ switch $corner {
     tt { set tag TT }
     ff { set tag FF }
     default { stop "unknown corner $corner, give ss, tt or ff" }
+}
+if {$mode ni {func shift}} {
+    stop "unknown mode $mode, give func or shift"
 }
 foreach file [list $lef $lib $netlist] {
     if {![file readable $file]} {
@@ -62,12 +67,12 @@ foreach flavour {L SL} {
 if {[catch {read_liberty $lib} message]} {
     stop "$lib cannot be read: $message"
 }
-set cells [get_lib_cells -quiet pdv_$corner/pdv]
+set cells [get_lib_cells -quiet pdv_$view/pdv]
 if {[llength $cells] != 1} {
-    stop "$lib has no cell pdv in library pdv_$corner"
+    stop "$lib has no cell pdv in library pdv_$view"
 }
 set cell [lindex $cells 0]
-say "Liberty $lib, cell pdv_$corner/pdv"
+say "Liberty $lib, cell pdv_$view/pdv"
 
 # ports of the two views
 set lef_ports {}
@@ -118,7 +123,7 @@ dict for {name direction} $lef_ports {
         dict set bus_direction $name $direction
     }
 }
-set top $work/pdv_top_$corner.v
+set top $work/pdv_top_$view.v
 set out [open $top w]
 puts $out "// one-instance top written by scripts/read_views.tcl"
 puts $out "module pdv_top ([join [lsort [dict keys $buses]] {, }]);"
@@ -300,7 +305,7 @@ foreach clock {clk pclk} {
              [dict get $reference $clock]]
 }
 
-# arcs of the ports that have no budget
+# arcs of the reset and scan ports
 set roles {}
 foreach arcs [$cell timing_arc_sets] {
     regexp {^(\w+)} [[$arcs to] bus_name] -> base
@@ -313,11 +318,38 @@ foreach base {rst_n presetn scan_en scan_in scan_out} {
     say "arcs at $base: $found"
 }
 
+# Port budgets of Integration notes, Port timing, with the outside delay in ps. In shift the
+# tester drives both clocks at 5 ns, and scan_en has the budget of the scan ports (Integration
+# notes, Scan). Chain 15 is clocked by pclk.
+if {$mode eq "func"} {
+    set periods {clk 1000 pclk 10000}
+    set budgets {
+        {shot_data shot_valid} in clk 450
+        {shot_ready} out clk 450
+        {ref_data ref_valid} in clk 500
+        {ref_ready} out clk 500
+        {res_ready} in clk 400
+        {res_data res_valid irq} out clk 400
+        {apb_paddr apb_psel apb_penable apb_pwrite apb_pwdata apb_pstrb apb_pprot} in pclk 4000
+        {apb_prdata apb_pready apb_pslverr} out pclk 4000
+    }
+} else {
+    set periods {clk 5000 pclk 5000}
+    set budgets {
+        {scan_in[14:0]} in clk 2000
+        {scan_out[14:0]} out clk 2000
+        {scan_en} in clk 2000
+        {scan_in[15]} in pclk 2000
+        {scan_out[15]} out pclk 2000
+    }
+}
+
 # Parent timing. The parent's port registers are clocked midway between the model's minimum and
 # maximum clock tree path, each input is driven at its outside delay after them, and each output
 # is loaded with 10 fF. The slack of a port path is then the part of its share left unused.
-create_clock -name clk -period 1000 [get_ports clk]
-create_clock -name pclk -period 10000 [get_ports pclk]
+foreach clock {clk pclk} {
+    create_clock -name $clock -period [dict get $periods $clock] [get_ports $clock]
+}
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_load 10 [all_outputs]
@@ -326,38 +358,51 @@ set_load 10 [all_outputs]
 # the parent's tree is built. Propagated clocks keep the block's insertion in every arc.
 set_propagated_clock [all_clocks]
 
-# Port budgets of Integration notes, Port timing, with the outside delay in ps.
-set budgets {
-    {shot_data shot_valid} in clk 450
-    {shot_ready} out clk 450
-    {ref_data ref_valid} in clk 500
-    {ref_ready} out clk 500
-    {res_ready} in clk 400
-    {res_data res_valid irq} out clk 400
-    {apb_paddr apb_psel apb_penable apb_pwrite apb_pwdata apb_pstrb apb_pprot} in pclk 4000
-    {apb_prdata apb_pready apb_pslverr} out pclk 4000
-}
-
-proc bits_of {bases} {
+# A budget names whole ports, single bits (scan_in[15]) or ranges of bits (scan_in[14:0]).
+proc bits_of {names} {
     set bits {}
     foreach name [dict keys $::lef_ports] {
-        regexp {^(\w+)} $name -> base
-        if {$base in $bases} {
-            lappend bits $name
+        regexp {^(\w+)(?:\[(\d+)\])?$} $name -> base index
+        foreach wanted $names {
+            if {$wanted eq $base || $wanted eq $name
+                || ([regexp {^(\w+)\[(\d+):(\d+)\]$} $wanted -> bus high low] && $bus eq $base
+                    && $index ne "" && $index >= $low && $index <= $high)} {
+                lappend bits $name
+                break
+            }
         }
     }
     return [lsort -dictionary $bits]
 }
 
-# The slack of the worst path end, and whether it is a timing check at the block, read at once
-# because each search frees the path ends of the last.
-proc worst_end {args} {
-    set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $ends]} {
-        return ""
+# The slack of the worst path end captured by one of the clocks, and whether it is a timing check
+# at the block, read at once because each search frees the path ends of the last. The search
+# gives one end for each path group.
+proc worst_end {clocks args} {
+    set worst ""
+    foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+        set clock [$end target_clk]
+        if {$clock eq "NULL" || [get_name $clock] ni $clocks} continue
+        set slack [sta::time_sta_ui [$end slack]]
+        if {$worst eq "" || $slack < [lindex $worst 1]} {
+            set worst [list [$end is_check] $slack]
+        }
     }
-    set end [lindex $ends 0]
-    return [list [$end is_check] [sta::time_sta_ui [$end slack]]]
+    return $worst
+}
+
+# Every port delay is set before the first search. In shift, scan_out follows scan_en through
+# the block's gates, and that path is timed only once scan_en has its input delay.
+foreach {bases direction clock outside} $budgets {
+    set latency [dict get $reference $clock]
+    set ports [get_ports [bits_of $bases]]
+    if {$direction eq "in"} {
+        set_input_delay -clock $clock -max [expr {$latency + $outside}] $ports
+        set_input_delay -clock $clock -min $latency $ports
+    } else {
+        set_output_delay -clock $clock -max [expr {$outside - $latency}] $ports
+        set_output_delay -clock $clock -min [expr {-$latency}] $ports
+    }
 }
 
 set earliest {}
@@ -367,14 +412,6 @@ foreach {bases direction clock outside} $budgets {
     set period [get_property [get_clocks $clock] period]
     set share [expr {$period - $outside - 30}]
     set latency [dict get $reference $clock]
-    set ports [get_ports $bits]
-    if {$direction eq "in"} {
-        set_input_delay -clock $clock -max [expr {$latency + $outside}] $ports
-        set_input_delay -clock $clock -min $latency $ports
-    } else {
-        set_output_delay -clock $clock -max [expr {$outside - $latency}] $ports
-        set_output_delay -clock $clock -min [expr {-$latency}] $ports
-    }
     set timed 0
     set setup Inf
     set setup_bit ""
@@ -382,12 +419,13 @@ foreach {bases direction clock outside} $budgets {
     set hold_bit ""
     foreach bit $bits {
         if {$direction eq "in"} {
-            set target [get_pins u_pdv/$bit]
+            set search [list -to [get_pins u_pdv/$bit]]
         } else {
-            set target [get_ports $bit]
+            # clock to output only, since scan_out also follows scan_en in shift
+            set search [list -from [get_pins u_pdv/$clock] -to [get_ports $bit]]
         }
-        set late [worst_end -to $target -path_delay max]
-        set early [worst_end -to $target -path_delay min]
+        set late [worst_end $clock {*}$search -path_delay max]
+        set early [worst_end $clock {*}$search -path_delay min]
         if {$direction eq "in"} {
             set constrained [expr {$late ne "" && $early ne "" && [lindex $late 0] && [lindex $early 0]}]
         } else {
@@ -430,6 +468,37 @@ foreach {bases direction clock outside} $budgets {
     }
     if {$direction eq "in" && $hold < 0} {
         miss [format "%s: hold needs %.1f ps of outside delay, the budget gives 0 ps" $label [expr {-$hold}]]
+    }
+}
+
+# In shift, scan_out follows scan_en through gates in the block. The parent times that path with
+# the outside delays of both ports, and the block keeps the rest of the period.
+if {$mode eq "shift"} {
+    set bits [bits_of scan_out]
+    set share [expr {[dict get $periods clk] - 2000 - 2000 - 30}]
+    set timed 0
+    set slack Inf
+    set slack_bit ""
+    foreach bit $bits {
+        set late [worst_end {clk pclk} -from [get_ports scan_en] -to [get_ports $bit] -path_delay max]
+        if {$late eq ""} {
+            miss "$bit has no arc from scan_en"
+            continue
+        }
+        incr timed
+        if {[lindex $late 1] < $slack} {
+            set slack [lindex $late 1]
+            set slack_bit $bit
+        }
+    }
+    if {$timed} {
+        say [format "scan_en to scan_out: %d of %d bits timed, %.1f of %.0f ps used at %s" $timed [llength $bits] \
+                 [expr {$share - $slack}] $share $slack_bit]
+        if {$slack < 0} {
+            miss [format "scan_en to scan_out: over the share by %.1f ps" [expr {-$slack}]]
+        }
+    } else {
+        miss "scan_en to scan_out: no bit is timed"
     }
 }
 
