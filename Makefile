@@ -35,7 +35,7 @@ SIGNOFF_RECORD = --record
 signoff: eco
 	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/pdv; status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
 
-own-checks: check-floorplan scan-check-final xcheck-final idle-power check-vt check-clocks cell-origin scan-enable-timing views-read
+own-checks: check-floorplan scan-check-final xcheck-final idle-power power-breakdown check-vt check-clocks cell-origin scan-enable-timing views-read
 
 scan-check-final:
 	$(MAKE) scan-check NETLIST=$(FINAL_NETLIST) DB=$(ECO_RESULTS)/6_final.odb

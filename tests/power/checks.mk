@@ -6,7 +6,8 @@ CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads 3
 # Without a SPEF beside the database the checks estimate parasitics from placement, and say so.
 CHECK_PARASITICS = $(wildcard $(CHECK_SPEF))
 
-.PHONY: idle-power idle-power-bad check-vt check-vt-bad check-clocks check-clocks-bad
+.PHONY: idle-power idle-power-bad power-breakdown power-breakdown-bad check-vt check-vt-bad check-clocks \
+	check-clocks-bad
 
 idle-power:
 	POWER_WORK=$(CHECK_WORK)/power scripts/check_power.sh $(CHECK_DB) $(CHECK_PARASITICS)
@@ -33,6 +34,54 @@ idle-power-bad:
 	cat $(POWER_BAD)/check.log
 	grep -q '^idle-power: FAIL, ratio 1.000' $(POWER_BAD)/check.log
 	@echo "idle-power-bad: the check failed with the streaming activity in the idle window, as it must"
+
+# Power by cell class, flavour and unit on the streaming window's activity, TT first and then
+# SS. The activity is that of the last idle-power run when it is newer than the database.
+define power_activity
+	mkdir -p $(POWER_GOOD)
+	if [ ! $(POWER_GOOD)/stream.saif -nt $(CHECK_DB) ] || [ ! $(POWER_GOOD)/stream_start.saif -nt $(CHECK_DB) ]; then \
+		POWER_WORK=$(POWER_GOOD) scripts/check_power.sh $(CHECK_DB) $(CHECK_PARASITICS) > $(POWER_GOOD)/idle-power.log 2>&1 || \
+		echo "power-breakdown: idle-power did not pass, see $(POWER_GOOD)/idle-power.log"; \
+	fi
+endef
+
+BREAKDOWN_RUN = PDV_CHECK_DB=$(CHECK_DB) PDV_CHECK_SPEF=$(CHECK_SPEF) $(CHECK_OPENROAD) scripts/power_breakdown.tcl
+
+power-breakdown:
+	@for file in $(CHECK_DB) $(CHECK_SPEF); do \
+		[ -f $$file ] || { echo "power-breakdown: no file $$file"; echo "power-breakdown: FAIL"; exit 1; }; \
+	done
+	$(power_activity)
+	rm -f $(POWER_GOOD)/breakdown*
+	for corner in tt ss; do \
+		PDV_POWER_ACTIVITY=$(POWER_GOOD) PDV_BREAKDOWN_WORK=$(POWER_GOOD) PDV_POWER_CORNER=$$corner \
+			$(BREAKDOWN_RUN) > $(POWER_GOOD)/breakdown_$$corner.log 2>&1; \
+		status=$$?; grep '^power-breakdown' $(POWER_GOOD)/breakdown_$$corner.log; \
+		if [ $$status -ne 0 ]; then \
+			grep -q '^power-breakdown: FAIL' $(POWER_GOOD)/breakdown_$$corner.log || \
+				echo "power-breakdown: the $$corner session stopped, see $(POWER_GOOD)/breakdown_$$corner.log"; \
+			exit 1; \
+		fi; \
+	done
+	tail -n 1 $(POWER_GOOD)/breakdown_ss.log | grep -q '^power-breakdown: PASS' || \
+		{ echo "power-breakdown: no verdict, see $(POWER_GOOD)/breakdown_ss.log"; exit 1; }
+
+# The streaming activity is cut in half at a line end, so the SAIF ends inside the design's scope.
+BREAKDOWN_BAD = $(CHECK_WORK)/power_breakdown_bad
+
+power-breakdown-bad:
+	rm -rf $(BREAKDOWN_BAD)
+	mkdir -p $(BREAKDOWN_BAD)
+	$(power_activity)
+	test -s $(POWER_GOOD)/stream.saif
+	test -s $(POWER_GOOD)/stream_start.saif
+	head -n $$(($$(wc -l < $(POWER_GOOD)/stream.saif) / 2)) $(POWER_GOOD)/stream.saif > $(BREAKDOWN_BAD)/stream.saif
+	cp $(POWER_GOOD)/stream_start.saif $(BREAKDOWN_BAD)/stream_start.saif
+	! PDV_POWER_ACTIVITY=$(BREAKDOWN_BAD) PDV_BREAKDOWN_WORK=$(BREAKDOWN_BAD) PDV_POWER_CORNER=tt \
+		$(BREAKDOWN_RUN) > $(BREAKDOWN_BAD)/check.log 2>&1
+	grep '^power-breakdown' $(BREAKDOWN_BAD)/check.log
+	grep -q '^power-breakdown: stream.saif ends inside .*, the file is cut short' $(BREAKDOWN_BAD)/check.log
+	@echo "power-breakdown-bad: the check failed on the cut activity, as it must"
 
 check-vt:
 	mkdir -p $(CHECK_WORK)
