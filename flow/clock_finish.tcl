@@ -22,6 +22,19 @@ foreach name {u_gate_front.u_cell u_gate_mem.u_cell} {
     }
 }
 
+# The tree builder makes the delay chains of the free side from its one clock buffer. Every
+# stage but the last drives only the next one, and a BUFx12 there spends its power on its own
+# output, so those stages become BUFx4.
+set chain_buffer [[ord::get_db] findMaster $::env(PDV_CHAIN_BUFFER)]
+set downsized 0
+foreach chain [free_chains $port_net] {
+    foreach inst [lrange $chain 0 end-1] {
+        $inst swapMaster $chain_buffer
+        incr downsized
+    }
+}
+puts "$downsized chain stages down to [$chain_buffer getName]"
+
 # latencies of the tree as built
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -30,49 +43,7 @@ estimate_parasitics -placement
 # own gate tree. Each chain now loses stages (or gains them) until the free registers below it
 # meet the mean of the gated registers within half a stage.
 set groups [register_groups $block]
-set target [mean [lmap pin [concat [dict get $groups front] [dict get $groups mem]] {clock_arrival $pin}]]
-set free_pins [concat [dict get $groups free] [dict get $groups free_direct]]
-
-set added 0
-for {set round 0} {$round < 3} {incr round} {
-    set moved {}
-    set ranked [lmap chain [free_chains $port_net] {list [llength [clock_path [[lindex $chain 0] findITerm A]]] $chain}]
-    foreach entry [lsort -integer -index 0 $ranked] {
-        set chain [lindex $entry 1]
-        set below {}
-        set nested 0
-        foreach pin $free_pins {
-            set path [clock_path $pin]
-            if {[lindex $chain end] in $path} {
-                lappend below [clock_arrival $pin]
-                foreach inst $moved {
-                    if {$inst in $path} {
-                        set nested 1
-                    }
-                }
-            }
-        }
-        if {![llength $below] || $nested} {
-            continue
-        }
-        set offset [expr {[mean $below] - $target}]
-        set steps [expr {round($offset / [chain_stage $chain])}]
-        puts [format "chain of %d stages above %d free registers, %+.1f ps, %+d stages" [llength $chain] [llength $below] $offset [expr {-$steps}]]
-        if {$steps != 0} {
-            lappend moved [lindex $chain end]
-        }
-        foreach inst [lrange $chain 0 [expr {min($steps, [llength $chain] - 1) - 1}]] {
-            remove_stage $inst
-        }
-        for {set index 0} {$index < -$steps} {incr index} {
-            set chain [linsert $chain 0 [add_stage [lindex $chain 0] balance_[incr added]]]
-        }
-    }
-    estimate_parasitics -placement
-    if {![llength $moved]} {
-        break
-    }
-}
+balance_free_chains $port_net $groups 3 balance {estimate_parasitics -placement}
 set stage [mean [lmap chain [free_chains $port_net] {chain_stage $chain}]]
 
 # Leaf trim. The tree builder leaves some leaf nets of each subtree 25 to 30 ps before the others,

@@ -237,6 +237,57 @@ proc free_chains {port_net} {
     return $chains
 }
 
+# Each delay chain of the free side loses stages (or gains them) until the free registers below
+# it meet the mean of the gated registers, less the lead, within half a stage. The estimate
+# script runs after each round, and new stages are named PREFIX_N.
+proc balance_free_chains {port_net groups rounds prefix estimate {lead 0.0}} {
+    set target [expr {[mean [lmap pin [concat [dict get $groups front] [dict get $groups mem]] {clock_arrival $pin}]] - $lead}]
+    set free_pins [concat [dict get $groups free] [dict get $groups free_direct]]
+    set added 0
+    set changed 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set moved {}
+        set ranked [lmap chain [free_chains $port_net] {list [llength [clock_path [[lindex $chain 0] findITerm A]]] $chain}]
+        foreach entry [lsort -integer -index 0 $ranked] {
+            set chain [lindex $entry 1]
+            set below {}
+            set nested 0
+            foreach pin $free_pins {
+                set path [clock_path $pin]
+                if {[lindex $chain end] in $path} {
+                    lappend below [clock_arrival $pin]
+                    foreach inst $moved {
+                        if {$inst in $path} {
+                            set nested 1
+                        }
+                    }
+                }
+            }
+            if {![llength $below] || $nested} {
+                continue
+            }
+            set offset [expr {[mean $below] - $target}]
+            set steps [expr {round($offset / [chain_stage $chain])}]
+            puts [format "chain of %d stages above %d free registers, %+.1f ps, %+d stages" [llength $chain] [llength $below] $offset [expr {-$steps}]]
+            if {$steps != 0} {
+                lappend moved [lindex $chain end]
+                incr changed [expr {abs($steps)}]
+            }
+            foreach inst [lrange $chain 0 [expr {min($steps, [llength $chain] - 1) - 1}]] {
+                remove_stage $inst
+            }
+            for {set index 0} {$index < -$steps} {incr index} {
+                set chain [linsert $chain 0 [add_stage [lindex $chain 0] ${prefix}_[incr added]]]
+            }
+        }
+        uplevel #0 $estimate
+        if {![llength $moved]} {
+            break
+        }
+    }
+    return $changed
+}
+
 proc chain_stage {chain} {
     set first [clock_arrival [[lindex $chain 0] findITerm Y]]
     set last [clock_arrival [[lindex $chain end] findITerm Y]]
@@ -427,7 +478,7 @@ proc mend_hold {margin prefix} {
             }
             for {set index 0} {$index < $buffers} {incr index} {
                 incr mended
-                insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+                insert_buffer -buffer_cell $::env(PDV_HOLD_BUFFER) -load_pins $pin \
                     -buffer_name ${prefix}_$mended -net_name ${prefix}_net_$mended
             }
             incr count

@@ -28,8 +28,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Vt: the first flavour gives the flops, ties and clock buffers
-export ASAP7_USE_VT = LVT SLVT
+# Vt. Synthesis maps to the first flavour, which also gives the ties and the clock tree. The
+# timing repair may use SLVT, and RVT serves the hold buffers and the leakage recovery.
+export ASAP7_USE_VT = LVT SLVT RVT
 
 # synthesis
 export SYNTH_SCRIPT = $(PDV_FLOW)/synth.tcl
@@ -78,9 +79,16 @@ export TNS_END_PERCENT = 100
 
 # clock tree
 export PRE_CTS_TCL = $(PDV_FLOW)/clock_prepare.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+# No dummy loads: the tree builder hung 491 inverters on the tree of route-13 for balance, and
+# they took about 0.45 mW of clock power at TT for a spread that the leaf trim and the late branch
+# steps below set anyway (runs cts-e0 and cts-e6, placement parasitics). The leaves keep BUFx12,
+# since a leaf's power is mostly its registers' clock pins and wire: BUFx6f leaves saved 0.3 mW
+# but raised the worst clock pin slew from 46.3 to 50.9 ps (run cts-e3), past what route-13
+# reached once routed.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
                   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
                   -sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 60
+export PDV_CHAIN_BUFFER = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PDV_FLOW)/clock_finish.tcl
 # Leaf nets of clk more than this many ps early get another buffer stage, and branches more than
@@ -96,6 +104,10 @@ export PDV_LEAF_BAND = 15
 # Read slews on the long scan_en nets came out up to a quarter above the global route estimate,
 # so slew is repaired with that much to spare.
 export HOLD_SLACK_MARGIN = 5
+# Hold buffers are RVT: the resizer takes BUFx2_ASAP7_75t_R by itself once RVT is loaded, and
+# the endpoints that it leaves short get the same cell. From route-13's placement, the clock tree
+# stage placed 2,012 of them (run cts-e6, tree without dummy loads) against 2,438 LVT buffers.
+export PDV_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
@@ -120,6 +132,9 @@ export PDV_CLOCK_SLEW_LIMIT = 55
 # Half perimeter of a leaf's registers, in um, above which the leaf is split rather than its
 # buffer upsized (route_checks.tcl).
 export PDV_CLOCK_SPLIT_UM = 60
+# Lead of the free registers over the gated ones at global route, in ps, for the latency that
+# extraction takes from the gated branches beyond the free ones (route_checks.tcl).
+export PDV_FREE_GRT_LEAD = 20
 
 # detailed route and fill, ASAP7 has no antenna rules
 export SKIP_ANTENNA_REPAIR = 1

@@ -97,7 +97,7 @@ proc eco_mend {target} {
         }
         for {set index 0} {$index < $buffers} {incr index} {
             incr mended
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+            insert_buffer -buffer_cell $::env(PDV_HOLD_BUFFER) -load_pins $pin \
                 -buffer_name hold_eco_mend_$::eco_round\_$mended -net_name hold_eco_mend_net_$::eco_round\_$mended
         }
     }
@@ -122,6 +122,9 @@ proc eco_hold_round {target repair report} {
         }
     }
 
+    # The router starts afresh in this session, and without the route stage's layers and
+    # capacities it ended in congestion on rvt-1 (GRT-0116).
+    source [file join $::eco_flow_dir route_prepare.tcl]
     global_route -start_incremental
     set_dont_use $::env(DONT_USE_CELLS)
     if {$::eco_round == 1} {

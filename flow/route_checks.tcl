@@ -15,6 +15,16 @@ set splitter [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set split_um $::env(PDV_CLOCK_SPLIT_UM)
 set dbu [$block getDbUnitsPerMicron]
 global_route -start_incremental
+
+# The delay chains of the free side are sized again from the global route, in one round, as the
+# nets they change have no route until the end. Extraction takes less latency from the free
+# registers than from the gated ones, whose branches are longer: from global route to the routed
+# block the free mean at SS moved 22 ps later against the gated mean in route-13, and 17 ps in
+# rvt-1. The free registers therefore aim PDV_FREE_GRT_LEAD ps before the gated mean here.
+set port_net [[$block findBTerm clk] getNet]
+set stages [balance_free_chains $port_net [register_groups $block] 1 grt_balance {} $::env(PDV_FREE_GRT_LEAD)]
+puts "free chains: $stages stages moved on global route parasitics"
+
 set resized 0
 set split 0
 set over {}

@@ -26,18 +26,20 @@ set gate_cell ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)
 clockgate -pos $gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(PDV_LEAF_GATE_MIN_FLOPS)
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:$gate_cell
 
+# Flops and logic map to the first Vt flavour only. The timing repair swaps faster flavours in
+# on critical paths alone, which keeps their share of cells low, and the leakage recovery after
+# routing swaps slower ones in where the slack allows.
+set first_vt_only {}
+foreach vt $::env(OTHER_VT) {
+    lappend first_vt_only -dont_use *_ASAP7_75t_[string map {VT {}} $vt]
+}
+
 # flops
-dfflibmap {*}$lib_args {*}$lib_dont_use_args
+dfflibmap {*}$lib_args {*}$lib_dont_use_args {*}$first_vt_only
 opt
 setundef -zero
 
-# Logic maps to the first Vt flavour only. Faster flavours are left to the timing repair,
-# which swaps them in on critical paths alone and so keeps their share of cells low.
-set slow_vt_only {}
-foreach vt $::env(OTHER_VT) {
-    lappend slow_vt_only -dont_use *_ASAP7_75t_[string map {VT {}} $vt]
-}
-abc {*}$abc_args {*}$slow_vt_only
+abc {*}$abc_args {*}$first_vt_only
 
 # netlist cleanup
 splitnets
