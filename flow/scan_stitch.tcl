@@ -174,3 +174,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts $report [format "chain %2d  %-4s  %5d flops  %s" $chain $clock [llength $order] $note]
 }
 close $report
+
+# scan_en tree from its port
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
