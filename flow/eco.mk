@@ -1,11 +1,13 @@
-.PHONY: eco eco-hold-bad
+.PHONY: eco eco-hold-bad eco-power-bad
 
 # ECO stage on the routed database. It reads the final database and its extracted parasitics,
-# swaps Vt on the paths under the setup margin with hold checked after each swap, and is then
-# extracted, reported and streamed again as the flow variant eco.
+# swaps Vt on the paths under the setup margin with hold checked after each swap, moves the cells
+# with slack to spare to RVT (flow/eco_power.tcl), and is then extracted, reported and streamed
+# again as the flow variant eco.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/pdv/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco PDV_ECO_SETUP_MARGIN=$(PDV_ECO_SETUP_MARGIN) PDV_ECO_HOLD_MARGIN=$(PDV_ECO_HOLD_MARGIN) \
-	PDV_ECO_HOLD_TARGET=$(PDV_ECO_HOLD_TARGET) PDV_ECO_HOLD_REPAIR=$(PDV_ECO_HOLD_REPAIR) PDV_ECO_HOLD_ROUNDS=$(PDV_ECO_HOLD_ROUNDS)
+	PDV_ECO_HOLD_TARGET=$(PDV_ECO_HOLD_TARGET) PDV_ECO_HOLD_REPAIR=$(PDV_ECO_HOLD_REPAIR) PDV_ECO_HOLD_ROUNDS=$(PDV_ECO_HOLD_ROUNDS) \
+	PDV_ECO_POWER_STEPS='$(PDV_ECO_POWER_STEPS)' PDV_ECO_POWER_MARGIN=$(PDV_ECO_POWER_MARGIN)
 # Margins in ps. Vt swaps for setup stop at PDV_ECO_HOLD_MARGIN of hold. Hold is repaired on the
 # routed database until no endpoint is under PDV_ECO_HOLD_TARGET at any corner, which the block
 # keeps for the parent's timing. The resizer aims at PDV_ECO_HOLD_REPAIR, since it sees the nets
@@ -16,6 +18,13 @@ PDV_ECO_HOLD_MARGIN = 3
 PDV_ECO_HOLD_TARGET = 5
 PDV_ECO_HOLD_REPAIR = 7
 PDV_ECO_HOLD_ROUNDS = 3
+# Setup slack in ps that a cell must have, at each step of the leakage recovery in turn, to go to
+# RVT. The steps are coarse where whole paths have room for RVT and fine near the margin, where
+# most swaps of a step are undone again.
+PDV_ECO_POWER_STEPS = 400 250 150 100 70 50 35 25 15
+# The recovery keeps every endpoint that had it at the setup margin of the flow's own repair,
+# SETUP_SLACK_MARGIN, so that the swaps leave the block the headroom it was closed with.
+PDV_ECO_POWER_MARGIN = 10
 
 # The stage is short and runs again whenever it is asked for, so it never rests on file dates.
 eco: final
@@ -48,3 +57,20 @@ eco-hold-bad:
 	grep 'eco hold: [0-9]* endpoints still under 50 ps after 0 rounds' $(ECO_BAD)/eco.log
 	test ! -e $(ECO_BAD_RESULTS)/6_1_fill.odb
 	@echo "eco-hold-bad: the stage stopped on endpoints left under the hold target, as it must"
+
+# Without RVT Liberty at every corner the leakage recovery must stop the stage before it writes a
+# database. Hold is given a target that no endpoint misses, so that no round runs first.
+ECO_POWER_BAD = $(FLOW_WORK)/eco_power_bad
+ECO_POWER_BAD_RESULTS = $(ECO_POWER_BAD)/results/asap7/pdv/eco
+
+eco-power-bad:
+	rm -rf $(ECO_POWER_BAD)
+	mkdir -p $(ECO_POWER_BAD_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_POWER_BAD_RESULTS)/6_0_routed.odb
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_POWER_BAD_RESULTS)/6_0_routed.spef
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_POWER_BAD_RESULTS)/6_1_fill.sdc
+	! $(ECO_ORFS) WORK_HOME=$(ECO_POWER_BAD) ASAP7_USE_VT='LVT SLVT' PDV_ECO_HOLD_TARGET=-1000 \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO_POWER_BAD)/eco.log 2>&1
+	grep 'eco power: .*no RVT' $(ECO_POWER_BAD)/eco.log
+	test ! -e $(ECO_POWER_BAD_RESULTS)/6_1_fill.odb
+	@echo "eco-power-bad: the stage stopped without RVT Liberty, as it must"

@@ -150,4 +150,7 @@ close $report
 puts [format "eco: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d cells swapped, %d undone, %d endpoints under %.1f ps" \
     $setup_before $setup_after $hold_before $hold_after $swapped $undone $left $setup_margin]
 
+# leakage recovery, RVT wherever the slack allows
+source [file join [file dirname [info script]] eco_power.tcl]
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
