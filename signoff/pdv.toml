@@ -82,3 +82,13 @@ reason = "response held from the acknowledge until the request falls, captured i
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[2]", "apb_pstrb[3]"]
 reason = "registers are word addressed, APB protection is accepted and not used, and no register has a writable bit above bit 15"
+
+# release 1.2 power goals, from route-13's sign-off figures (see the specification, Power)
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 20.65
+
+[[goal]]
+figure = "clock_power_mw"
+max = 6.90
