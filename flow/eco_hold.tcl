@@ -122,8 +122,7 @@ proc eco_hold_round {target repair report} {
         }
     }
 
-    # The router starts afresh in this session, and without the route stage's layers and
-    # capacities it ended in congestion on rvt-1 (GRT-0116).
+    # layers and capacities of the route stage
     source [file join $::eco_flow_dir route_prepare.tcl]
     global_route -start_incremental
     set_dont_use $::env(DONT_USE_CELLS)
@@ -168,7 +167,11 @@ proc eco_hold_round {target repair report} {
             odb::dbWire_destroy $wire
         }
     }
-    global_route -end_incremental
+    # The incremental router counts the routed wires against its capacity and reported one track
+    # of overflow on M3 in one cell of its grid on rvt-1 (GRT-0116), so the detailed router gets
+    # the guides anyway, and its own check stops the stage on any violation left.
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_$::eco_round.rpt
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_$::eco_round.rpt \
         -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1
     set drc $::env(REPORTS_DIR)/6_eco_drc_$::eco_round.rpt
