@@ -132,6 +132,8 @@ export PDV_CLOCK_SLEW_LIMIT = 55
 # Half perimeter of a leaf's registers, in um, above which the leaf is split rather than its
 # buffer upsized (route_checks.tcl).
 export PDV_CLOCK_SPLIT_UM = 60
+# Distance in um from the centre of its registers beyond which such a leaf buffer is moved there.
+export PDV_CLOCK_CENTRE_UM = 10
 # Lead of the free registers over the gated ones at global route, in ps, for the latency that
 # extraction takes from the gated branches beyond the free ones (route_checks.tcl).
 export PDV_FREE_GRT_LEAD = 20

@@ -26,6 +26,7 @@ set stages [balance_free_chains $port_net [register_groups $block] 1 grt_balance
 puts "free chains: $stages stages moved on global route parasitics"
 
 set resized 0
+set moved 0
 set split 0
 set over {}
 foreach inst [$block getInsts] {
@@ -76,13 +77,24 @@ foreach entry $over {
         puts [format "leaf of %s: %d registers over %.0f um, %d moved to a buffer of their own" \
                   [$inst getName] [llength $sinks] $spread [llength $far]]
     } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        # A leaf buffer left beside its registers' span rather than in it drives the whole span
+        # through one long wire, which a bigger driver does not cure (rvt-1: 56 ps at typical
+        # behind a BUFx24, 15 um beyond its seven registers), so it moves to their centre first.
+        lassign [$inst getLocation] x0 y0
+        set centre_x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+        set centre_y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+        if {abs($x0 - $centre_x) + abs($y0 - $centre_y) > $::env(PDV_CLOCK_CENTRE_UM) * $dbu} {
+            $inst setLocation $centre_x $centre_y
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
         $inst swapMaster $bigger
         incr resized
     }
 }
 detailed_placement
 global_route -end_incremental
-puts "$resized leaf clock buffers up to BUFx24, $split leaves split"
+puts "$resized leaf clock buffers up to BUFx24, $moved of them moved to the centre of their registers, $split leaves split"
 
 limit_fast_vt $block $::env(PDV_SLVT_SHARE)
 estimate_parasitics -global_routing
