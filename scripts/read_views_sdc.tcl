@@ -39,11 +39,11 @@ file mkdir $work
 
 # standard cells at SS
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 suppress_message STA 1212
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
     foreach file [list AO_${flavour}VT_SS_nldm_211120.lib.gz INVBUF_${flavour}VT_SS_nldm_220122.lib.gz \
                       OA_${flavour}VT_SS_nldm_211120.lib.gz SEQ_${flavour}VT_SS_nldm_220123.lib \
                       SIMPLE_${flavour}VT_SS_nldm_211120.lib.gz] {
