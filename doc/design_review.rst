@@ -137,3 +137,48 @@ A reading of the routed block, its flow and its records after run route-5 gave s
      - low
      - The picture is drawn without the supply grid and coloured by unit, and the Specification states LVT and SLVT only.
      - ``make picture`` on route-11, ``make check-vt``
+
+Findings from release 1.1
+-------------------------
+
+A reading of release 1.1 (run route-13) and its power gave six more findings, P1 to P6, which release 1.2 answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The project quoted one power figure with the macro estimates added and another without, and had no breakdown of where the standard-cell power goes.
+     - low
+     - ``make power-breakdown`` reports power and leakage at TT by cell class, flavour and unit, and leakage at SS, on the final database, and the Specification (Power) says which figure each document quotes.
+     - power-1 on route-13, route-14
+   * - P2
+     - The clock tree took 6.5 mW of 22.9 mW in BUFx12 cells at every level, with 491 dummy loads, and the free registers came out 13 ps after the gated ones once routed.
+     - medium
+     - The tree has no dummy loads and its delay-chain stages are BUFx4. The chains are sized again at global route with a 20 ps lead for the latency that extraction takes from the gated branches, which brought the subtree skew to 35.0 ps. The leaves keep BUFx12 for clock pin slew, and a leaf buffer beside its registers moves to their centre at global route.
+     - cts-e0 to cts-e9, rvt-1, ``make check-clocks`` and the clock figures of route-14
+   * - P3
+     - Every cell was LVT, and the standard cells leaked 0.76 mW at SS.
+     - medium
+     - The flow loads RVT. Hold buffers are RVT, and the ECO stage moves every cell with setup slack to spare to RVT on the routed database, with hold checked at both corners after every batch.
+     - eco-power-1 on route-13, ``6_eco_power.rpt`` and ``make check-vt`` on route-14
+   * - P4
+     - Release 1.1 had no power target.
+     - low
+     - The Specification (Power) sets standard-cell power 10% below route-13 and leakage at SS at half of it, and the sign-off configuration carries the power goals.
+     - the goals of route-14
+   * - P5
+     - The views had no timing model of ``shift``, so the parent could not time the scan ports.
+     - medium
+     - Liberty views of ``shift`` at SS and FF, each written with only its corner loaded and read back in the one-instance parent.
+     - ``make views-read`` and ``views-read-bad`` on route-14
+   * - P6
+     - ``scan_en`` reached its scan enables through a chain of placement buffers 1.8 ns deep at SS.
+     - low
+     - ``scan_en`` is built as a planned buffer tree from its port after the chains are stitched.
+     - ``make scan-enable-timing`` on route-14

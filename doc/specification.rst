@@ -238,12 +238,69 @@ Reference words that are stalled because both reference buffers are full do not 
 
 Each gate closes 16 cycles after the last of its enable conditions ends.
 
+The tree is built of LVT BUFx12 from the root to the leaves, each leaf driving up to 20 registers within 40 um. The free registers follow delay chains that the tree builder makes to match the gated subtrees, and every chain stage but the last, which drives only the next stage, is a BUFx4. The tree has no dummy loads. The chains are first sized on placement parasitics and sized again at global route, where the free registers aim 20 ps before the mean of the gated ones, because extraction takes 17 to 22 ps less latency from the free registers than from the gated ones (runs route-13 and rvt-1). Leaves more than 15 ps before the median get one more stage, and branches more than 15 ps after it move up one stage. At global route, a leaf whose registers see more than 55 ps of clock slew at SS is split when its registers spread over more than 60 um, and otherwise its buffer moves to the centre of its registers when it lies more than 10 um from it and becomes a BUFx24.
+
 The writer idles between stripes for long stretches, and leaf gating alone cannot meet the idle limit. Standard-cell power over the idle stretch of the sustained run must be at most 15% of standard-cell power over its streaming phase. Both are computed at the typical corner (0.70 V, 25 C) on the final netlist with the activity of that run.
+
+Power
+-----
+
+Two power figures are quoted, and each document says which one it gives. The sign-off power is the whole block over the streaming window of the sustained run at TT, with each macro's Liberty power raised by the macro estimate of the sign-off limits. The IR-drop analysis runs at this figure (90.7 mW in run route-13). The standard-cell power is the same window without the macros, computed on the final netlist with the activity of its own simulation (``make power-breakdown``, which uses the activity of the idle-power check). It was 22.86 mW in route-13. The idle-power limit and the power targets below are set on the standard-cell figure. The sign-off run gives its own standard-cell power as its power figure less its macro power, which reads about 0.1 mW higher (22.95 mW in route-13) because it simulates the workload itself.
+
+In route-13 the flops took 7.76 mW of the 22.86 mW, the clock tree buffers 6.53 mW, logic 6.00 mW, other buffers 1.85 mW, hold buffers 0.35 mW, the tree builder's dummy loads 0.24 mW and the clock gates 0.13 mW. Standard-cell leakage was 0.08 mW at TT and 0.76 mW at SS, where an LVT cell leaks about 12 times as much as at TT, so leakage matters at the hot corner only. An RVT cell leaks about a sixth of its LVT twin and has smaller input capacitances, so a swap to RVT lowers switching power as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (release 1.2)
+     - Limit
+     - Derivation
+   * - standard-cell power at TT, streaming window
+     - at most 20.57 mW (20.65 mW in the sign-off measure)
+     - 10% below route-13's 22.86 mW (22.95 mW)
+   * - standard-cell leakage at SS
+     - at most 0.378 mW
+     - half of route-13's 0.756 mW
+   * - clock network power in the sign-off measure
+     - at most 6.90 mW
+     - route-13, so that no change to the tree costs power
+   * - sign-off in both modes at every corner, SLVT share, idle power, IR drop, die area, throughput and latency, port-flop skew
+     - as in release 1.1
+     - unchanged
+
+The two sign-off measures are goals of the sign-off configuration. The leakage target is read from ``make power-breakdown`` on the final database, since the sign-off run gives leakage at TT only.
+
+Each class of cell has its own threshold-voltage flavour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Flavour
+     - Reason
+   * - clock tree buffers, clock gates
+     - LVT
+     - The tree stays on one flavour, so that its branches track each other across corners. A slower flavour would add insertion delay and skew for little leakage, because the tree is about 1,000 cells.
+   * - hold buffers
+     - RVT
+     - A slower buffer mends the same hold with fewer cells and leaks less. The resizer chooses ``BUFx2_ASAP7_75t_R`` by itself once RVT is loaded.
+   * - flops
+     - LVT from synthesis, RVT after the ECO stage where both their data paths have slack
+     - The timing repair closes the block on LVT flops, whose clock to output is shorter. A flop's clock pin capacitance is lower in RVT, which also lowers the power of the clock tree.
+   * - logic and other buffers
+     - LVT from synthesis, SLVT on critical paths, RVT after the ECO stage where the slack allows
+     - Synthesis and repair stay as in release 1.1, and the swap to RVT is made on the routed database, where the slack is exact.
+
+The leakage recovery runs on the routed database with the parasitics extracted from its wires, after the hold repair and the setup swap to SLVT of the ECO stage. A swap between flavours keeps each cell's outline and pins, so no net is routed again. Cells are swapped in batches ranked by their worst setup slack at SS, with ``scan_en`` free so that the scan hops are timed too. After each batch the swaps on every path that broke a rule are undone: an endpoint that falls under the flow's 10 ps setup margin or under its slack before, one under 5 ps of hold at SS or FF or under its slack before, and a pin over its slew or capacitance limit. The clock tree, the clock gates and the dummy loads keep their flavour. The stage writes its own report (``6_eco_power.rpt``). Recovery before routing was not used, since the timing at global route differs from the routed block by up to 20 ps on the clock alone, and a swap made there would need the same margin.
+
+In run route-14 the standard cells drew 21.41 mW and leaked 0.201 mW at SS, so the leakage target is met and the power target is missed by 0.84 mW. The flops drew 7.48 mW and the clock tree buffers 6.23 mW of it. Smaller leaf buffers and an RVT tree were tried and would take the clock pin slew or the subtree skew past route-13, and the miss stands in the pending list of the sign-off configuration.
+
+The platform's list of cells not to use keeps out every fractional-drive cell (``*xp*``). They were not tried for downsizing in this release, because a smaller cell of another footprint needs its nets routed again on the routed database, and the swap between flavours met the leakage target without it.
 
 DFT
 ---
 
-Every flop is a scan flop. Synthesis maps to plain flops, and SDFH scan flops are swapped in afterwards. The flops are stitched into 16 chains, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``. No chain mixes clocks, and no chain ends on the first stage of a synchronizer. An SDFH flop has only an inverted output, so every flop of a chain inverts the bit it shifts. ``scan_out`` is gated with ``scan_en`` and stays low in ``func``. Until scan insertion the RTL ties ``scan_out`` low. Chain lengths are given in Integration notes, Scan.
+Every flop is a scan flop. Synthesis maps to plain flops, and SDFH scan flops are swapped in afterwards. ``scan_en`` reaches its scan enables through a buffer tree planned from its port once the chains are stitched, in leaves of at most 32 scan enables within 40 um. The flops are stitched into 16 chains, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``. No chain mixes clocks, and no chain ends on the first stage of a synchronizer. An SDFH flop has only an inverted output, so every flop of a chain inverts the bit it shifts. ``scan_out`` is gated with ``scan_en`` and stays low in ``func``. Until scan insertion the RTL ties ``scan_out`` low. Chain lengths are given in Integration notes, Scan.
 
 Floorplan
 ---------
@@ -328,9 +385,9 @@ Timing budgets
 
 The bypass loop must close in its budget including the wire to the write port across the channel. Port budgets follow from the outside delays. An input has the period less its outside delay and 30 ps of uncertainty for the pin buffer, the wire and the register setup, and an output has the same for the clock to output and the wire to its pin. The budgets count from the mean clock arrival at the port registers, and every port register has its clock within 50 ps of that mean. Each budget is listed in Integration notes, Port timing.
 
-Flops and clock buffers use LVT. SLVT is used on critical paths, on at most 32% of cells. The flow loads LVT and SLVT only, so no cell is RVT. Leakage recovery by a swap to RVT on paths with slack is left for a later revision.
+The flow loads LVT, SLVT and RVT. Synthesis maps every flop and logic cell to LVT, the timing repair takes SLVT on critical paths (at most 32% of cells), and the ECO stage moves cells with setup slack to spare to RVT (see Power).
 
-The flow repairs setup to 10 ps and hold to 20 ps of slack before routing, and the margins follow from what routing took in run route-6 (``make timing-correlation``). From global route to the routed block, register-to-register setup at SS lost 10.1 ps and clock gate enables lost 15.2 ps, while input-to-register hold at FF lost 8.3 ps and macro inputs 3.1 ps. The 10 ps setup margin covers the register paths. Leaf clock gates are modelled 85 ps early until the tree, the median of their clock pins' lead over their registers, so their enables are repaired as tight as the tree makes them, and the ECO stage on the routed database takes any path left under 5 ps to SLVT with hold checked at both corners. Hold is repaired to 5 ps before routing, and then again on the routed database with the parasitics extracted from its wires: the ECO stage gives buffers to every endpoint under 5 ps at SS or FF, routes their nets again, refills the rows and extracts again, until none is left. The 5 ps that the block keeps at FF leave room for the parent's timing, where a block's internal hold can read a few ps worse than alone. A 20 ps margin before routing, which covered the 13 to 15 ps that extraction took from scan hops, placed about 6,600 more hold buffers than the 5 ps margin does (runs route-11 and hold-1), and a 10 ps margin about 900 more than 5 ps with fewer left for the ECO stage (run hold-2).
+The flow repairs setup to 10 ps of slack before routing, and the margin follows from what routing took in run route-6 (``make timing-correlation``). From global route to the routed block, register-to-register setup at SS lost 10.1 ps and clock gate enables lost 15.2 ps, while input-to-register hold at FF lost 8.3 ps and macro inputs 3.1 ps. The 10 ps setup margin covers the register paths. Leaf clock gates are modelled 85 ps early until the tree, the median of their clock pins' lead over their registers, so their enables are repaired as tight as the tree makes them, and the ECO stage on the routed database takes any path left under 5 ps to SLVT with hold checked at both corners. Its leakage recovery then spends setup slack down to the same 10 ps margin, so most paths end near it. Hold is repaired to 5 ps before routing, and then again on the routed database with the parasitics extracted from its wires: the ECO stage gives buffers to every endpoint under 5 ps at SS or FF, routes their nets again, refills the rows and extracts again, until none is left. The 5 ps that the block keeps at FF leave room for the parent's timing, where a block's internal hold can read a few ps worse than alone. A 20 ps margin before routing, which covered the 13 to 15 ps that extraction took from scan hops, placed about 6,600 more hold buffers than the 5 ps margin does (runs route-11 and hold-1), and a 10 ps margin about 900 more than 5 ps with fewer left for the ECO stage (run hold-2).
 
 Risks
 -----
