@@ -91,7 +91,7 @@ The following parts of the views are estimates:
 - An output's clock-to-output is the late arrival only. Hold at the parent's registers behind the block's outputs is checked with that late arrival, which is optimistic.
 - ASAP7 has a single set of extraction rules, so the parasitics are nominal, the same at every corner, and the three SPEF files are identical.
 
-``make views-read`` reads the views back as the parent does. The LEF and the timing models are read in one OpenROAD session for each corner. The session reads the kit's technology and standard-cell LEF, the block's LEF, the corner's standard-cell Liberty and the block's model, links a top level with one instance of ``pdv`` whose ports all reach top-level ports, and places the block inside a die. The clocks are propagated, the parent's port registers are clocked midway between the minimum and the maximum clock tree path of the model, each input is driven at its outside delay after them, and each output is loaded with 10 fF. The corner check fails if a view cannot be read, if the two views do not carry the same ports with the same directions, if a pin group is missing or lies off its edge, if an edge holds another number of pins than Pins gives, if a supply pin is not on M9 alone, if a connected port bit of Port timing has no arc, if a port group uses more than its block share, or if input hold needs an outside delay above 0 ps. Each ``shift`` model is read the same way in a session of its own at SS and FF. The clocks have the tester period of 5 ns, and ``scan_in``, ``scan_out`` and ``scan_en`` have the 2 ns outside delay of the scan ports. The ``shift`` check fails if a ``scan_in`` bit has no setup or hold arc to the clock of its chain, if a ``scan_out`` bit has no clock-to-output arc from that clock or no arc from ``scan_en``, if ``scan_en`` has no setup or hold arc to ``clk``, if a clock carries no clock tree path, if a path uses more than its share, or if input hold needs an outside delay above 0 ps. The path from ``scan_en`` to ``scan_out`` passes both outside delays, so the block's share of it is 970 ps. KLayout reads the GDS, which must hold the single top cell ``pdv`` with a bounding box from the origin equal to the SIZE of the LEF, a cell with geometry for every master of the netlist view, each master placed in the top cell as often as the netlist instantiates it, and routing shapes on every metal layer that the LEF obstructs and on the via layers between them. Fill, tap and decap cells are not in the netlist and are counted apart. The kit has no layout for the SRAM macros (``fakeram7_64x256`` and ``fakeregfile_64x64``), and the flow streams them as empty cells, which the check allows for those masters only and names in its output. The parent must merge the memories' own layouts in their place. Each mode's SDC is read in an OpenROAD session of its own, on the netlist view linked with the SS Liberty of the standard cells and the macros, after the mode's source constraints have been read on the same netlist for reference. The SDC check fails on any warning or error of the reader, on a clock that is missing or has another period than in the source constraints, on another case value of ``scan_en``, and on a port that loses an input or output delay. ``make views-read-bad`` shows the checks failing on a LEF without ``shot_valid``, on an SS model without the setup arc of ``res_ready``, on an SS ``shift`` model without the setup arc of ``scan_in[0]``, on a GDS whose top cell is renamed, on a GDS 1 um wider than the LEF, on the empty SRAM cells when they are not allowed, and on a ``func`` SDC in which ``shot_valid`` is misspelt once.
+``make views-read`` reads the views back as the parent does. The LEF and the timing models are read in one OpenROAD session for each corner. The session reads the kit's technology and standard-cell LEF, the block's LEF, the corner's standard-cell Liberty and the block's model, links a top level with one instance of ``pdv`` whose ports all reach top-level ports, and places the block inside a die. The clocks are propagated, the parent's port registers are clocked midway between the minimum and the maximum clock tree path of the model, each input is driven at its outside delay after them, and each output is loaded with 10 fF. The corner check fails if a view cannot be read, if the two views do not carry the same ports with the same directions, if a pin group is missing or lies off its edge, if an edge holds another number of pins than Pins gives, if a supply pin is not on M9 alone, if a connected port bit of Port timing has no arc, if a port group uses more than its block share, or if input hold needs an outside delay above 0 ps. Each ``shift`` model is read the same way in a session of its own at SS and FF. The clocks have the tester period of 5 ns, and ``scan_in``, ``scan_out`` and ``scan_en`` have the 2 ns outside delay of the scan ports. The ``shift`` check fails if a ``scan_in`` bit has no setup or hold arc to the clock of its chain, if a ``scan_out`` bit has no clock-to-output arc from that clock or no arc from ``scan_en``, if ``scan_en`` has no setup or hold arc to ``clk``, if a clock carries no clock tree path, if a path uses more than its share, or if input hold needs an outside delay above 0 ps. The path from ``scan_en`` to ``scan_out`` passes both outside delays, so the block's share of it is 970 ps. KLayout reads the GDS, which must hold the single top cell ``pdv`` with a bounding box from the origin equal to the SIZE of the LEF, a cell with geometry for every master of the netlist view, each master placed in the top cell as often as the netlist instantiates it, and routing shapes on every metal layer that the LEF obstructs and on the via layers between them. Fill, tap and decap cells are not in the netlist and are counted apart. The kit has no layout for the SRAM macros (``fakeram7_64x256`` and ``fakeregfile_64x64``), and the flow streams them as empty cells, which the check allows for those masters only and names in its output. The parent must merge the memories' own layouts in their place. Each mode's SDC is read in an OpenROAD session of its own, on the netlist view linked with the SS Liberty of the standard cells and the macros, after the mode's source constraints have been read on the same netlist for reference. The source is read with the block's SPEF and the built tree, so that its port budgets take the same reference pins as when the views were written. Both sets are written out again by the same writer and compared line for line. The SDC check fails on any warning or error of the reader, on a clock that is missing or has another period than in the source constraints, on another case value of ``scan_en``, on a port that loses an input or output delay, on a port delay with another value or reference pin, and on any other written line that the two sets do not share. On route-15 the ``func`` set gave 1,722 lines and the ``shift`` set 1,756, with no difference. ``make views-read-bad`` shows the checks failing on a LEF without ``shot_valid``, on an SS model without the setup arc of ``res_ready``, on an SS ``shift`` model without the setup arc of ``scan_in[0]``, on a GDS whose top cell is renamed, on a GDS 1 um wider than the LEF, on the empty SRAM cells when they are not allowed, on a ``func`` SDC in which ``shot_valid`` is misspelt once, and on a ``func`` SDC in which the maximum input delay of ``shot_valid`` is 5 ps over the source.
 
 Pins
 ----

@@ -52,8 +52,9 @@ views-read: views
 # The check must fail on a LEF without the pin shot_valid, on an SS Liberty without the setup
 # arc of res_ready, on an SS shift Liberty without the setup arc of scan_in[0], on a GDS whose
 # top cell is renamed, on a GDS whose outline is 1 um wider than the LEF, on the empty SRAM cells
-# when they are not allowed, and on a func SDC with shot_valid misspelt once. This target passes
-# only if it fails on each, for that cause.
+# when they are not allowed, on a func SDC with shot_valid misspelt once, and on a func SDC with
+# the maximum input delay of shot_valid 5 ps over the source. This target passes only if it fails
+# on each, for that cause.
 VIEWS_BAD = $(VIEWS_READ_WORK)/bad
 
 # a timing model without the setup arc of one pin
@@ -105,4 +106,12 @@ views-read-bad:
 		$(VIEWS_READ_SDC) > $(VIEWS_BAD)/sdc.log 2>&1
 	grep '^views-read' $(VIEWS_BAD)/sdc.log
 	grep -q "^views-read sdc: func: .* port 'shot_vaild' not found" $(VIEWS_BAD)/sdc.log
+	sed '0,/^\(set_input_delay \)450\.0000\( .* -max .*\[get_ports {shot_valid}\]\)$$/s//\1455.0000\2/' \
+		$(VIEWS)/pdv_func.sdc > $(VIEWS_BAD)/pdv_func_delay.sdc
+	test $$(diff $(VIEWS)/pdv_func.sdc $(VIEWS_BAD)/pdv_func_delay.sdc | grep -c '^[<>]') -eq 2
+	test $$(grep -c '^set_input_delay 455\.0000 .*{shot_valid}' $(VIEWS_BAD)/pdv_func_delay.sdc) -eq 1
+	! PDV_VIEWS=$(VIEWS) PDV_VIEWS_MODE=func PDV_VIEWS_SDC=$(VIEWS_BAD)/pdv_func_delay.sdc PDV_VIEWS_WORK=$(VIEWS_BAD) \
+		$(VIEWS_READ_SDC) > $(VIEWS_BAD)/sdc_delay.log 2>&1
+	grep '^views-read' $(VIEWS_BAD)/sdc_delay.log
+	grep -q '^views-read sdc: func: set_input_delay -max on shot_valid is 455\.0000, 450\.0000 in ' $(VIEWS_BAD)/sdc_delay.log
 	@echo "views-read-bad: the check failed on each bad view for its cause, as it must"
