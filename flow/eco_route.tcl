@@ -39,7 +39,37 @@ proc eco_reroute {nets label} {
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_$label.rpt
     set drc $::env(REPORTS_DIR)/6_eco_drc_$label.rpt
-    detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1
+
+    # The router can stop on a pin of an untouched net that it finds without an access point
+    # (DRT-1231), which the wires around it now block. That net loses its wires too, and the
+    # route runs again (leaf-2: the SE pin of a scan flop beside a smaller leaf buffer).
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {$attempt == 4 || ![llength $blocked]} {
+            error "eco: detailed routing stopped: $message"
+        }
+        global_route -start_incremental
+        foreach {line name} $blocked {
+            set name [string map {\\ {}} $name]
+            set inst [[ord::get_db_block] findInst [file dirname $name]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco: detailed routing stopped on $name, which has no net in the database"
+            }
+            set wire [[$iterm getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "eco: [[$iterm getNet] getName] routed again, since $name had no access point"
+        }
+        global_route -end_incremental -allow_congestion
+    }
     set violations 0
     if {[file exists $drc]} {
         set handle [open $drc]
