@@ -68,3 +68,44 @@ scan-enable-timing:
 	PDV_ANALYSIS_DB=$(ANALYSIS_DB) PDV_ANALYSIS_SPEF=$(ANALYSIS_SPEF) \
 		$(ANALYSIS_OPENROAD) tests/analysis/scan_enable.tcl > $(ANALYSIS_WORK)/scan_enable.log 2>&1; \
 	status=$$?; grep '^scan-enable' $(ANALYSIS_WORK)/scan_enable.log; exit $$status
+
+# How far the final database can move down in drive strength, one size a step and the
+# fractional-drive cells included, with the setup margin of the leakage recovery, the hold target
+# and the pin limits held, and the power of the result on the streaming activity at TT. The moved
+# cells keep their old wires, so the probe says what the paths allow and nothing of the router.
+.PHONY: downsize-probe
+
+PROBE_WORK = $(FLOW_WORK)/downsize_probe
+PROBE_RESULTS = $(PROBE_WORK)/results/asap7/pdv/probe
+PDV_PROBE_STEPS = 300 200 150 100 70 50 35 25 15
+
+downsize-probe:
+	rm -rf $(PROBE_WORK)
+	mkdir -p $(PROBE_RESULTS) $(PROBE_WORK)/power $(ANALYSIS_WORK)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef $(PROBE_RESULTS)
+	$(ORFS) WORK_HOME=$(PROBE_WORK) FLOW_VARIANT=probe PDV_FLOW_DIR=$(CURDIR)/flow \
+		PDV_PROBE_SETUP_MARGIN=$(PDV_ECO_POWER_MARGIN) PDV_PROBE_HOLD_TARGET=$(PDV_ECO_HOLD_TARGET) \
+		PDV_PROBE_STEPS='$(PDV_PROBE_STEPS)' PDV_PROBE_REPORT=$(ANALYSIS_WORK)/downsize_probe.txt \
+		PDV_PROBE_DB=$(PROBE_RESULTS)/6_probe.odb PDV_PROBE_MOVED=$(PROBE_RESULTS)/moved.txt \
+		run RUN_SCRIPT=$(CURDIR)/tests/analysis/downsize_probe.tcl RUN_LOG_NAME_STEM=downsize_probe
+	$(power_activity)
+	PDV_CHECK_DB=$(PROBE_RESULTS)/6_probe.odb PDV_CHECK_SPEF=$(CHECK_SPEF) PDV_POWER_ACTIVITY=$(POWER_GOOD) \
+		PDV_BREAKDOWN_WORK=$(PROBE_WORK)/power PDV_POWER_CORNER=tt $(CHECK_OPENROAD) scripts/power_breakdown.tcl \
+		> $(PROBE_WORK)/power/breakdown_tt.log 2>&1; \
+	status=$$?; grep '^power-breakdown' $(PROBE_WORK)/power/breakdown_tt.log; exit $$status
+	cat $(ANALYSIS_WORK)/downsize_probe.txt
+
+# The probe's moved cells routed again on its database, extracted, timed and measured.
+.PHONY: downsize-route
+
+downsize-route:
+	test -s $(PROBE_RESULTS)/6_probe.odb
+	test -s $(PROBE_RESULTS)/moved.txt
+	mkdir -p $(PROBE_WORK)/routed_power
+	$(ORFS) WORK_HOME=$(PROBE_WORK) FLOW_VARIANT=probe PDV_FLOW_DIR=$(CURDIR)/flow PDV_PROBE_MOVED=$(PROBE_RESULTS)/moved.txt \
+		run RUN_SCRIPT=$(CURDIR)/tests/analysis/downsize_route.tcl RUN_LOG_NAME_STEM=downsize_route
+	$(power_activity)
+	PDV_CHECK_DB=$(PROBE_RESULTS)/6_routed_probe.odb PDV_CHECK_SPEF=$(PROBE_RESULTS)/6_routed_probe.spef \
+		PDV_POWER_ACTIVITY=$(POWER_GOOD) PDV_BREAKDOWN_WORK=$(PROBE_WORK)/routed_power PDV_POWER_CORNER=tt \
+		$(CHECK_OPENROAD) scripts/power_breakdown.tcl > $(PROBE_WORK)/routed_power.log 2>&1; \
+	status=$$?; grep '^power-breakdown' $(PROBE_WORK)/routed_power.log; exit $$status
