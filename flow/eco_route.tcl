@@ -56,7 +56,6 @@ proc eco_reroute {nets label} {
         }
         global_route -start_incremental
         foreach {line name} $blocked {
-            set name [string map {\\ {}} $name]
             set inst [[ord::get_db_block] findInst [file dirname $name]]
             set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
