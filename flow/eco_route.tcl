@@ -24,6 +24,43 @@ proc eco_extract {spef} {
     }
 }
 
+# signal nets named in the router's violation report; a violation that names none stops the stage
+proc eco_violation_nets {drc} {
+    if {![file exists $drc]} {
+        return {}
+    }
+    set handle [open $drc]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        set found 0
+        foreach {word name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net NULL
+            foreach candidate [list $name [string map {\\/ /} $name]] {
+                set net [[ord::get_db_block] findNet $candidate]
+                if {$net ne "NULL"} {
+                    break
+                }
+            }
+            if {$net eq "NULL"} {
+                error "eco: the violation report names $name, which is no net in the database"
+            }
+            if {[$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+                set found 1
+            }
+        }
+        if {!$found} {
+            error "eco: a violation in $drc names no signal net: $sources"
+        }
+    }
+    if {[regexp -all -line {^\s*violation type} $text] && ![llength $nets]} {
+        error "eco: unparsed violation report $drc"
+    }
+    return $nets
+}
+
 # The nets lose their wires and are routed again whole, inside an incremental global route that
 # the caller has started. The fill goes back and the block is extracted and read again.
 proc eco_reroute {nets label} {
@@ -41,42 +78,46 @@ proc eco_reroute {nets label} {
     set drc $::env(REPORTS_DIR)/6_eco_drc_$label.rpt
 
     # The router can stop on a pin of an untouched net that it finds without an access point
-    # (DRT-1231), which the wires around it now block. That net loses its wires too, and the
-    # route runs again (leaf-2: the SE pin of a scan flop beside a smaller leaf buffer).
+    # (DRT-1231), which the wires around it now block, and it leaves shorts against untouched
+    # nets whose wires it does not move (leaf-2: the SE pin of a scan flop beside a smaller leaf
+    # buffer, then 12 shorts on M2 between new leaf wires and signal nets). Those nets lose their
+    # wires too, and the route runs again.
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1} message]
         set output [utl::teeStringEnd]
-        if {!$failed} {
-            break
+        set again {}
+        if {$failed} {
+            foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+                set inst [[ord::get_db_block] findInst [file dirname $name]]
+                set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    error "eco: detailed routing stopped on $name, which has no net in the database"
+                }
+                lappend again [$iterm getNet]
+            }
+            if {![llength $again]} {
+                error "eco: detailed routing stopped: $message"
+            }
+        } else {
+            set violations [eco_violation_nets $drc]
+            if {![llength $violations]} {
+                break
+            }
+            set again $violations
         }
-        set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-        if {$attempt == 4 || ![llength $blocked]} {
-            error "eco: detailed routing stopped: $message"
+        if {$attempt == 4} {
+            error "eco: detailed routing left [llength $again] nets in violation or without access after $attempt attempts ($drc)"
         }
         global_route -start_incremental
-        foreach {line name} $blocked {
-            set inst [[ord::get_db_block] findInst [file dirname $name]]
-            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "eco: detailed routing stopped on $name, which has no net in the database"
-            }
-            set wire [[$iterm getNet] getWire]
+        foreach net [lsort -unique $again] {
+            set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
-            puts "eco: [[$iterm getNet] getName] routed again, since $name had no access point"
+            puts "eco: [$net getName] routed again, attempt [expr {$attempt + 1}]"
         }
         global_route -end_incremental -allow_congestion
-    }
-    set violations 0
-    if {[file exists $drc]} {
-        set handle [open $drc]
-        set violations [regexp -all -line {^\s*violation type} [read $handle]]
-        close $handle
-    }
-    if {$violations} {
-        error "eco: detailed routing left $violations violations ($drc)"
     }
     filler_placement $::env(FILL_CELLS)
     # the fill stage's own check: a legal placement with every row full
