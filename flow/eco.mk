@@ -1,16 +1,13 @@
 .PHONY: eco eco-hold-bad eco-power-bad
 
 # ECO stage on the routed database. It reads the final database and its extracted parasitics,
-# makes the leaf clock buffers as small as the clock pin slew allows (flow/eco_clock.tcl),
-# repairs hold, swaps Vt on the paths under the setup margin with hold checked after each swap,
-# moves the cells with slack to spare to RVT (flow/eco_power.tcl), and is then extracted,
-# reported and streamed again as the flow variant eco.
+# swaps Vt on the paths under the setup margin with hold checked after each swap, moves the cells
+# with slack to spare to RVT (flow/eco_power.tcl), and is then extracted, reported and streamed
+# again as the flow variant eco.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/pdv/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco PDV_ECO_SETUP_MARGIN=$(PDV_ECO_SETUP_MARGIN) PDV_ECO_HOLD_MARGIN=$(PDV_ECO_HOLD_MARGIN) \
 	PDV_ECO_HOLD_TARGET=$(PDV_ECO_HOLD_TARGET) PDV_ECO_HOLD_REPAIR=$(PDV_ECO_HOLD_REPAIR) PDV_ECO_HOLD_ROUNDS=$(PDV_ECO_HOLD_ROUNDS) \
-	PDV_ECO_POWER_STEPS='$(PDV_ECO_POWER_STEPS)' PDV_ECO_POWER_MARGIN=$(PDV_ECO_POWER_MARGIN) $(ECO_LEAF_SETTINGS)
-ECO_LEAF_SETTINGS = PDV_ECO_LEAF_SLEW=$(PDV_ECO_LEAF_SLEW) PDV_ECO_LEAF_SLEW_MAX=$(PDV_ECO_LEAF_SLEW_MAX) \
-	PDV_ECO_LEAF_SIZES='$(PDV_ECO_LEAF_SIZES)'
+	PDV_ECO_POWER_STEPS='$(PDV_ECO_POWER_STEPS)' PDV_ECO_POWER_MARGIN=$(PDV_ECO_POWER_MARGIN)
 # Margins in ps. Vt swaps for setup stop at PDV_ECO_HOLD_MARGIN of hold. Hold is repaired on the
 # routed database until no endpoint is under PDV_ECO_HOLD_TARGET at any corner, which the block
 # keeps for the parent's timing. The resizer aims at PDV_ECO_HOLD_REPAIR, since it sees the nets
@@ -28,12 +25,6 @@ PDV_ECO_POWER_STEPS = 400 250 150 100 70 50 35 25 15
 # The recovery keeps every endpoint that had it at the setup margin of the flow's own repair,
 # SETUP_SLACK_MARGIN, so that the swaps leave the block the headroom it was closed with.
 PDV_ECO_POWER_MARGIN = 10
-# Clock pin slew in ps at the slow corner for the leaf sizes, tried largest first. Route-15 read
-# 41.3 ps at slow where sign-off read 33.0 ps at typical, so 44 ps at slow is about 35 ps at
-# typical, and 48 ps about 38 ps, within the 39.1 ps of release 1.1.
-PDV_ECO_LEAF_SLEW = 44
-PDV_ECO_LEAF_SLEW_MAX = 48
-PDV_ECO_LEAF_SIZES = BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 
 # The stage is short and runs again whenever it is asked for, so it never rests on file dates.
 eco: final
@@ -61,7 +52,7 @@ eco-hold-bad:
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_BAD_RESULTS)/6_0_routed.spef
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_BAD_RESULTS)/6_1_fill.sdc
 	! $(ORFS) WORK_HOME=$(ECO_BAD) FLOW_VARIANT=eco PDV_ECO_SETUP_MARGIN=$(PDV_ECO_SETUP_MARGIN) \
-		PDV_ECO_HOLD_MARGIN=$(PDV_ECO_HOLD_MARGIN) PDV_ECO_HOLD_TARGET=50 PDV_ECO_HOLD_REPAIR=52 PDV_ECO_HOLD_ROUNDS=0 $(ECO_LEAF_SETTINGS) \
+		PDV_ECO_HOLD_MARGIN=$(PDV_ECO_HOLD_MARGIN) PDV_ECO_HOLD_TARGET=50 PDV_ECO_HOLD_REPAIR=52 PDV_ECO_HOLD_ROUNDS=0 \
 		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO_BAD)/eco.log 2>&1
 	grep 'eco hold: [0-9]* endpoints still under 50 ps after 0 rounds' $(ECO_BAD)/eco.log
 	test ! -e $(ECO_BAD_RESULTS)/6_1_fill.odb

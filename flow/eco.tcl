@@ -60,12 +60,7 @@ proc same_footprint {old new} {
 set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
 puts "eco: timing the routed database"
 
-source [file join [file dirname [info script]] eco_route.tcl]
-
-# leaf clock buffers first, since they move the clock at every register
-source [file join [file dirname [info script]] eco_clock.tcl]
-
-# then hold, on the flow's constraints with scan_en free
+# hold first, on the flow's constraints with scan_en free
 source [file join [file dirname [info script]] eco_hold.tcl]
 
 # then setup in the func mode as sign-off reads it, scan_en held low
