@@ -141,7 +141,7 @@ A reading of the routed block, its flow and its records after run route-5 gave s
 Findings from release 1.1
 -------------------------
 
-A reading of release 1.1 (run route-13) and its power gave six more findings, P1 to P6, which release 1.2 answers.
+A reading of release 1.1 (run route-13) and its power gave six more findings, P1 to P6, which release 1.2 answers, and a reading of the views of release 1.2 gave P7.
 
 .. list-table::
    :header-rows: 1
@@ -156,29 +156,34 @@ A reading of release 1.1 (run route-13) and its power gave six more findings, P1
      - The project quoted one power figure with the macro estimates added and another without, and had no breakdown of where the standard-cell power goes.
      - low
      - ``make power-breakdown`` reports power and leakage at TT by cell class, flavour and unit, and leakage at SS, on the final database, and the Specification (Power) says which figure each document quotes.
-     - power-1 on route-13, route-14
+     - power-1 on route-13, route-15
    * - P2
      - The clock tree took 6.5 mW of 22.9 mW in BUFx12 cells at every level, with 491 dummy loads, and the free registers came out 13 ps after the gated ones once routed.
      - medium
-     - The tree has no dummy loads and its delay-chain stages are BUFx4. The chains are sized again at global route with a 20 ps lead for the latency that extraction takes from the gated branches, which brought the subtree skew to 35.0 ps. The leaves keep BUFx12 for clock pin slew, and a leaf buffer beside its registers moves to their centre at global route.
-     - cts-e0 to cts-e9, rvt-1, ``make check-clocks`` and the clock figures of route-14
+     - The tree has no dummy loads and its delay-chain stages are BUFx4. The chains are sized again at global route with a 20 ps lead for the latency that extraction takes from the gated branches, which brought the subtree skew to 35.0 ps. The leaves keep BUFx12 for clock pin slew, and a leaf buffer beside its registers moves to their centre at global route. A smaller size for each leaf where its slew allows gave 20.22 mW on route-15's wires (leaf-1), and its routing as an ECO step is not finished (leaf-2).
+     - cts-e0 to cts-e9, rvt-1, leaf-1, leaf-2, ``make check-clocks`` and the clock figures of route-15
    * - P3
      - Every cell was LVT, and the standard cells leaked 0.76 mW at SS.
      - medium
      - The flow loads RVT. Hold buffers are RVT, and the ECO stage moves every cell with setup slack to spare to RVT on the routed database, with hold checked at both corners after every batch.
-     - eco-power-1 on route-13, ``6_eco_power.rpt`` and ``make check-vt`` on route-14
+     - eco-power-1 on route-13, ``6_eco_power.rpt`` and ``make check-vt`` on route-15
    * - P4
      - Release 1.1 had no power target.
      - low
      - The Specification (Power) sets standard-cell power 10% below route-13 and leakage at SS at half of it, and the sign-off configuration carries the power goals.
-     - the goals of route-14
+     - the goals of route-15
    * - P5
      - The views had no timing model of ``shift``, so the parent could not time the scan ports.
      - medium
      - Liberty views of ``shift`` at SS and FF, each written with only its corner loaded and read back in the one-instance parent.
-     - ``make views-read`` and ``views-read-bad`` on route-14
+     - ``make views-read`` and ``views-read-bad`` on route-15
    * - P6
      - ``scan_en`` reached its scan enables through a chain of placement buffers 1.8 ns deep at SS.
      - low
      - ``scan_en`` is built as a planned buffer tree from its port after the chains are stitched.
-     - ``make scan-enable-timing`` on route-14
+     - ``make scan-enable-timing`` on route-15
+   * - P7
+     - The views read-back compared the SDC views with the source constraints by clocks, case value and the ports that carry delays, and not by the delay values or any other constraint.
+     - low
+     - The source constraints are read on the block's SPEF with the built tree, and both sets are written again and compared line for line, values and reference pins included.
+     - ``make views-read`` on route-15's views, ``views-read-bad`` (an input delay 5 ps over the source)

@@ -1,7 +1,7 @@
 Hand-off note
 =============
 
-Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. Every figure comes from run route-14, release 1.2 (commit ``8e8d22b``), unless another run is named. Route-14 is ``make signoff`` on a clean checkout of commit ``fc7b2af``, with its route stage and everything after it run again at ``a7b2c04`` in the same checkout (see the README). The Specification, Interface and Integration notes hold the full rules.
+Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. Every figure comes from run route-15, release 1.2 (commit ``7ac4818``), unless another run is named. Route-15 is one ``make signoff`` on a clean checkout of that commit, and it gave the same figures as the earlier route-15 (see the README). The Specification, Interface and Integration notes hold the full rules.
 
 Outline and pins
 ----------------
@@ -27,7 +27,7 @@ The block is 206.442 x 139.050 um (28,706 um2), with a core of 202.122 x 134.730
 Views
 -----
 
-``make views`` writes the GDS, the abstract LEF, Liberty timing models of ``func`` at SS, TT and FF and of ``shift`` at SS and FF, the final netlist with its scan chains, one SPEF and the SDC of ``func`` and ``shift`` into ``build/views/``, and ``make views-read`` loads the LEF and each model in a one-instance parent as chip integration will, reads the GDS with KLayout and reads each mode's SDC on the netlist (run route-14, see Integration notes, Views). The ``shift`` models time the scan ports, and the ``func`` models every other port. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, and the parent merges the memories' own layouts in their place. The timing models are nominal. They carry neither the 5% OCV derate nor the 10% derate of the SRAM macros, whose own views are typical only, so the parent applies both. The models must be timed with propagated clocks, because they carry the block's clock insertion in every arc.
+``make views`` writes the GDS, the abstract LEF, Liberty timing models of ``func`` at SS, TT and FF and of ``shift`` at SS and FF, the final netlist with its scan chains, one SPEF and the SDC of ``func`` and ``shift`` into ``build/views/``, and ``make views-read`` loads the LEF and each model in a one-instance parent as chip integration will, reads the GDS with KLayout and reads each mode's SDC on the netlist (run route-15, see Integration notes, Views). The ``shift`` models time the scan ports, and the ``func`` models every other port. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, and the parent merges the memories' own layouts in their place. The timing models are nominal. They carry neither the 5% OCV derate nor the 10% derate of the SRAM macros, whose own views are typical only, so the parent applies both. The models must be timed with propagated clocks, because they carry the block's clock insertion in every arc.
 
 Clocks
 ------
@@ -67,33 +67,33 @@ Power is given for the standard cells at TT over the streaming window of the wor
      - Run
    * - standard-cell power at TT, streaming window of the workload
      - 21.41 mW (flops 7.48, clock tree 6.23, logic 5.48, other buffers 1.83, hold buffers 0.27, clock gates 0.13 mW)
-     - route-14, ``make power-breakdown``
+     - route-15, ``make power-breakdown``
    * - the same over the idle stretch (both reference buffers full, next word waiting)
      - 0.90 mW, 4.2% of streaming, against at most 15%
-     - route-14, ``make idle-power``
+     - route-15, ``make idle-power``
    * - standard-cell leakage at TT and at SS
      - 0.017 mW and 0.201 mW
-     - route-14, ``make power-breakdown``
+     - route-15, ``make power-breakdown``
    * - macro power and leakage at TT (the kit's Liberty, no estimate)
      - 49.71 mW and 1.29 mW
-     - route-14, ``make power-breakdown``
+     - route-15, ``make power-breakdown``
    * - static IR drop, ``VDD`` and ``VSS``
      - 1.33% and 1.33% of the supply, against at most 2%, worst at the coverage macros of banks 3 and 1 (buffer 0, x = 103.8 um)
-     - route-14, sign-off run
+     - route-15, sign-off run
    * - RVT
      - 53,106 cells (90.6%), 7,297.7 um2 (88.8%)
-     - route-14, ``make check-vt``
+     - route-15, ``make check-vt``
    * - LVT
      - 5,492 cells (9.4%), 920.3 um2 (11.2%): the clock tree, the clock gates, and the cells on paths without slack for RVT
-     - route-14, ``make check-vt``
+     - route-15, ``make check-vt``
    * - SLVT
      - none
-     - route-14, ``make check-vt``
+     - route-15, ``make check-vt``
 
 Status
 ------
 
-``make signoff`` gave SIGNOFF OPEN: every check passed except the standard-cell power goal of release 1.2 (21.50 mW in the sign-off measure against at most 20.65 mW), which stands in the pending list with three attempts and its cause. Setup is +10.0 ps at SS in ``func`` and +268.8 ps in ``shift``, hold +28.0, +14.7 and +6.4 ps at SS, TT and FF, clock-pin slew 33.0 ps at TT, IR drop 1.33%, DRC and LVS clean, and the routed netlist proved equal to the RTL and passing every bench run (sustained 2.977 shots per cycle, peak 4.000, worst latency 89 cycles, the same as the RTL). The project's own checks all pass on the final database (scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, clock skew between subtrees and at the port registers, ``scan_en`` timing, the views read back). The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps, which is all the block keeps for the parent's own timing. Release 1.1 (commit ``b5fabe6``, run route-13) was signed off with SIGNOFF PASS and remains the signed-off release. The README gives the verdict of the latest run and the list of open items.
+``make signoff`` gave SIGNOFF OPEN: every check passed except the standard-cell power goal of release 1.2 (21.50 mW in the sign-off measure against at most 20.65 mW), which stands in the pending list with every attempt and its cause. Setup is +10.0 ps at SS in ``func`` and +268.8 ps in ``shift``, hold +28.0, +14.7 and +6.4 ps at SS, TT and FF, clock-pin slew 33.0 ps at TT, IR drop 1.33%, DRC and LVS clean, and the routed netlist proved equal to the RTL and passing every bench run (sustained 2.977 shots per cycle, peak 4.000, worst latency 89 cycles, the same as the RTL). The project's own checks all pass on the final database (scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, clock skew between subtrees and at the port registers, ``scan_en`` timing, the views read back). The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps, which is all the block keeps for the parent's own timing. Release 1.1 (commit ``b5fabe6``, run route-13) was signed off with SIGNOFF PASS and remains the signed-off release. The README gives the verdict of the latest run and the list of open items.
 
 Known weaknesses
 ----------------

@@ -144,7 +144,7 @@ Clocks
      - 10.000 ns
      - 5.000 ns
 
-``clk`` and ``pclk`` have no phase relation. The insertion delay of each clock is taken from the routed run. It is carried in the Liberty views and given in the README with that run. In run route-14, the mean clock arrival at the registers, midway between early and late, was:
+``clk`` and ``pclk`` have no phase relation. The insertion delay of each clock is taken from the routed run. It is carried in the Liberty views and given in the README with that run. In run route-15, the mean clock arrival at the registers, midway between early and late, was:
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ Scan
 
 ``scan_en`` high selects scan shift on 16 chains. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``pclk``, both driven by the tester at 200 MHz. All clock gates pass the clock while ``scan_en`` is high. Each scan flop shifts the inverse of its scan input, so a chain of odd length returns the inverse of the bit shifted in. ``scan_out`` is low while ``scan_en`` is low. Chain lengths are fixed by scan insertion and are given in the README with the run that made the netlist.
 
-``scan_en`` is timed in ``shift`` from both clocks with the 2 ns input budget of the scan ports, so its tree must settle at every scan enable and every clock gate's test enable within the tester period, after the last shift edge and after the capture edge. ``scan_en`` is a buffer tree planned from its port, 372 buffers in 8 levels. In run route-14 it arrived at its 7,570 pins between 767 and 3,036 ps after the tester's clock edge at SS, budget included, with 760.7 ps of setup slack (``make scan-enable-timing``). The tester must therefore change ``scan_en`` no later than 2 ns after a clock edge and give it one full tester period to settle before the next edge. The ``scan_out`` gates take ``scan_en`` from the top of its tree, so ``scan_out`` follows it within the same budget.
+``scan_en`` is timed in ``shift`` from both clocks with the 2 ns input budget of the scan ports, so its tree must settle at every scan enable and every clock gate's test enable within the tester period, after the last shift edge and after the capture edge. ``scan_en`` is a buffer tree planned from its port, 372 buffers in 8 levels. In run route-15 it arrived at its 7,570 pins between 767 and 3,036 ps after the tester's clock edge at SS, budget included, with 760.7 ps of setup slack (``make scan-enable-timing``). The tester must therefore change ``scan_en`` no later than 2 ns after a clock edge and give it one full tester period to settle before the next edge. The ``scan_out`` gates take ``scan_en`` from the top of its tree, so ``scan_out`` follows it within the same budget.
 
 Port timing
 -----------

@@ -4,7 +4,7 @@ Mazama-PDV is the pattern-data verifier of a mask writer's data-path ASIC. It ta
 
 ![Routed design](doc/images/pdv_routed.png)
 
-Run route-14 (`make signoff` on a clean checkout, see below), 206.44 x 139.05 um die, drawn from the final database by `make picture` (`scripts/routed_picture.py`). The supply grid is left out, and the signal and clock routing is drawn in light grey beneath the cells. Standard cells are coloured by unit. Repair, hold and scan buffers are named outside the unit hierarchy, so each one is given the unit of the cells on its nets. The shot intake, checksum and engines fill the west half, and the two columns of coverage macros sit in the middle with the bank pipelines between them. The compare, the two reference macros and the control follow toward the east edge.
+Run route-15 (`make signoff` on a clean checkout of the release commit, see below), 206.44 x 139.05 um die, drawn from the final database by `make picture` (`scripts/routed_picture.py`). The supply grid is left out, and the signal and clock routing is drawn in light grey beneath the cells. Standard cells are coloured by unit. Repair, hold and scan buffers are named outside the unit hierarchy, so each one is given the unit of the cells on its nets. The shot intake, checksum and engines fill the west half, and the two columns of coverage macros sit in the middle with the bank pipelines between them. The compare, the two reference macros and the control follow toward the east edge.
 
 | Colour | Cells |
 |---|---|
@@ -22,7 +22,7 @@ Run route-14 (`make signoff` on a clean checkout, see below), 206.44 x 139.05 um
 | navy outline | SRAM macros: coverage buffers 0 and 1 of banks 0 to 3, and reference buffers 0 and 1 |
 | light grey | signal and clock routing |
 
-**Release 1.2 is commit `8e8d22b`, run route-14, and it is not signed off: the sign-off run gave SIGNOFF OPEN.** Every check passed except one goal, the standard-cell power of this release, 21.50 mW against at most 20.65 mW in the sign-off measure, which stands in `signoff/pending` after three attempts with its cause. The release bars (`--release`) were therefore not run. Route-14 is `make signoff` on a clean checkout of commit `fc7b2af`. Commit `1e2ca98`, which lets the ECO stage's incremental global route end with congestion, was pulled into that checkout before the ECO stage began. The run was stopped at the start of the ECO stage after its routed block showed 52 ps of clock pin slew behind a leaf buffer that lay beside its registers. Commit `148f4d3` moves such a leaf buffer to the centre of its registers at global route, and with `148f4d3` and then `a7b2c04` pulled, `make signoff` was run again in the same checkout. The stage keys of synthesis, floorplan, placement and the clock tree were unchanged, so those stages were not run again, and the route and final stages, the ECO stage, the sign-off run and the own checks ran with the files of `a7b2c04`. The views read-back was run again at `8e8d22b`, which gives the SDC check the RVT cells and changes nothing that the flow or the sign-off run reads. Later commits change only records and documents.
+**Release 1.2 is commit `7ac4818`, run route-15, and it is not signed off: the sign-off run gave SIGNOFF OPEN.** Route-15 is one `make signoff` on a clean checkout of that commit, from synthesis to the own checks and the views. Every check passed except one goal, the standard-cell power of this release, 21.50 mW against at most 20.65 mW in the sign-off measure, which stands in `signoff/pending` with every attempt and its cause. The release bars (`--release`) were therefore not run. Route-15 reproduced route-14, an earlier run of the same files that had been stopped and resumed in one checkout, to the last digit: the same stage keys, the same `runs/signoff.csv` and the same own-check figures. Later commits add records, documents, analyses and a fuller SDC check of the views. Four later commits (`e83857a` to `217a418`) gave the ECO stage a step that makes each leaf clock buffer as small as its clock pin slew allows, and `c3ace38` took it out again, because its routing did not finish on route-15's database within this release, so the flow on main is again the one that route-15 ran (see Open).
 
 Release 1.2 recovers power with every other target held. The clock tree has no dummy loads and BUFx4 delay-chain stages, the flow loads RVT, hold buffers are RVT, and the ECO stage swaps every cell with setup slack to spare to RVT on the routed database. Standard-cell leakage at SS fell from 0.756 to 0.201 mW (target at most 0.378 mW), and standard-cell power at TT from 22.86 to 21.41 mW (6.3%, target 10%). The free chains of the clock tree are now sized again at global route with a lead for what extraction takes from the gated branches, and the skew between the gated subtrees is within the 40 ps budget for the first time (35.0 ps at SS). `scan_en` is a planned buffer tree, and the views carry `shift` timing models.
 
@@ -30,51 +30,51 @@ Release 1.1 is commit `b5fabe6` (run route-13, SIGNOFF PASS, and `--release` pas
 
 ## Targets and results
 
-All figures are from run route-14 unless the row names another run. The RTL figures are from the bench on the RTL in the same run, and the netlist figures from the same bench on the routed netlist in the sign-off run (`gatesim`). Power figures are standard-cell power at TT over the streaming window of the workload unless they say otherwise. The sign-off power adds each macro's estimate of the sign-off limits and is the figure at which IR drop is computed (Specification, Power).
+All figures are from run route-15 unless the row names another run. The RTL figures are from the bench on the RTL in the same run, and the netlist figures from the same bench on the routed netlist in the sign-off run (`gatesim`). Power figures are standard-cell power at TT over the streaming window of the workload unless they say otherwise. The sign-off power adds each macro's estimate of the sign-off limits and is the figure at which IR drop is computed (Specification, Power).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 2.5 shots per cycle | 2.977 on the RTL, 2.977 on the routed netlist | route-14, bench `+test=workload` |
-| Peak throughput | 4 shots per cycle | 4.000 on the RTL, 4.000 on the routed netlist | route-14, bench `+test=peak` |
-| Result latency, `res_ready` high | at most 96 cycles | 89 worst over all runs, 82 in the workload, the same on the RTL and the routed netlist | route-14, bench |
-| Setup at 1.0 GHz, SS, 5% OCV, 30 ps | no violation | +10.0 ps (TT +159.3, FF +232.8), the leakage recovery's 10 ps margin | route-14 sign-off |
-| Setup in `shift` at 200 MHz, SS | no violation | +268.8 ps | route-14 sign-off |
-| Hold at SS, TT and FF, 8 ps | no violation | +28.0, +14.7, +6.4 ps, after the ECO stage's repair to 5 ps with extracted parasitics (249 buffers) | route-14 sign-off |
-| Standard-cell power, release 1.2 | at most 20.57 mW (20.65 mW in the sign-off measure), 10% below route-13 | 21.41 mW, 6.3% below route-13's 22.86 mW (21.50 mW in the sign-off measure), **missed**, three attempts in `signoff/pending` | route-14, `make power-breakdown` and sign-off |
-| Standard-cell leakage at SS, release 1.2 | at most 0.378 mW, half of route-13 | 0.201 mW (route-13: 0.756 mW) | route-14, `make power-breakdown` |
-| Clock network power | at most route-13's 6.90 mW (sign-off measure) | 6.36 mW | route-14 sign-off |
-| Size | about 50,000 cells | 55,587 standard cells at synthesis, 58,598 placed after the tree, repair and ECO stage (2,989 of them hold buffers) | route-14 sign-off, `make cell-origin` |
-| Outline | 1.5:1, long side east-west, frozen | 202.122 x 134.730 um core, 206.442 x 139.050 um die (28,706 um2, goal at most 28,706) | route-14 sign-off |
-| Starting utilization | 47% | 47.0% after the scan-flop swap (49.0% routed) | route-14 |
-| Vt mix | SLVT at most 32% of cells | SLVT none, LVT 9.4% (5,492 cells, 920.3 um2), RVT 90.6% (53,106 cells, 7,297.7 um2) | route-14, `make check-vt` |
-| Static IR drop | at most 2% per rail | VDD 1.33% (9.30 mV at the macro of bank 3, buffer 0, at 103.8, 119.8 um), VSS 1.33% (9.34 mV at the macro of bank 1, buffer 0, at 103.8, 52.8 um), at the sign-off power (89.3 mW), from the M9 pins | route-14 sign-off |
-| Idle power | at most 15% of full load | 4.2% (0.90 mW idle, 21.41 mW streaming; windows 2,991.5 to 4,991.5 ns and 357.5 to 2,703.5 ns) | route-14, `make idle-power` |
-| Skew between gated subtrees | 40 ps (specification budget) | 35.0 ps at SS (front to mem), 24.7 ps at FF | route-14, `make check-clocks` |
-| Port-flop skew | within 50 ps of the mean | 19.1 ps at SS, 15.8 ps at FF (28.8 ps in the sign-off run's own measure, which counts every register in `shift`) | route-14, `make check-clocks` and sign-off |
-| Clock-pin slew | at most 60 ps at TT | 33.0 ps | route-14 sign-off |
-| DRC, LVS | no error beyond a stock ASAP7 block's | none | route-14 sign-off |
-| Coverage of lines and branches | 90% | 100%, 100% | route-14 sign-off |
-| Mutants | at least 85%, 70% in control | 93%, 90% | route-14 sign-off |
-| Scan | 16 chains, 15 on `clk`, 1 on `pclk` | 15 chains of 490 or 491 flops and one of 110, shift check passes on the final netlist | route-14, `make scan-check-final` |
-| `scan_en` settling in `shift` | within the 5 ns tester period | arrives at all 7,570 scan and test enables by 3,036 ps after the clock edge at SS (2 ns budget included), 760.7 ps of setup slack | route-14, `make scan-enable-timing` |
-| Control outputs known after reset (four-state) | no X | none, RTL and final netlist | route-14, `make xcheck-final` |
+| Sustained throughput | at least 2.5 shots per cycle | 2.977 on the RTL, 2.977 on the routed netlist | route-15, bench `+test=workload` |
+| Peak throughput | 4 shots per cycle | 4.000 on the RTL, 4.000 on the routed netlist | route-15, bench `+test=peak` |
+| Result latency, `res_ready` high | at most 96 cycles | 89 worst over all runs, 82 in the workload, the same on the RTL and the routed netlist | route-15, bench |
+| Setup at 1.0 GHz, SS, 5% OCV, 30 ps | no violation | +10.0 ps (TT +159.3, FF +232.8), the leakage recovery's 10 ps margin | route-15 sign-off |
+| Setup in `shift` at 200 MHz, SS | no violation | +268.8 ps | route-15 sign-off |
+| Hold at SS, TT and FF, 8 ps | no violation | +28.0, +14.7, +6.4 ps, after the ECO stage's repair to 5 ps with extracted parasitics (249 buffers) | route-15 sign-off |
+| Standard-cell power, release 1.2 | at most 20.57 mW (20.65 mW in the sign-off measure), 10% below route-13 | 21.41 mW, 6.3% below route-13's 22.86 mW (21.50 mW in the sign-off measure), **missed**, every attempt in `signoff/pending` | route-15, `make power-breakdown` and sign-off |
+| Standard-cell leakage at SS, release 1.2 | at most 0.378 mW, half of route-13 | 0.201 mW (route-13: 0.756 mW) | route-15, `make power-breakdown` |
+| Clock network power | at most route-13's 6.90 mW (sign-off measure) | 6.36 mW | route-15 sign-off |
+| Size | about 50,000 cells | 55,587 standard cells at synthesis, 58,598 placed after the tree, repair and ECO stage (2,989 of them hold buffers) | route-15 sign-off, `make cell-origin` |
+| Outline | 1.5:1, long side east-west, frozen | 202.122 x 134.730 um core, 206.442 x 139.050 um die (28,706 um2, goal at most 28,706) | route-15 sign-off |
+| Starting utilization | 47% | 47.0% after the scan-flop swap (49.0% routed) | route-15 |
+| Vt mix | SLVT at most 32% of cells | SLVT none, LVT 9.4% (5,492 cells, 920.3 um2), RVT 90.6% (53,106 cells, 7,297.7 um2) | route-15, `make check-vt` |
+| Static IR drop | at most 2% per rail | VDD 1.33% (9.30 mV at the macro of bank 3, buffer 0, at 103.8, 119.8 um), VSS 1.33% (9.34 mV at the macro of bank 1, buffer 0, at 103.8, 52.8 um), at the sign-off power (89.3 mW), from the M9 pins | route-15 sign-off |
+| Idle power | at most 15% of full load | 4.2% (0.90 mW idle, 21.41 mW streaming; windows 2,991.5 to 4,991.5 ns and 357.5 to 2,703.5 ns) | route-15, `make idle-power` |
+| Skew between gated subtrees | 40 ps (specification budget) | 35.0 ps at SS (front to mem), 24.7 ps at FF | route-15, `make check-clocks` |
+| Port-flop skew | within 50 ps of the mean | 19.1 ps at SS, 15.8 ps at FF (28.8 ps in the sign-off run's own measure, which counts every register in `shift`) | route-15, `make check-clocks` and sign-off |
+| Clock-pin slew | at most 60 ps at TT | 33.0 ps | route-15 sign-off |
+| DRC, LVS | no error beyond a stock ASAP7 block's | none | route-15 sign-off |
+| Coverage of lines and branches | 90% | 100%, 100% | route-15 sign-off |
+| Mutants | at least 85%, 70% in control | 93%, 90% | route-15 sign-off |
+| Scan | 16 chains, 15 on `clk`, 1 on `pclk` | 15 chains of 490 or 491 flops and one of 110, shift check passes on the final netlist | route-15, `make scan-check-final` |
+| `scan_en` settling in `shift` | within the 5 ns tester period | arrives at all 7,570 scan and test enables by 3,036 ps after the clock edge at SS (2 ns budget included), 760.7 ps of setup slack | route-15, `make scan-enable-timing` |
+| Control outputs known after reset (four-state) | no X | none, RTL and final netlist | route-15, `make xcheck-final` |
 
 The locked limits give a planned size of 100,000 cells, twice the requirements' estimate of 50,000. The design is counted against 50,000 here, and is 11% over it at synthesis with all four coverage engines.
 
 ## RTL freeze
 
-The RTL is frozen as of commit `b853992`, the last commit that changed `rtl/`, and the freeze holds: no file under `rtl/` has changed since. Coverage of lines and branches is 100% over the ten runs, and every whole sign-off run from route-1 to route-14 proved the routed netlist equal to this RTL. A change to `rtl/` must name in its commit the report, review finding or failing test that calls for it.
+The RTL is frozen as of commit `b853992`, the last commit that changed `rtl/`, and the freeze holds: no file under `rtl/` has changed since. Coverage of lines and branches is 100% over the ten runs, and every whole sign-off run from route-1 to route-15 proved the routed netlist equal to this RTL. A change to `rtl/` must name in its commit the report, review finding or failing test that calls for it.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the reference model, the RTL of every unit at full size, the self-checking testbench with ten runs (locked), coverage and mutants in CI, the constraints of both modes with `scan_en` timed in `shift`, the flow to GDS with the project's own synthesis, frozen outline, floorplan, macro, pin, power grid, scan, `scan_en` tree, clock tree, routing and finishing scripts, the ECO stage on the routed database with hold repair on extracted parasitics and the leakage recovery to RVT, stages that rerun on the content of their inputs, `make signoff` from a clean checkout with SIGNOFF PASS (route-11, release 1.0, and route-13, release 1.1), the hand-off views written and read back (`make views-read`: LEF and the `func` and `shift` timing models in a parent session, the GDS with KLayout, the SDC of both modes on the netlist view), the power breakdown by class, flavour and unit (`make power-breakdown`), the hand-off note (`doc/handoff.rst`), and the project's own checks on the final database, each shown failing on a bad input. Every own check passes on route-14 (the views read-back on its run again at `8e8d22b`), the clock check included: the skew between the gated subtrees, open since route-5, is within its budget.
+Closed: the specification and interface (doc/), the reference model, the RTL of every unit at full size, the self-checking testbench with ten runs (locked), coverage and mutants in CI, the constraints of both modes with `scan_en` timed in `shift`, the flow to GDS with the project's own synthesis, frozen outline, floorplan, macro, pin, power grid, scan, `scan_en` tree, clock tree, routing and finishing scripts, the ECO stage on the routed database with hold repair on extracted parasitics and the leakage recovery to RVT, stages that rerun on the content of their inputs, `make signoff` from a clean checkout with SIGNOFF PASS (route-11, release 1.0, and route-13, release 1.1) and of release 1.2 with one goal open (route-15), the hand-off views written and read back (`make views-read`: LEF and the `func` and `shift` timing models in a parent session, the GDS with KLayout, the SDC of both modes on the netlist view, line for line against the source constraints read on the block's parasitics), the power breakdown by class, flavour and unit (`make power-breakdown`), the hand-off note (`doc/handoff.rst`), and the project's own checks on the final database, each shown failing on a bad input. Every own check passes on route-15, the clock check included: the skew between the gated subtrees, open since route-5, is within its budget.
 
 Open:
 
-- Standard-cell power of release 1.2: 21.41 mW against the target of 20.57 mW (21.50 against 20.65 mW in the sign-off measure), so route-14 gave SIGNOFF OPEN, and the goal stands in `signoff/pending`. Three attempts are recorded (rvt-1 and route-14, cts-e3 with the swaps on rvt-1's routed database). Most of what is left is the flops' own clock power (7.5 mW) and the clock tree's leaves (6.2 mW), whose power is in their registers' clock pins and wire, and smaller leaf buffers or an RVT tree raise the clock pin slew or the subtree skew past what route-13 reached. Gating more registers in synthesis (fewer than 8 flops per gate) is the next step, and it was not tried.
+- Standard-cell power of release 1.2: 21.41 mW against the target of 20.57 mW (21.50 against 20.65 mW in the sign-off measure), so route-15 gave SIGNOFF OPEN, and the goal stands in `signoff/pending` with every attempt. Clock gating of groups under 8 registers reaches only 48 more registers (gate-1), and downsizing with the fractional-drive cells gives 20.73 mW once routed but leaves setup at -4.9 ps (downsize-1). Making each leaf clock buffer as small as its clock pin slew allows gives 20.22 mW on route-15's wires with the worst clock pin at 34.9 ps and the clock check passing (leaf-1), which meets the target. As an ECO step (commits `e83857a` to `217a418`) it first stopped on a pin without an access point and then on 12 shorts left by the router (leaf-2), and the third version, which routes the nets of such violations again, was not finished within this release. That step, run to the end and signed off, is the next step.
 - Setup at SS is +10.0 ps, the margin that the leakage recovery keeps, where route-13 had +21.4 ps. Hold at FF is +6.4 ps, close to the ECO stage's 5 ps target, so the block keeps only that much for the parent's timing. Hold inside a block can read a few ps worse in a parent's flat timing.
-- Fractional-drive cells (`*xp*`) stay out of the flow, as the platform's list of cells not to use has it. They were not tried for downsizing, since a cell of another footprint needs its nets routed again on the routed database.
-- Unchecked in the views: the delay values of the SDC views against the source constraints, and a parent router's access to the M9 straps. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, which the parent must replace with the memories' layouts.
+- Fractional-drive cells (`*xp*`) stay out of the flow, as the platform's list of cells not to use has it. The paths allow them on 12,964 cells of route-15 and the router placed them with no violation in 21 minutes, but the new wires took setup at SS to -4.9 ps, and the gain (0.68 mW) is smaller than the leaf buffers' (run downsize-1, `make downsize-probe` and `make downsize-route`).
+- Unchecked in the views: a parent router's access to the M9 straps. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, which the parent must replace with the memories' layouts.
 - Four mutant survivors that no test at the ports can catch (run mutants-2): a write-mask bit stuck at 1 and the scatter-combine's bank 2 mask register never loading both make a bank write back lanes that no shot reached with their own value (the register has no reset and the mutant runs start from all ones, so it holds 1111, and from a start with a zero bit all ten runs fail at the first tile); the memory clock inverted returns each record one cycle sooner, within the 96-cycle bound; the memory gate's hold counter stuck keeps the memory clock running through idle, which costs power only.
 
 The runs are recorded in `runs/README.rst`, the review findings in `doc/design_review.rst`.
@@ -95,7 +95,7 @@ The ECO stage works on the routed database with the parasitics extracted from it
 
 `make signoff` runs the flow to GDS, the ECO stage, the whole sign-off run with `--record`, and then every own check on the final database: `check-floorplan`, `scan-check-final`, `xcheck-final`, `idle-power`, `power-breakdown`, `check-vt`, `check-clocks`, `cell-origin`, `scan-enable-timing` and `views-read`, which writes the hand-off views first.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `make views` (hand-off views in `build/views/`), `make picture` (the README picture), `make timing-correlation` (timing by path group from placement to the routed block), `make xcheck` (four-state reset check on the RTL), `make xcheck-netlist NETLIST=...`, `make scan-check`, `make cases` (regenerates `tests/cases/` from `tests/gen_cases.py`). Each own check is shown failing on a bad input by its `-bad` target: `check-floorplan-bad`, `xcheck-bad`, `scan-check-bad`, `idle-power-bad`, `check-vt-bad`, `check-clocks-bad`, `cell-origin-bad`, `timing-correlation-bad`, `views-read-bad`, `power-breakdown-bad`, `eco-hold-bad`, `eco-power-bad` and `stage-key-bad`. Build products go to `build/`.
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `make views` (hand-off views in `build/views/`), `make picture` (the README picture), `make timing-correlation` (timing by path group from placement to the routed block), `make downsize-probe` and `make downsize-route` (how far the final database can move down in drive strength, fractional drives included, and the same routed again, with the power of each; analyses that give figures and no verdict), `make xcheck` (four-state reset check on the RTL), `make xcheck-netlist NETLIST=...`, `make scan-check`, `make cases` (regenerates `tests/cases/` from `tests/gen_cases.py`). Each own check is shown failing on a bad input by its `-bad` target: `check-floorplan-bad`, `xcheck-bad`, `scan-check-bad`, `idle-power-bad`, `check-vt-bad`, `check-clocks-bad`, `cell-origin-bad`, `timing-correlation-bad`, `views-read-bad`, `power-breakdown-bad`, `eco-hold-bad`, `eco-power-bad` and `stage-key-bad`. Build products go to `build/`.
 
 ## Tools
 
