@@ -160,8 +160,8 @@ A reading of release 1.1 (run route-13) and its power gave six more findings, P1
    * - P2
      - The clock tree took 6.5 mW of 22.9 mW in BUFx12 cells at every level, with 491 dummy loads, and the free registers came out 13 ps after the gated ones once routed.
      - medium
-     - The tree has no dummy loads and its delay-chain stages are BUFx4. The chains are sized again at global route with a 20 ps lead for the latency that extraction takes from the gated branches, which brought the subtree skew to 35.0 ps. The leaves keep BUFx12 for clock pin slew, and a leaf buffer beside its registers moves to their centre at global route. A smaller size for each leaf where its slew allows gave 20.22 mW on route-15's wires (leaf-1), and its routing as an ECO step is not finished (leaf-2).
-     - cts-e0 to cts-e9, rvt-1, leaf-1, leaf-2, ``make check-clocks`` and the clock figures of route-15
+     - The tree has no dummy loads and its delay-chain stages are BUFx4. The chains are sized again at global route with a 20 ps lead for the latency that extraction takes from the gated branches, which brought the subtree skew to 35.0 ps. The leaves keep BUFx12 for clock pin slew, and a leaf buffer beside its registers moves to their centre at global route. A smaller size for each leaf where its slew allows gave 20.22 mW on route-15's wires (leaf-1), and its routing as an ECO step left 12 violations (leaf-2, leaf-3).
+     - cts-e0 to cts-e9, rvt-1, leaf-1 to leaf-3, ``make check-clocks`` and the clock figures of route-15
    * - P3
      - Every cell was LVT, and the standard cells leaked 0.76 mW at SS.
      - medium

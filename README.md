@@ -22,7 +22,7 @@ Run route-15 (`make signoff` on a clean checkout of the release commit, see belo
 | navy outline | SRAM macros: coverage buffers 0 and 1 of banks 0 to 3, and reference buffers 0 and 1 |
 | light grey | signal and clock routing |
 
-**Release 1.2 is commit `7ac4818`, run route-15, and it is not signed off: the sign-off run gave SIGNOFF OPEN.** Route-15 is one `make signoff` on a clean checkout of that commit, from synthesis to the own checks and the views. Every check passed except one goal, the standard-cell power of this release, 21.50 mW against at most 20.65 mW in the sign-off measure, which stands in `signoff/pending` with every attempt and its cause. The release bars (`--release`) were therefore not run. Route-15 reproduced route-14, an earlier run of the same files that had been stopped and resumed in one checkout, to the last digit: the same stage keys, the same `runs/signoff.csv` and the same own-check figures. Later commits add records, documents, analyses and a fuller SDC check of the views. Four later commits (`e83857a` to `217a418`) gave the ECO stage a step that makes each leaf clock buffer as small as its clock pin slew allows, and `c3ace38` took it out again, because its routing did not finish on route-15's database within this release, so the flow on main is again the one that route-15 ran (see Open).
+**Release 1.2 is commit `7ac4818`, run route-15, and it is not signed off: the sign-off run gave SIGNOFF OPEN.** Route-15 is one `make signoff` on a clean checkout of that commit, from synthesis to the own checks and the views. Every check passed except one goal, the standard-cell power of this release, 21.50 mW against at most 20.65 mW in the sign-off measure, which stands in `signoff/pending` with every attempt and its cause. The release bars (`--release`) were therefore not run. Route-15 reproduced route-14, an earlier run of the same files that had been stopped and resumed in one checkout, to the last digit: the same stage keys, the same `runs/signoff.csv` and the same own-check figures. Later commits add records, documents, analyses and a fuller SDC check of the views. Four later commits (`e83857a` to `217a418`) gave the ECO stage a step that makes each leaf clock buffer as small as its clock pin slew allows, and `c3ace38` took it out again, because its routing left 12 violations on route-15's database, so the flow on main is again the one that route-15 ran (see Open).
 
 Release 1.2 recovers power with every other target held. The clock tree has no dummy loads and BUFx4 delay-chain stages, the flow loads RVT, hold buffers are RVT, and the ECO stage swaps every cell with setup slack to spare to RVT on the routed database. Standard-cell leakage at SS fell from 0.756 to 0.201 mW (target at most 0.378 mW), and standard-cell power at TT from 22.86 to 21.41 mW (6.3%, target 10%). The free chains of the clock tree are now sized again at global route with a lead for what extraction takes from the gated branches, and the skew between the gated subtrees is within the 40 ps budget for the first time (35.0 ps at SS). `scan_en` is a planned buffer tree, and the views carry `shift` timing models.
 
@@ -71,7 +71,7 @@ Closed: the specification and interface (doc/), the reference model, the RTL of 
 
 Open:
 
-- Standard-cell power of release 1.2: 21.41 mW against the target of 20.57 mW (21.50 against 20.65 mW in the sign-off measure), so route-15 gave SIGNOFF OPEN, and the goal stands in `signoff/pending` with every attempt. Clock gating of groups under 8 registers reaches only 48 more registers (gate-1), and downsizing with the fractional-drive cells gives 20.73 mW once routed but leaves setup at -4.9 ps (downsize-1). Making each leaf clock buffer as small as its clock pin slew allows gives 20.22 mW on route-15's wires with the worst clock pin at 34.9 ps and the clock check passing (leaf-1), which meets the target. As an ECO step (commits `e83857a` to `217a418`) it first stopped on a pin without an access point and then on 12 shorts left by the router (leaf-2), and the third version, which routes the nets of such violations again, was not finished within this release. That step, run to the end and signed off, is the next step.
+- Standard-cell power of release 1.2: 21.41 mW against the target of 20.57 mW (21.50 against 20.65 mW in the sign-off measure), so route-15 gave SIGNOFF OPEN, and the goal stands in `signoff/pending` with every attempt. Clock gating of groups under 8 registers reaches only 48 more registers (gate-1), and downsizing with the fractional-drive cells gives 20.73 mW once routed but leaves setup at -4.9 ps (downsize-1). Making each leaf clock buffer as small as its clock pin slew allows gives 20.22 mW on route-15's wires with the worst clock pin at 34.9 ps and the clock check passing (leaf-1), which meets the target. As an ECO step (commits `e83857a` to `217a418`) its routing stopped on a pin without an access point and then on 12 shorts and spacing errors on M2 that the router left (leaf-2), and the same 12 came back each time their nets were routed again (leaf-3). Legalising the smaller leaves before routing them, or choosing the leaf sizes at global route, is the next step.
 - Setup at SS is +10.0 ps, the margin that the leakage recovery keeps, where route-13 had +21.4 ps. Hold at FF is +6.4 ps, close to the ECO stage's 5 ps target, so the block keeps only that much for the parent's timing. Hold inside a block can read a few ps worse in a parent's flat timing.
 - Fractional-drive cells (`*xp*`) stay out of the flow, as the platform's list of cells not to use has it. The paths allow them on 12,964 cells of route-15 and the router placed them with no violation in 21 minutes, but the new wires took setup at SS to -4.9 ps, and the gain (0.68 mW) is smaller than the leaf buffers' (run downsize-1, `make downsize-probe` and `make downsize-route`).
 - Unchecked in the views: a parent router's access to the M9 straps. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, which the parent must replace with the memories' layouts.
