@@ -491,3 +491,79 @@ proc mend_hold {margin prefix} {
     }
     return $mended
 }
+
+# Register and macro clock pins on a clock net, or nothing if it drives anything else: the loads
+# of a leaf clock buffer.
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^(SDF|DFF)} [$master getName]]} {
+            return {}
+        }
+        lappend sinks $iterm
+    }
+    return $sinks
+}
+
+# leaf clock buffers of the block: the buffers whose clock net drives only clock pins of
+# registers and macros, each with those pins
+proc leaf_buffers {block} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set sinks [leaf_sinks $net]
+        if {[llength $sinks]} {
+            lappend leaves [list $inst $sinks]
+        }
+    }
+    return $leaves
+}
+
+# worst slew at the slow corner over clock pins, in ps
+proc worst_clock_slew {sinks} {
+    set worst 0.0
+    foreach iterm $sinks {
+        set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+        if {![string is double -strict $slew]} {
+            error "no slew at [pin_name $iterm]"
+        }
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
+# Each leaf buffer of master from takes the smallest of masters (largest first) whose clock pins
+# stay within limit ps of slew at the loaded corner. Returns the leaves so changed, with their
+# new masters.
+proc size_leaves {leaves from masters limit} {
+    set chosen {}
+    foreach leaf $leaves {
+        lassign $leaf inst sinks
+        if {[$inst getMaster] ne $from} {
+            continue
+        }
+        set kept $from
+        foreach master $masters {
+            $inst swapMaster $master
+            if {[worst_clock_slew $sinks] > $limit} {
+                break
+            }
+            set kept $master
+        }
+        $inst swapMaster $kept
+        if {$kept ne $from} {
+            lappend chosen [list $inst $kept]
+        }
+    }
+    return $chosen
+}

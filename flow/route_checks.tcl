@@ -16,13 +16,43 @@ set split_um $::env(PDV_CLOCK_SPLIT_UM)
 set dbu [$block getDbUnitsPerMicron]
 global_route -start_incremental
 
+# Leaf sizes. The tree is built from BUFx12 alone, and with each leaf at the centre of its
+# registers most leaves need less drive: each BUFx12 leaf takes the smallest of PDV_LEAF_SIZES
+# whose registers stay within PDV_LEAF_GRT_SLEW ps of clock pin slew at slow on the global route
+# estimate. That limit stands for 44 ps on the extracted wires, the most that run leaf-1 allowed
+# (20.22 mW of standard-cell power on route-15's wires, against 21.41 mW), and is derived leaf by
+# leaf from route-15's two databases (make leaf-correlation; the Specification, Clocking). The
+# cells are swapped here, before the free chains are balanced and before detailed placement, so
+# that the chains see the new leaf delays, the cells are legalized, and the detailed router routes
+# the leaves with every other net.
+set leaf_from [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set leaf_masters [lmap name $::env(PDV_LEAF_SIZES) {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "no master $name"
+    }
+    set master
+}]
+set leaves [leaf_buffers $block]
+set leaf_slew_before [tcl::mathfunc::max {*}[lmap leaf $leaves {worst_clock_slew [lindex $leaf 1]}]]
+set leaf_chosen [size_leaves $leaves $leaf_from $leaf_masters $::env(PDV_LEAF_GRT_SLEW)]
+set leaf_counts [dict create]
+foreach item $leaf_chosen {
+    dict incr leaf_counts [[lindex $item 1] getName]
+}
+puts [format "leaf sizes: %d leaf clock buffers, %d of %d BUFx12 leaves made smaller (%s) within %s ps at slow; worst clock pin slew %.1f ps before, %.1f ps after" \
+          [llength $leaves] [llength $leaf_chosen] [llength [lsearch -all [lmap leaf $leaves {[[lindex $leaf 0] getMaster] getName}] BUFx12_ASAP7_75t_L]] \
+          [join [lmap {name count} $leaf_counts {string cat "$count $name"}] {, }] $::env(PDV_LEAF_GRT_SLEW) \
+          $leaf_slew_before [tcl::mathfunc::max {*}[lmap leaf $leaves {worst_clock_slew [lindex $leaf 1]}]]]
+
 # The delay chains of the free side are sized again from the global route, in one round, as the
 # nets they change have no route until the end. Extraction takes less latency from the free
 # registers than from the gated ones, whose branches are longer: from global route to the routed
 # block the free mean at SS moved 22 ps later against the gated mean in route-13, and 17 ps in
 # rvt-1. The free registers therefore aim PDV_FREE_GRT_LEAD ps before the gated mean here.
 set port_net [[$block findBTerm clk] getNet]
-set stages [balance_free_chains $port_net [register_groups $block] 1 grt_balance {} $::env(PDV_FREE_GRT_LEAD)]
+set groups [register_groups $block]
+set stages [balance_free_chains $port_net $groups 1 grt_balance {} $::env(PDV_FREE_GRT_LEAD)]
 puts "free chains: $stages stages moved on global route parasitics"
 
 set resized 0
@@ -96,9 +126,19 @@ detailed_placement
 global_route -end_incremental
 puts "$resized leaf clock buffers up to BUFx24, $moved of them moved to the centre of their registers, $split leaves split"
 
+
 limit_fast_vt $block $::env(PDV_SLVT_SHARE)
 estimate_parasitics -global_routing
 pdv_stage_report $block $::env(REPORTS_DIR)/5_pdv_grt.rpt grt
+
+# balance of the subtrees as routing starts
+foreach group {front mem free free_direct} {
+    puts [format "subtree %s: %d registers, mean clock arrival %.1f ps at slow" $group [llength [dict get $groups $group]] \
+              [mean [lmap pin [dict get $groups $group] {clock_arrival $pin}]]]
+}
+set leaf_arrivals [lsort -real -index 1 [leaf_means [concat {*}[dict values $groups]]]]
+puts [format "register leaves: %d, earliest %.1f ps, median %.1f ps, latest %.1f ps at slow" [llength $leaf_arrivals] \
+          [lindex $leaf_arrivals 0 1] [lindex $leaf_arrivals [expr {[llength $leaf_arrivals] / 2}] 1] [lindex $leaf_arrivals end 1]]
 
 # The router stops on overflow by itself. Detailed routing starts only with setup close to met,
 # because repair after global routing is slow and detailed routing takes most of the run.

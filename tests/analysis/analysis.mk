@@ -109,3 +109,38 @@ downsize-route:
 		PDV_POWER_ACTIVITY=$(POWER_GOOD) PDV_BREAKDOWN_WORK=$(PROBE_WORK)/routed_power PDV_POWER_CORNER=tt \
 		$(CHECK_OPENROAD) scripts/power_breakdown.tcl > $(PROBE_WORK)/routed_power.log 2>&1; \
 	status=$$?; grep '^power-breakdown' $(PROBE_WORK)/routed_power.log; exit $$status
+
+# Leaf clock buffer sizes: worst clock pin slew of each leaf at each size, at SS, on the global
+# route estimate and on the extracted wires of the flow's routed database (before the ECO stage,
+# with the same cells as at global route), and the selection limit on the estimate that follows.
+LEAF_WORK = $(ANALYSIS_WORK)/leaf
+LEAF_SIZES = BUFx24 BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f
+LEAF_TARGET = 44
+LEAF_CHOICE = BUFx10 BUFx8 BUFx6f
+
+.PHONY: leaf-correlation leaf-correlation-bad
+
+leaf-correlation:
+	rm -rf $(LEAF_WORK)
+	mkdir -p $(LEAF_WORK)
+	status=0; \
+	for run in grt:$(ANALYSIS_RESULTS)/5_1_grt.odb final:$(ANALYSIS_RESULTS)/6_final.odb; do \
+		set -- $$(echo $$run | tr : ' '); \
+		PDV_ANALYSIS_STAGE=$$1 PDV_ANALYSIS_DB=$$2 PDV_ANALYSIS_CORNER=ss PDV_ANALYSIS_SPEF=$(ANALYSIS_RESULTS)/6_final.spef \
+		PDV_ANALYSIS_SIZES="$(LEAF_SIZES)" PDV_ANALYSIS_RESULT=$(LEAF_WORK)/$$1.tsv \
+			$(ANALYSIS_OPENROAD) tests/analysis/leaf_slew.tcl > $(LEAF_WORK)/$$1.log 2>&1 || status=1; \
+		grep '^leaf-slew' $(LEAF_WORK)/$$1.log; \
+	done; \
+	test $$status -eq 0
+	python3 tests/analysis/leaf_limit.py $(LEAF_WORK)/grt.tsv $(LEAF_WORK)/final.tsv $(LEAF_TARGET) $(LEAF_CHOICE) \
+		> $(LEAF_WORK)/leaf_limit.txt; status=$$?; cat $(LEAF_WORK)/leaf_limit.txt; exit $$status
+
+# the extracted file without its last leaf
+leaf-correlation-bad:
+	mkdir -p $(LEAF_WORK)/bad
+	head -n -$(words $(LEAF_SIZES)) $(LEAF_WORK)/final.tsv > $(LEAF_WORK)/bad/final.tsv
+	! python3 tests/analysis/leaf_limit.py $(LEAF_WORK)/grt.tsv $(LEAF_WORK)/bad/final.tsv $(LEAF_TARGET) $(LEAF_CHOICE) \
+		> $(LEAF_WORK)/bad/leaf_limit.txt
+	cat $(LEAF_WORK)/bad/leaf_limit.txt
+	grep -q '^leaf-limit: the two files differ' $(LEAF_WORK)/bad/leaf_limit.txt
+	@echo "leaf-correlation-bad: the limit failed on a file without its last leaf, as it must"
