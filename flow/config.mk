@@ -138,11 +138,11 @@ export PDV_CLOCK_CENTRE_UM = 10
 # extraction takes from the gated branches beyond the free ones (route_checks.tcl).
 export PDV_FREE_GRT_LEAD = 20
 # Sizes that a BUFx12 leaf clock buffer may take at global route, largest first, and the clock
-# pin slew at slow on the global route estimate, in ps, within which the smallest is chosen. The
-# limit stands for 44 ps on the extracted wires (make leaf-correlation on route-15's databases;
-# the Specification, Clocking).
-export PDV_LEAF_SIZES = BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-export PDV_LEAF_GRT_SLEW = 44
+# pin slew at slow on the global route estimate, in ps, within which the smallest is chosen. On
+# route-15's databases, 40.5 ps was the largest limit with no leaf over 44 ps once extracted
+# (make leaf-correlation; the Specification, Clocking).
+export PDV_LEAF_SIZES = BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export PDV_LEAF_GRT_SLEW = 40.5
 
 # detailed route and fill, ASAP7 has no antenna rules
 export SKIP_ANTENNA_REPAIR = 1

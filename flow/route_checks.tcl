@@ -19,9 +19,10 @@ global_route -start_incremental
 # Leaf sizes. The tree is built from BUFx12 alone, and with each leaf at the centre of its
 # registers most leaves need less drive: each BUFx12 leaf takes the smallest of PDV_LEAF_SIZES
 # whose registers stay within PDV_LEAF_GRT_SLEW ps of clock pin slew at slow on the global route
-# estimate. That limit stands for 44 ps on the extracted wires, the most that run leaf-1 allowed
-# (20.22 mW of standard-cell power on route-15's wires, against 21.41 mW), and is derived leaf by
-# leaf from route-15's two databases (make leaf-correlation; the Specification, Clocking). The
+# estimate. The limit stands for 44 ps on the extracted wires, the selection of run leaf-1
+# (20.22 mW of standard-cell power on route-15's wires, against 21.41 mW): on route-15's two
+# databases, leaf by leaf and size by size, no leaf chosen within it read more than 44 ps once
+# extracted (make leaf-correlation; the Specification, Clocking). The
 # cells are swapped here, before the free chains are balanced and before detailed placement, so
 # that the chains see the new leaf delays, the cells are legalized, and the detailed router routes
 # the leaves with every other net.
@@ -34,6 +35,7 @@ set leaf_masters [lmap name $::env(PDV_LEAF_SIZES) {
     set master
 }]
 set leaves [leaf_buffers $block]
+set leaf_candidates [llength [lsearch -all [lmap leaf $leaves {[lindex $leaf 0] getMaster}] $leaf_from]]
 set leaf_slew_before [tcl::mathfunc::max {*}[lmap leaf $leaves {worst_clock_slew [lindex $leaf 1]}]]
 set leaf_chosen [size_leaves $leaves $leaf_from $leaf_masters $::env(PDV_LEAF_GRT_SLEW)]
 set leaf_counts [dict create]
@@ -41,9 +43,13 @@ foreach item $leaf_chosen {
     dict incr leaf_counts [[lindex $item 1] getName]
 }
 puts [format "leaf sizes: %d leaf clock buffers, %d of %d BUFx12 leaves made smaller (%s) within %s ps at slow; worst clock pin slew %.1f ps before, %.1f ps after" \
-          [llength $leaves] [llength $leaf_chosen] [llength [lsearch -all [lmap leaf $leaves {[[lindex $leaf 0] getMaster] getName}] BUFx12_ASAP7_75t_L]] \
+          [llength $leaves] [llength $leaf_chosen] $leaf_candidates \
           [join [lmap {name count} $leaf_counts {string cat "$count $name"}] {, }] $::env(PDV_LEAF_GRT_SLEW) \
           $leaf_slew_before [tcl::mathfunc::max {*}[lmap leaf $leaves {worst_clock_slew [lindex $leaf 1]}]]]
+# A swap leaves the nets around the leaf without their estimate, so that the registers read up
+# to 47 ps early (route-15's global route database, free registers without a leaf gate) and the
+# free chains would be balanced against latencies that are not there.
+estimate_parasitics -global_routing
 
 # The delay chains of the free side are sized again from the global route, in one round, as the
 # nets they change have no route until the end. Extraction takes less latency from the free

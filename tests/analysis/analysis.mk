@@ -116,7 +116,7 @@ downsize-route:
 LEAF_WORK = $(ANALYSIS_WORK)/leaf
 LEAF_SIZES = BUFx24 BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f
 LEAF_TARGET = 44
-LEAF_CHOICE = BUFx10 BUFx8 BUFx6f
+LEAF_CHOICE = BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f
 
 .PHONY: leaf-correlation leaf-correlation-bad
 

@@ -12,7 +12,8 @@ one routed run at the same corner, pairs their lines by leaf and size, and print
 Exits 1 when a file is missing or unreadable, when the two files do not hold the same leaves
 and sizes, or when no limit keeps every leaf within the target.
 
-usage: leaf_limit.py GRT_FILE FINAL_FILE TARGET_PS SIZE [SIZE ...]
+usage: leaf_limit.py GRT_FILE FINAL_FILE TARGET_PS FROM SIZE [SIZE ...]
+  FROM: the size of the leaves that the selection takes down (BUFx12), others keep theirs
   SIZE: the sizes the selection may take, largest first (for example BUFx10 BUFx8 BUFx6f)
 """
 import sys
@@ -62,11 +63,11 @@ def choose(leaves, sizes, rows, built, stage, limit):
 
 
 def main(argv):
-    if len(argv) < 5:
+    if len(argv) < 6:
         print(__doc__)
         return 1
     grt_path, final_path, target = argv[1], argv[2], float(argv[3])
-    sizes = argv[4:]
+    start, sizes = argv[4], argv[5:]
     try:
         grt, grt_built = read(grt_path)
         final, final_built = read(final_path)
@@ -80,17 +81,16 @@ def main(argv):
         print("leaf-limit: FAIL")
         return 1
     all_sizes = sorted({size for _, size in grt}, key=lambda name: -float(name[4:].rstrip("f")))
-    missing = [size for size in sizes if size not in all_sizes]
+    missing = [size for size in [start] + sizes if size not in all_sizes]
     if missing:
         print(f"leaf-limit: sizes {missing} not in the files")
         print("leaf-limit: FAIL")
         return 1
-    # the selection starts from leaves built at the largest candidate's size or above
-    leaves = sorted(leaf for leaf, (size, _, _) in grt_built.items()
-                    if float(size[4:].rstrip("f")) >= float(sizes[0][4:].rstrip("f")))
+    # the selection takes down only the leaves built at FROM
+    leaves = sorted(leaf for leaf, (size, _, _) in grt_built.items() if size == start)
     rows = (grt, final)
 
-    print(f"leaf-limit: {len(grt_built)} leaf clock buffers, {len(leaves)} built at {sizes[0]} or larger")
+    print(f"leaf-limit: {len(grt_built)} leaf clock buffers, {len(leaves)} built at {start}, sizes {' '.join(sizes)}")
     built_count = {}
     for size, _, _ in grt_built.values():
         built_count[size] = built_count.get(size, 0) + 1
