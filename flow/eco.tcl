@@ -60,6 +60,8 @@ proc same_footprint {old new} {
 set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
 puts "eco: timing the routed database"
 
+source [file join [file dirname [info script]] eco_route.tcl]
+
 # hold first, on the flow's constraints with scan_en free
 source [file join [file dirname [info script]] eco_hold.tcl]
 

@@ -13,7 +13,6 @@
 # scan_en is left free here, as in the flow's constraints, so that the shift paths between scan
 # flops are repaired as well as the functional ones.
 
-set ::eco_flow_dir [file dirname [info script]]
 set hold_target $::env(PDV_ECO_HOLD_TARGET)
 set hold_repair $::env(PDV_ECO_HOLD_REPAIR)
 set hold_rounds $::env(PDV_ECO_HOLD_ROUNDS)
@@ -57,30 +56,6 @@ proc logic_cells {} {
         }
     }
     return $count
-}
-
-# Extraction drops the wires' patches from the database, which then streams without them and
-# breaks minimum area and corner spacing all over the block (seen in sign-off). The routed
-# database is therefore extracted in a session of its own, and this one reads the SPEF.
-proc eco_extract {spef} {
-    set odb [file rootname $spef].odb
-    write_db $odb
-    set script [file rootname $spef]_extract.tcl
-    set out [open $script w]
-    puts $out "read_db $odb"
-    puts $out "define_process_corner -ext_model_index 0 X"
-    puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-    puts $out "write_spef $spef"
-    close $out
-    file delete $spef
-    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
-    if {![file exists $spef]} {
-        error "eco hold: extraction wrote no $spef"
-    }
-    file delete $odb $::env(DESIGN_NAME).totCap
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
 }
 
 # Endpoints that the resizer leaves short (RSZ-0064) get BUFx2 cells of their own ahead of the
@@ -161,35 +136,7 @@ proc eco_hold_round {target repair report} {
     if {![llength $added]} {
         error "eco hold: round $::eco_round added no buffer, since setup allows none on the endpoints left"
     }
-    foreach net [dict values $nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    # The incremental router counts the routed wires against its capacity and reported one track
-    # of overflow on M3 in one cell of its grid on rvt-1 (GRT-0116), so the detailed router gets
-    # the guides anyway, and its own check stops the stage on any violation left.
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_$::eco_round.rpt
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_$::eco_round.rpt \
-        -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1
-    set drc $::env(REPORTS_DIR)/6_eco_drc_$::eco_round.rpt
-    set violations 0
-    if {[file exists $drc]} {
-        set handle [open $drc]
-        set violations [regexp -all -line {^\s*violation type} [read $handle]]
-        close $handle
-    }
-    if {$violations} {
-        error "eco hold: detailed routing left $violations violations ($drc)"
-    }
-    filler_placement $::env(FILL_CELLS)
-    # the fill stage's own check: a legal placement with every row full
-    source $::eco_flow_dir/fill_checks.tcl
-    global_connect
-
-    eco_extract $::env(RESULTS_DIR)/6_0_eco_$::eco_round.spef
+    eco_reroute [dict values $nets] $::eco_round
     puts $report [format "round %d: %d cells added (%d by the resizer, %d mended), %d nets routed again, logic cells %d -> %d, logic cell area %.1f -> %.1f um2" \
         $::eco_round [llength $added] [expr {[llength $added] - $mended}] $mended [dict size $nets] \
         $cells_before [logic_cells] $area_before [cell_area_um2]]
