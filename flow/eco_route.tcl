@@ -79,46 +79,46 @@ proc eco_reroute {nets label} {
 
     # The router can stop on a pin of an untouched net that it finds without an access point
     # (DRT-1231), which the wires around it now block, and it leaves shorts against untouched
-    # nets whose wires it does not move (leaf-2: the SE pin of a scan flop beside a smaller leaf
-    # buffer, then 12 shorts on M2 between new leaf wires and signal nets; leaf-5: the SI pin of
-    # a scan flop in the first hold round). Those nets lose their wires too, and the route runs
-    # again.
-    for {set attempt 1} {1} {incr attempt} {
+    # nets whose wires it keeps (leaf-2: the SE pin of a scan flop beside a smaller leaf buffer,
+    # then 12 shorts on M2 between new leaf wires and signal nets; leaf-5: the SI pin of a scan
+    # flop in the first hold round, then 42 violations, 36 of them shorts on M2 between the nets
+    # of new hold buffers and their neighbours). Routing only those nets again did not clear
+    # them (leaf-3: the same 12 violations in each of three more attempts; leaf-5: 42 again). So
+    # every signal net then loses its wires and the block is routed again whole, as in the route
+    # stage, on the guides that the database keeps for every net.
+    for {set attempt 1} {$attempt <= 2} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1} message]
         set output [utl::teeStringEnd]
-        set again {}
         if {$failed} {
-            foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-                set inst [[ord::get_db_block] findInst [file dirname $name]]
-                set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
-                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                    error "eco: detailed routing stopped on $name, which has no net in the database"
-                }
-                lappend again [$iterm getNet]
-            }
-            if {![llength $again]} {
+            if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> name]} {
                 error "eco: detailed routing stopped: $message"
             }
+            set reason "stopped on $name without an access point"
         } else {
             set violations [eco_violation_nets $drc]
             if {![llength $violations]} {
                 break
             }
-            set again $violations
+            set reason "left violations on [llength [lsort -unique $violations]] nets ($drc)"
         }
-        if {$attempt == 4} {
-            error "eco: detailed routing left [llength $again] nets in violation or without access after $attempt attempts ($drc)"
+        if {$attempt == 2} {
+            error "eco: detailed routing of the whole block $reason"
         }
-        global_route -start_incremental
-        foreach net [lsort -unique $again] {
+        set destroyed 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+                continue
+            }
             set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
+                incr destroyed
             }
-            puts "eco: [$net getName] routed again, attempt [expr {$attempt + 1}]"
         }
-        global_route -end_incremental -allow_congestion
+        puts "eco: detailed routing $reason; $destroyed nets lose their wires and the whole block is routed again"
+        puts $::report "eco route $label: $reason; the whole block routed again ($destroyed nets)"
+        flush $::report
     }
     filler_placement $::env(FILL_CELLS)
     # the fill stage's own check: a legal placement with every row full
