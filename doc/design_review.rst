@@ -141,7 +141,7 @@ A reading of the routed block, its flow and its records after run route-5 gave s
 Findings from release 1.1
 -------------------------
 
-A reading of release 1.1 (run route-13) and its power gave six more findings, P1 to P6, which release 1.2 answers, and a reading of the views of release 1.2 gave P7.
+A reading of release 1.1 (run route-13) and its power gave six more findings, P1 to P6, which release 1.2 answers, a reading of the views of release 1.2 gave P7, and its power miss gave P8 and P9, for release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +160,7 @@ A reading of release 1.1 (run route-13) and its power gave six more findings, P1
    * - P2
      - The clock tree took 6.5 mW of 22.9 mW in BUFx12 cells at every level, with 491 dummy loads, and the free registers came out 13 ps after the gated ones once routed.
      - medium
-     - The tree has no dummy loads and its delay-chain stages are BUFx4. The chains are sized again at global route with a 20 ps lead for the latency that extraction takes from the gated branches, which brought the subtree skew to 35.0 ps. The leaves keep BUFx12 for clock pin slew, and a leaf buffer beside its registers moves to their centre at global route. A smaller size for each leaf where its slew allows gave 20.22 mW on route-15's wires (leaf-1), and its routing as an ECO step left 12 violations (leaf-2, leaf-3).
+     - The tree has no dummy loads and its delay-chain stages are BUFx4. The chains are sized again at global route with a 20 ps lead for the latency that extraction takes from the gated branches, which brought the subtree skew to 35.0 ps. A leaf buffer beside its registers moves to their centre at global route. A smaller size for each leaf where its slew allows gave 20.22 mW on route-15's wires (leaf-1), and its routing as an ECO step left 12 violations (leaf-2, leaf-3), so the leaves are now sized at global route (P8).
      - cts-e0 to cts-e9, rvt-1, leaf-1 to leaf-3, ``make check-clocks`` and the clock figures of route-15
    * - P3
      - Every cell was LVT, and the standard cells leaked 0.76 mW at SS.
@@ -187,3 +187,18 @@ A reading of release 1.1 (run route-13) and its power gave six more findings, P1
      - low
      - The source constraints are read on the block's SPEF with the built tree, and both sets are written again and compared line for line, values and reference pins included.
      - ``make views-read`` on route-15's views, ``views-read-bad`` (an input delay 5 ps over the source)
+   * - P8
+     - The leaf clock buffers were all BUFx12, though most leaves need less drive, and a smaller size chosen on the routed database could not be routed again without violations (leaf-2, leaf-3).
+     - medium
+     - Each BUFx12 leaf takes the smallest of BUFx10, BUFx8, BUFx6f, BUFx5 and BUFx4f within 40.5 ps of clock pin slew at SS on the global route estimate, before detailed placement, so that the detailed router routes it with every other net. The limit comes from the extracted slew against the estimate, leaf by leaf, on route-15's databases, and stands for 44 ps once extracted. Open: the standard-cell power with the new leaves, which needs the ECO stage to finish (P10).
+     - ``make leaf-correlation`` and ``leaf-correlation-bad`` on route-15's databases; leaf-5 routed with 0 violations and ``make check-clocks`` passing on it before the ECO stage
+   * - P9
+     - With smaller leaves the registers are clocked a few ps sooner, and on route-15's wires the worst setup path between the subtrees (front to mem) read 9.7 ps, under the leakage recovery's 10 ps margin (leaf-1).
+     - low
+     - The leaves are sized before the free chains are sized again at global route, with the parasitics estimated again after the swaps, and the leakage recovery runs on the routed database with the new leaves, so that its margin holds on the clocks as routed. In leaf-5 the free registers came 18.7 and 11.4 ps before the gated mean at global route (route-15: 18.1 and 6.8 ps), and before the ECO stage front to mem had 230.0 ps of setup slack at SS and the worst subtree skew was 33.3 ps.
+     - leaf-4 (the estimate missing after the swaps), leaf-5 before the ECO stage; open: the setup slack after the recovery on a finished run
+   * - P10
+     - The ECO stage's detailed routing can stop on a pin without access (DRT-1231) on a net it did not touch, and leave shorts on M2 at new hold buffers that routing the named nets again does not clear (leaf-5: 42 violations, twice).
+     - medium
+     - When that happens, every signal net loses its wires and the whole block is routed again on the guides that the database keeps, and the stage stops if that fails too.
+     - leaf-7 on leaf-5's routed database

@@ -238,7 +238,9 @@ Reference words that are stalled because both reference buffers are full do not 
 
 Each gate closes 16 cycles after the last of its enable conditions ends.
 
-The tree is built of LVT BUFx12 from the root to the leaves, each leaf driving up to 20 registers within 40 um. The free registers follow delay chains that the tree builder makes to match the gated subtrees, and every chain stage but the last, which drives only the next stage, is a BUFx4. The tree has no dummy loads. The chains are first sized on placement parasitics and sized again at global route, where the free registers aim 20 ps before the mean of the gated ones, because extraction takes 17 to 22 ps less latency from the free registers than from the gated ones (runs route-13 and rvt-1). Leaves more than 15 ps before the median get one more stage, and branches more than 15 ps after it move up one stage. At global route, a leaf whose registers see more than 55 ps of clock slew at SS is split when its registers spread over more than 60 um, and otherwise its buffer moves to the centre of its registers when it lies more than 10 um from it and becomes a BUFx24.
+The tree is built of LVT BUFx12 from the root to the leaves, each leaf driving up to 20 registers within 40 um, and the leaves are sized down at global route (below). The free registers follow delay chains that the tree builder makes to match the gated subtrees, and every chain stage but the last, which drives only the next stage, is a BUFx4. The tree has no dummy loads. The chains are first sized on placement parasitics and sized again at global route, where the free registers aim 20 ps before the mean of the gated ones, because extraction takes 17 to 22 ps less latency from the free registers than from the gated ones (runs route-13 and rvt-1). Leaves more than 15 ps before the median get one more stage, and branches more than 15 ps after it move up one stage. At global route, a leaf whose registers see more than 55 ps of clock slew at SS is split when its registers spread over more than 60 um, and otherwise its buffer moves to the centre of its registers when it lies more than 10 um from it and becomes a BUFx24.
+
+Leaf sizes are chosen at global route, before the free chains are sized again there and before detailed placement, so that the smaller cells are legalized and the detailed router routes the leaves with every other net. Each BUFx12 leaf takes the smallest of BUFx10, BUFx8, BUFx6f, BUFx5 and BUFx4f that keeps every clock pin below it within 40.5 ps of slew at SS on the global route estimate. The limit stands for 44 ps on the extracted wires, the selection of run leaf-1: on route-15's global route and routed databases, leaf by leaf and size by size, the extracted slew was 0.87 to 0.94 of the estimate on average and at most 5.1 ps above it, and 40.5 ps is the largest limit with no chosen leaf over 44 ps once extracted (``make leaf-correlation``, ``runs/leaf_correlation_route15.txt``). The parasitics are estimated again after the swaps, since a swap leaves the nets around the leaf without their estimate, and the free chains are then balanced on the latencies of the new leaves.
 
 The writer idles between stripes for long stretches, and leaf gating alone cannot meet the idle limit. Standard-cell power over the idle stretch of the sustained run must be at most 15% of standard-cell power over its streaming phase. Both are computed at the typical corner (0.70 V, 25 C) on the final netlist with the activity of that run.
 

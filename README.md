@@ -22,11 +22,15 @@ Run route-15 (`make signoff` on a clean checkout of the release commit, see belo
 | navy outline | SRAM macros: coverage buffers 0 and 1 of banks 0 to 3, and reference buffers 0 and 1 |
 | light grey | signal and clock routing |
 
-**Release 1.2 is commit `7ac4818`, run route-15, and it is not signed off: the sign-off run gave SIGNOFF OPEN.** Route-15 is one `make signoff` on a clean checkout of that commit, from synthesis to the own checks and the views. Every check passed except one goal, the standard-cell power of this release, 21.50 mW against at most 20.65 mW in the sign-off measure, which stands in `signoff/pending` with every attempt and its cause. The release bars (`--release`) were therefore not run. Route-15 reproduced route-14, an earlier run of the same files that had been stopped and resumed in one checkout, to the last digit: the same stage keys, the same `runs/signoff.csv` and the same own-check figures. Later commits add records, documents, analyses and a fuller SDC check of the views. Four later commits (`e83857a` to `217a418`) gave the ECO stage a step that makes each leaf clock buffer as small as its clock pin slew allows, and `c3ace38` took it out again, because its routing left 12 violations on route-15's database, so the flow on main is again the one that route-15 ran (see Open).
+**The release to integrate is release 1.1, commit `b5fabe6` (run route-13), the latest with SIGNOFF PASS; `signoff run --release` passed on it.** Release 1.0 is commit `2d4c44d` (run route-11). Both stay buildable from their commits.
+
+**Release 1.2 is commit `7ac4818`, run route-15, and it is not signed off: the sign-off run gave SIGNOFF OPEN.** Route-15 is one `make signoff` on a clean checkout of that commit, from synthesis to the own checks and the views. Every check passed except one goal, the standard-cell power of this release, 21.50 mW against at most 20.65 mW in the sign-off measure, which stands in `signoff/pending` with every attempt and its cause. The release bars (`--release`) were therefore not run. Route-15 reproduced route-14, an earlier run of the same files that had been stopped and resumed in one checkout, to the last digit: the same stage keys, the same `runs/signoff.csv` and the same own-check figures. The figures below, the picture, the hand-off note and the integration notes are those of route-15.
 
 Release 1.2 recovers power with every other target held. The clock tree has no dummy loads and BUFx4 delay-chain stages, the flow loads RVT, hold buffers are RVT, and the ECO stage swaps every cell with setup slack to spare to RVT on the routed database. Standard-cell leakage at SS fell from 0.756 to 0.201 mW (target at most 0.378 mW), and standard-cell power at TT from 22.86 to 21.41 mW (6.3%, target 10%). The free chains of the clock tree are now sized again at global route with a lead for what extraction takes from the gated branches, and the skew between the gated subtrees is within the 40 ps budget for the first time (35.0 ps at SS). `scan_en` is a planned buffer tree, and the views carry `shift` timing models.
 
-Release 1.1 is commit `b5fabe6` (run route-13, SIGNOFF PASS, and `--release` passed), and release 1.0 is commit `2d4c44d` (run route-11). Both stay buildable from their commits. The lock check is not applicable in a checkout outside the project's home, and it passes in this repository (`make test`). The lock now also holds the testbench `tb/pdv_tb.sv`, its cases `tests/cases/` and `design.json`, which are kept exactly as locked.
+**Release 1.3 is in progress on main and has no release run yet.** Commits `c8eb779` to `bc4d613` size each leaf clock buffer at global route, from BUFx12 down to BUFx4f, within a slew limit derived from route-15's databases (`make leaf-correlation`), and make the ECO stage route the whole block again when its incremental routing stops. Run leaf-5 routed the new leaves with no violation and passed the clock check before the ECO stage, and its ECO stage stopped in routing at new hold buffers; leaf-7 runs the ECO stage of `bc4d613` on leaf-5's database (see Open). Main's flow therefore differs from route-15's from the global route stage on.
+
+The lock check is not applicable in a checkout outside the project's home, and it passes in this repository (`make test`). The lock now also holds the testbench `tb/pdv_tb.sv`, its cases `tests/cases/` and `design.json`, which are kept exactly as locked.
 
 ## Targets and results
 
@@ -71,7 +75,7 @@ Closed: the specification and interface (doc/), the reference model, the RTL of 
 
 Open:
 
-- Standard-cell power of release 1.2: 21.41 mW against the target of 20.57 mW (21.50 against 20.65 mW in the sign-off measure), so route-15 gave SIGNOFF OPEN, and the goal stands in `signoff/pending` with every attempt. Clock gating of groups under 8 registers reaches only 48 more registers (gate-1), and downsizing with the fractional-drive cells gives 20.73 mW once routed but leaves setup at -4.9 ps (downsize-1). Making each leaf clock buffer as small as its clock pin slew allows gives 20.22 mW on route-15's wires with the worst clock pin at 34.9 ps and the clock check passing (leaf-1), which meets the target. As an ECO step (commits `e83857a` to `217a418`) its routing stopped on a pin without an access point and then on 12 shorts and spacing errors on M2 that the router left (leaf-2), and the same 12 came back each time their nets were routed again (leaf-3). Legalising the smaller leaves before routing them, or choosing the leaf sizes at global route, is the next step.
+- Standard-cell power of release 1.2: 21.41 mW against the target of 20.57 mW (21.50 against 20.65 mW in the sign-off measure), so route-15 gave SIGNOFF OPEN, and the goal stands in `signoff/pending` with every attempt. Clock gating of groups under 8 registers reaches only 48 more registers (gate-1), and downsizing with the fractional-drive cells gives 20.73 mW once routed but leaves setup at -4.9 ps (downsize-1). Making each leaf clock buffer as small as its clock pin slew allows gives 20.22 mW on route-15's wires with BUFx6f as the smallest size (leaf-1), but as an ECO step on the routed database its routing left 12 violations (leaf-2, leaf-3). Main now chooses the leaf sizes at global route (695 of 705 leaves smaller, 505 of them BUFx4f, in leaf-5), and leaf-5 routed them with no violation, with the clock check passing before the ECO stage. Its ECO stage then stopped in routing, on a pin without access and on 42 violations at new hold buffers that routing their nets again did not clear. The power of a finished run with the new leaves is not yet measured, and release 1.3 needs one `make signoff` on a clean checkout once the ECO stage finishes.
 - Setup at SS is +10.0 ps, the margin that the leakage recovery keeps, where route-13 had +21.4 ps. Hold at FF is +6.4 ps, close to the ECO stage's 5 ps target, so the block keeps only that much for the parent's timing. Hold inside a block can read a few ps worse in a parent's flat timing.
 - Fractional-drive cells (`*xp*`) stay out of the flow, as the platform's list of cells not to use has it. The paths allow them on 12,964 cells of route-15 and the router placed them with no violation in 21 minutes, but the new wires took setup at SS to -4.9 ps, and the gain (0.68 mW) is smaller than the leaf buffers' (run downsize-1, `make downsize-probe` and `make downsize-route`).
 - Unchecked in the views: a parent router's access to the M9 straps. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, which the parent must replace with the memories' layouts.
@@ -91,11 +95,11 @@ The test command, which CI runs from a clean checkout:
 
 It calls `make ci`: the testbench, coverage and mutants under `signoff run signoff/pdv.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check with its bad-input demonstration, and `make stage-key-bad`. The goals need a whole run and are judged in `make signoff`.
 
-The ECO stage works on the routed database with the parasitics extracted from its wires at both corners. It gives hold buffers to every endpoint under 5 ps, with only the new cells placed and only their nets routed again, and extracts and times again until none is left. It then swaps cells to SLVT on any path under 5 ps of setup slack, with hold checked after each swap, and last moves every cell with setup slack to spare to RVT in batches, undoing the swaps on any path that falls under 10 ps of setup, under 5 ps of hold at either corner or over a slew or capacitance limit (report `6_eco_power.rpt`). Before routing, hold is repaired to 5 ps only.
+The ECO stage works on the routed database with the parasitics extracted from its wires at both corners. It gives hold buffers to every endpoint under 5 ps, with only the new cells placed and only their nets routed again, and extracts and times again until none is left. Should that routing stop on a pin without access or leave violations, every signal net loses its wires and the whole block is routed again on its guides. It then swaps cells to SLVT on any path under 5 ps of setup slack, with hold checked after each swap, and last moves every cell with setup slack to spare to RVT in batches, undoing the swaps on any path that falls under 10 ps of setup, under 5 ps of hold at either corner or over a slew or capacitance limit (report `6_eco_power.rpt`). Before routing, hold is repaired to 5 ps only.
 
 `make signoff` runs the flow to GDS, the ECO stage, the whole sign-off run with `--record`, and then every own check on the final database: `check-floorplan`, `scan-check-final`, `xcheck-final`, `idle-power`, `power-breakdown`, `check-vt`, `check-clocks`, `cell-origin`, `scan-enable-timing` and `views-read`, which writes the hand-off views first.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `make views` (hand-off views in `build/views/`), `make picture` (the README picture), `make timing-correlation` (timing by path group from placement to the routed block), `make downsize-probe` and `make downsize-route` (how far the final database can move down in drive strength, fractional drives included, and the same routed again, with the power of each; analyses that give figures and no verdict), `make xcheck` (four-state reset check on the RTL), `make xcheck-netlist NETLIST=...`, `make scan-check`, `make cases` (regenerates `tests/cases/` from `tests/gen_cases.py`). Each own check is shown failing on a bad input by its `-bad` target: `check-floorplan-bad`, `xcheck-bad`, `scan-check-bad`, `idle-power-bad`, `check-vt-bad`, `check-clocks-bad`, `cell-origin-bad`, `timing-correlation-bad`, `views-read-bad`, `power-breakdown-bad`, `eco-hold-bad`, `eco-power-bad` and `stage-key-bad`. Build products go to `build/`.
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `make views` (hand-off views in `build/views/`), `make picture` (the README picture), `make timing-correlation` (timing by path group from placement to the routed block), `make leaf-correlation` (each leaf clock buffer's clock pin slew at each size on the global route estimate and on the extracted wires, and the selection limit that follows; `ANALYSIS_RESULTS` names the stage databases, its output for route-15 is `runs/leaf_correlation_route15.txt`), `make downsize-probe` and `make downsize-route` (how far the final database can move down in drive strength, fractional drives included, and the same routed again, with the power of each; analyses that give figures and no verdict), `make xcheck` (four-state reset check on the RTL), `make xcheck-netlist NETLIST=...`, `make scan-check`, `make cases` (regenerates `tests/cases/` from `tests/gen_cases.py`). Each own check is shown failing on a bad input by its `-bad` target: `check-floorplan-bad`, `xcheck-bad`, `scan-check-bad`, `idle-power-bad`, `check-vt-bad`, `check-clocks-bad`, `cell-origin-bad`, `timing-correlation-bad`, `leaf-correlation-bad`, `views-read-bad`, `power-breakdown-bad`, `eco-hold-bad`, `eco-power-bad` and `stage-key-bad`. Build products go to `build/`.
 
 ## Tools
 
