@@ -85,7 +85,9 @@ proc eco_reroute {nets label} {
     # of new hold buffers and their neighbours). Routing only those nets again did not clear
     # them (leaf-3: the same 12 violations in each of three more attempts; leaf-5: 42 again). So
     # every signal net then loses its wires and the block is routed again whole, as in the route
-    # stage, on the guides that the database keeps for every net.
+    # stage, on the guides that the database keeps for every net. That clears a cause in the
+    # routing, but not one in the placement: in leaf-7 the whole block came back with the same
+    # 42 violations at the same places, most of them at new hold buffers, and the stage stopped.
     for {set attempt 1} {$attempt <= 2} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1} message]
