@@ -200,5 +200,5 @@ A reading of release 1.1 (run route-13) and its power gave six more findings, P1
    * - P10
      - The ECO stage's detailed routing can stop on a pin without access (DRT-1231) on a net it did not touch, and leave shorts on M2 at new hold buffers that routing the named nets again does not clear (leaf-5: 42 violations, twice).
      - medium
-     - When that happens, every signal net loses its wires and the whole block is routed again on the guides that the database keeps, and the stage stops if that fails too. Open: in leaf-7 the whole block came back with the same 42 violations, most of them at new hold buffers that abut their neighbours, so the cause lies in the placement of the new cells and is not yet mended.
-     - leaf-7 on leaf-5's routed database (stopped with the 42 violations)
+     - When that happens, every signal net loses its wires and the whole block is routed again on the guides that the database keeps, and the stage stops if that fails too. Open: in leaf-7 the whole block came back with the same 42 violations, most of them at new hold buffers, and a free site beside each new buffer did not cure them (leaf-8), so their cause, at the cells and not in the routes, is not yet found.
+     - leaf-7 and leaf-8 on leaf-5's routed database (both stopped)

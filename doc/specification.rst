@@ -295,7 +295,7 @@ Each class of cell has its own threshold-voltage flavour:
 
 The leakage recovery runs on the routed database with the parasitics extracted from its wires, after the hold repair and the setup swap to SLVT of the ECO stage. A swap between flavours keeps each cell's outline and pins, so no net is routed again. Cells are swapped in batches ranked by their worst setup slack at SS, with ``scan_en`` free so that the scan hops are timed too. After each batch the swaps on every path that broke a rule are undone: an endpoint that falls under the flow's 10 ps setup margin or under its slack before, one under 5 ps of hold at SS or FF or under its slack before, and a pin over its slew or capacitance limit. The clock tree, the clock gates and the dummy loads keep their flavour. The stage writes its own report (``6_eco_power.rpt``). Recovery before routing was not used, since the timing at global route differs from the routed block by up to 20 ps on the clock alone, and a swap made there would need the same margin.
 
-In run route-15 the standard cells drew 21.41 mW and leaked 0.201 mW at SS, so the leakage target is met and the power target is missed by 0.84 mW. The flops drew 7.48 mW and the clock tree buffers 6.23 mW of it. Whole-tree swaps to smaller leaf buffers and an RVT tree took the clock pin slew or the subtree skew past route-13. A size chosen for each leaf on its own, the smallest that keeps its registers' clock pins within about 35 ps at TT, brought 691 of the 702 BUFx12 leaves down to BUFx6f and the power to 20.22 mW on route-15's wires, with the clock check passing. Routing the smaller leaves again on the routed database left 12 violations on M2 that further routing did not clear. The leaves are therefore sized at global route (Clocking), and run leaf-5 routed 695 smaller leaves with no violation and passed the clock check before the ECO stage, but the ECO stage's first hold round left 42 violations at its new hold buffers, which routing the whole block again did not clear (leaf-7). The power with the new leaves is not yet measured, and the miss stands in the pending list of the sign-off configuration with every attempt.
+In run route-15 the standard cells drew 21.41 mW and leaked 0.201 mW at SS, so the leakage target is met and the power target is missed by 0.84 mW. The flops drew 7.48 mW and the clock tree buffers 6.23 mW of it. Whole-tree swaps to smaller leaf buffers and an RVT tree took the clock pin slew or the subtree skew past route-13. A size chosen for each leaf on its own, the smallest that keeps its registers' clock pins within about 35 ps at TT, brought 691 of the 702 BUFx12 leaves down to BUFx6f and the power to 20.22 mW on route-15's wires, with the clock check passing. Routing the smaller leaves again on the routed database left 12 violations on M2 that further routing did not clear. The leaves are therefore sized at global route (Clocking), and run leaf-5 routed 695 smaller leaves with no violation and passed the clock check before the ECO stage, but the ECO stage's first hold round left 42 violations at its new hold buffers, which routing the whole block again did not clear (leaf-7, leaf-8). The power with the new leaves is not yet measured, and the miss stands in the pending list of the sign-off configuration with every attempt.
 
 The platform's list of cells not to use keeps out every fractional-drive cell (``*xp*``), and the flow keeps them out. On route-15's final database the paths allow them on 12,964 cells with setup and hold held, and the router places them with no violation. Setup at SS then fell to -4.9 ps on the new wires, for 0.68 mW less power, so a downsizing on the routed database needs a setup repair after extraction before it can be used.
 

@@ -88,6 +88,7 @@ proc eco_reroute {nets label} {
     # stage, on the guides that the database keeps for every net. That clears a cause in the
     # routing, but not one in the placement: in leaf-7 the whole block came back with the same
     # 42 violations at the same places, most of them at new hold buffers, and the stage stopped.
+    # Their cause lies at the cells and is not yet found.
     for {set attempt 1} {$attempt <= 2} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1} message]

@@ -28,7 +28,7 @@ Run route-15 (`make signoff` on a clean checkout of the release commit, see belo
 
 Release 1.2 recovers power with every other target held. The clock tree has no dummy loads and BUFx4 delay-chain stages, the flow loads RVT, hold buffers are RVT, and the ECO stage swaps every cell with setup slack to spare to RVT on the routed database. Standard-cell leakage at SS fell from 0.756 to 0.201 mW (target at most 0.378 mW), and standard-cell power at TT from 22.86 to 21.41 mW (6.3%, target 10%). The free chains of the clock tree are now sized again at global route with a lead for what extraction takes from the gated branches, and the skew between the gated subtrees is within the 40 ps budget for the first time (35.0 ps at SS). `scan_en` is a planned buffer tree, and the views carry `shift` timing models.
 
-**Release 1.3 is in progress on main and has no release run yet.** Commits `c8eb779` to `bc4d613` size each leaf clock buffer at global route, from BUFx12 down to BUFx4f, within a slew limit derived from route-15's databases (`make leaf-correlation`), and make the ECO stage route the whole block again when its incremental routing stops. Run leaf-5 routed the new leaves with no violation and passed the clock check before the ECO stage, and its ECO stage stopped in routing at new hold buffers, as did the ECO stage of `bc4d613` on leaf-5's database (leaf-7; see Open). Main's flow therefore differs from route-15's from the global route stage on.
+**Release 1.3 is in progress on main and has no release run yet.** Commits `c8eb779` to `bc4d613` size each leaf clock buffer at global route, from BUFx12 down to BUFx4f, within a slew limit derived from route-15's databases (`make leaf-correlation`), and make the ECO stage route the whole block again when its incremental routing stops. Run leaf-5 routed the new leaves with no violation and passed the clock check before the ECO stage, and its ECO stage stopped in routing at new hold buffers, as did the ECO stage of `bc4d613` on leaf-5's database (leaf-7; see Open). Main's flow therefore differs from route-15's from the global route stage on, and `make signoff` on main stops today in the ECO stage's first hold round; releases 1.1 and 1.2 build from their own commits.
 
 The lock check is not applicable in a checkout outside the project's home, and it passes in this repository (`make test`). The lock now also holds the testbench `tb/pdv_tb.sv`, its cases `tests/cases/` and `design.json`, which are kept exactly as locked.
 
@@ -75,7 +75,7 @@ Closed: the specification and interface (doc/), the reference model, the RTL of 
 
 Open:
 
-- Standard-cell power of release 1.2: 21.41 mW against the target of 20.57 mW (21.50 against 20.65 mW in the sign-off measure), so route-15 gave SIGNOFF OPEN, and the goal stands in `signoff/pending` with every attempt. Clock gating of groups under 8 registers reaches only 48 more registers (gate-1), and downsizing with the fractional-drive cells gives 20.73 mW once routed but leaves setup at -4.9 ps (downsize-1). Making each leaf clock buffer as small as its clock pin slew allows gives 20.22 mW on route-15's wires with BUFx6f as the smallest size (leaf-1), but as an ECO step on the routed database its routing left 12 violations (leaf-2, leaf-3). Main now chooses the leaf sizes at global route (695 of 705 leaves smaller, 505 of them BUFx4f, in leaf-5), and leaf-5 routed them with no violation, with the clock check passing before the ECO stage. Its ECO stage then stopped in routing, on a pin without access and on 42 violations at new hold buffers, which came back at the same places when the whole block was routed again (leaf-7), so their cause lies in where the new buffers are placed. The power of a finished run with the new leaves is not yet measured, and release 1.3 needs one `make signoff` on a clean checkout once the ECO stage finishes.
+- Standard-cell power of release 1.2: 21.41 mW against the target of 20.57 mW (21.50 against 20.65 mW in the sign-off measure), so route-15 gave SIGNOFF OPEN, and the goal stands in `signoff/pending` with every attempt. Clock gating of groups under 8 registers reaches only 48 more registers (gate-1), and downsizing with the fractional-drive cells gives 20.73 mW once routed but leaves setup at -4.9 ps (downsize-1). Making each leaf clock buffer as small as its clock pin slew allows gives 20.22 mW on route-15's wires with BUFx6f as the smallest size (leaf-1), but as an ECO step on the routed database its routing left 12 violations (leaf-2, leaf-3). Main now chooses the leaf sizes at global route (695 of 705 leaves smaller, 505 of them BUFx4f, in leaf-5), and leaf-5 routed them with no violation, with the clock check passing before the ECO stage. Its ECO stage then stopped in routing, on a pin without access and on 42 violations at new hold buffers, which came back at the same places when the whole block was routed again (leaf-7) and stayed with a free site beside each new buffer (leaf-8), so their cause lies at the cells and is not yet found. The power of a finished run with the new leaves is not yet measured, and release 1.3 needs one `make signoff` on a clean checkout once the ECO stage finishes.
 - Setup at SS is +10.0 ps, the margin that the leakage recovery keeps, where route-13 had +21.4 ps. Hold at FF is +6.4 ps, close to the ECO stage's 5 ps target, so the block keeps only that much for the parent's timing. Hold inside a block can read a few ps worse in a parent's flat timing.
 - Fractional-drive cells (`*xp*`) stay out of the flow, as the platform's list of cells not to use has it. The paths allow them on 12,964 cells of route-15 and the router placed them with no violation in 21 minutes, but the new wires took setup at SS to -4.9 ps, and the gain (0.68 mW) is smaller than the leaf buffers' (run downsize-1, `make downsize-probe` and `make downsize-route`).
 - Unchecked in the views: a parent router's access to the M9 straps. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, which the parent must replace with the memories' layouts.
