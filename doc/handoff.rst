@@ -1,7 +1,7 @@
 Hand-off note
 =============
 
-Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. Every figure comes from run route-15, release 1.2 (commit ``7ac4818``), unless another run is named. Route-15 is one ``make signoff`` on a clean checkout of that commit, and it gave the same figures as the earlier route-15 (see the README). The Specification, Interface and Integration notes hold the full rules.
+Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. The release to integrate is release 1.1 (commit ``b5fabe6``, run route-13), the latest with SIGNOFF PASS. Release 1.2 keeps its outline, pins and clocks and is not signed off (its standard-cell power goal is open), and release 1.3 has no release run yet. Every figure here comes from run route-15, release 1.2 (commit ``7ac4818``), unless another run is named. Route-15 is one ``make signoff`` on a clean checkout of that commit, and it gave the same figures as the earlier route-15 (see the README). The Specification, Interface and Integration notes hold the full rules.
 
 Outline and pins
 ----------------
