@@ -4,14 +4,7 @@
 # PDV_ANALYSIS_SIZES in turn while the others keep theirs, and the file PDV_ANALYSIS_RESULT gets a
 # line a leaf and size: leaf, size as built, subtree, clock pins, size, worst slew and mean rising
 # arrival at its clock pins (ps). leaf_limit.py pairs the lines of two stages.
-set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set platform $flow_home/platforms/asap7
-set db $::env(PDV_ANALYSIS_DB)
-set spef [expr {[info exists ::env(PDV_ANALYSIS_SPEF)] ? $::env(PDV_ANALYSIS_SPEF) : ""}]
-set stage $::env(PDV_ANALYSIS_STAGE)
-set corner $::env(PDV_ANALYSIS_CORNER)
-set result_file $::env(PDV_ANALYSIS_RESULT)
+source [file join [file dirname [info script]] analysis_settings.tcl]
 set sizes $::env(PDV_ANALYSIS_SIZES)
 
 proc say {message} {
