@@ -136,9 +136,18 @@ proc eco_hold_round {target repair report} {
     if {![llength $added]} {
         error "eco hold: round $::eco_round added no buffer, since setup allows none on the endpoints left"
     }
+    # the instances before the round, for make route-violations should the routing fail
+    set names [open $::env(REPORTS_DIR)/6_eco_before_$::eco_round.txt w]
+    puts $names [join [dict keys $before] \n]
+    close $names
+    set new_nets [dict size $nets]
+    foreach net [eco_nets_over $added] {
+        dict set nets [$net getName] $net
+    }
     eco_reroute [dict values $nets] $::eco_round
-    puts $report [format "round %d: %d cells added (%d by the resizer, %d mended), %d nets routed again, logic cells %d -> %d, logic cell area %.1f -> %.1f um2" \
+    puts $report [format "round %d: %d cells added (%d by the resizer, %d mended), %d nets routed again (%d of new cells, %d over them), logic cells %d -> %d, logic cell area %.1f -> %.1f um2" \
         $::eco_round [llength $added] [expr {[llength $added] - $mended}] $mended [dict size $nets] \
+        $new_nets [expr {[dict size $nets] - $new_nets}] \
         $cells_before [logic_cells] $area_before [cell_area_um2]]
     flush $report
     return [llength $added]

@@ -61,6 +61,89 @@ proc eco_violation_nets {drc} {
     return $nets
 }
 
+# Signal nets whose wires lie over the given cells on M1 or M2, or whose vias land there, with the
+# cells' outlines widened by one site on either side. A new cell goes into a free site, over
+# which the routed block may already run wires of other nets on the tracks that its pins need.
+# The detailed router keeps such wires and leaves shorts at the new pins (leaf-9: a hold buffer's
+# input reached on the M2 track that an untouched net crossed the site on, 31 of the round's 42
+# violations of that kind), so these nets are routed again with the new cells' own nets.
+proc eco_nets_over {insts} {
+    set block [ord::get_db_block]
+    set row [lindex [$block getRows] 0]
+    set site [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
+    set row_y [lindex [$row getOrigin] 1]
+    # the widened outlines in buckets of a row and 2 um
+    set bucket [expr {2 * [$block getDbUnitsPerMicron]}]
+    set cells [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set lx [expr {[$box xMin] - $site}]
+        set ux [expr {[$box xMax] + $site}]
+        set outline [list $lx [$box yMin] $ux [$box yMax]]
+        set index [expr {([$box yMin] - $row_y) / $row_height}]
+        for {set column [expr {$lx / $bucket}]} {$column <= $ux / $bucket} {incr column} {
+            dict lappend cells "$index $column" $outline
+        }
+    }
+    set lower [list M1 M2]
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set hit 0
+        $itr begin $wire
+        while {!$hit && [$itr getNextPath $path]} {
+            while {!$hit && [$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [[$shape getVia] getTechVia]
+                    }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                }
+                if {$layer ni $lower} {
+                    continue
+                }
+                set x0 [$shape xMin]
+                set x1 [$shape xMax]
+                set y0 [$shape yMin]
+                set y1 [$shape yMax]
+                for {set index [expr {($y0 - $row_y) / $row_height}]} {!$hit && $index <= ($y1 - 1 - $row_y) / $row_height} {incr index} {
+                    for {set column [expr {$x0 / $bucket}]} {!$hit && $column <= ($x1 - 1) / $bucket} {incr column} {
+                        if {![dict exists $cells "$index $column"]} {
+                            continue
+                        }
+                        foreach outline [dict get $cells "$index $column"] {
+                            lassign $outline lx ly ux uy
+                            if {$x1 > $lx && $x0 < $ux && $y1 > $ly && $y0 < $uy} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            lappend found $net
+        }
+    }
+    odb::delete_dbWirePathItr $itr
+    return $found
+}
+
 # The nets lose their wires and are routed again whole, inside an incremental global route that
 # the caller has started. The fill goes back and the block is extracted and read again.
 proc eco_reroute {nets label} {
@@ -77,18 +160,14 @@ proc eco_reroute {nets label} {
         -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_$label.rpt
     set drc $::env(REPORTS_DIR)/6_eco_drc_$label.rpt
 
-    # The router can stop on a pin of an untouched net that it finds without an access point
-    # (DRT-1231), which the wires around it now block, and it leaves shorts against untouched
-    # nets whose wires it keeps (leaf-2: the SE pin of a scan flop beside a smaller leaf buffer,
-    # then 12 shorts on M2 between new leaf wires and signal nets; leaf-5: the SI pin of a scan
-    # flop in the first hold round, then 42 violations, 36 of them shorts on M2 between the nets
-    # of new hold buffers and their neighbours). Routing only those nets again did not clear
-    # them (leaf-3: the same 12 violations in each of three more attempts; leaf-5: 42 again). So
-    # every signal net then loses its wires and the block is routed again whole, as in the route
-    # stage, on the guides that the database keeps for every net. That clears a cause in the
-    # routing, but not one in the placement: in leaf-7 the whole block came back with the same
-    # 42 violations at the same places, most of them at new hold buffers, and the stage stopped.
-    # Their cause lies at the cells and is not yet found.
+    # The caller names, besides the nets of its new cells, the nets whose wires lie over them
+    # (eco_nets_over). Should the router still stop on a pin without an access point (DRT-1231)
+    # or leave violations, every signal net loses its wires and the block is routed again whole,
+    # as in the route stage, on the guides that the database keeps for every net, and the stage
+    # stops if that leaves a violation too. In leaf-5 and leaf-7, with only the new cells' nets
+    # routed again, the router left 42 violations, most of them shorts on M2 at new hold buffers
+    # against nets that crossed their sites, and the whole-block route of leaf-7 left the same
+    # 42; with the nets over the new cells routed again too (leaf-9), the round routed clean.
     for {set attempt 1} {$attempt <= 2} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1} message]
@@ -106,6 +185,8 @@ proc eco_reroute {nets label} {
             set reason "left violations on [llength [lsort -unique $violations]] nets ($drc)"
         }
         if {$attempt == 2} {
+            # for make route-violations, with the instance list that the caller wrote
+            write_db $::env(RESULTS_DIR)/6_eco_failed_$label.odb
             error "eco: detailed routing of the whole block $reason"
         }
         set destroyed 0

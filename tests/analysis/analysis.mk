@@ -144,3 +144,35 @@ leaf-correlation-bad:
 	cat $(LEAF_WORK)/bad/leaf_limit.txt
 	grep -q '^leaf-limit: the two files differ' $(LEAF_WORK)/bad/leaf_limit.txt
 	@echo "leaf-correlation-bad: the limit failed on a file without its last leaf, as it must"
+
+# Cells and pin shapes around each violation that detailed routing left in an ECO hold round,
+# read from the database that the stage writes when its routing fails, and the classes of the
+# new cells next to violations against all new cells.
+.PHONY: route-violations route-violations-bad
+
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/pdv/eco
+ROUTE_VIOLATIONS_ROUND ?= 1
+ROUTE_VIOLATIONS_DB ?= $(ECO_RESULTS)/6_eco_failed_$(ROUTE_VIOLATIONS_ROUND).odb
+ROUTE_VIOLATIONS_DRC ?= $(ECO_REPORTS)/6_eco_drc_$(ROUTE_VIOLATIONS_ROUND).rpt
+ROUTE_VIOLATIONS_BEFORE ?= $(ECO_REPORTS)/6_eco_before_$(ROUTE_VIOLATIONS_ROUND).txt
+
+route-violations:
+	mkdir -p $(ANALYSIS_WORK)
+	PDV_ANALYSIS_DB=$(ROUTE_VIOLATIONS_DB) PDV_ANALYSIS_DRC=$(ROUTE_VIOLATIONS_DRC) \
+		PDV_ANALYSIS_BEFORE=$(ROUTE_VIOLATIONS_BEFORE) PDV_ANALYSIS_RESULT=$(ANALYSIS_WORK)/route_violations.txt \
+		$(ANALYSIS_OPENROAD) tests/analysis/route_violations.tcl > $(ANALYSIS_WORK)/route_violations.log 2>&1; \
+	status=$$?; grep '^route-violations' $(ANALYSIS_WORK)/route_violations.log; exit $$status
+
+# A report without a violation, and one with a line that is not in the router's format.
+route-violations-bad:
+	rm -rf $(ANALYSIS_WORK)/bad/route_violations.*
+	mkdir -p $(ANALYSIS_WORK)/bad
+	: > $(ANALYSIS_WORK)/bad/route_violations.empty.rpt
+	printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbox (1, 2) - (3, 4) on M2\n' > $(ANALYSIS_WORK)/bad/route_violations.garbled.rpt
+	for report in empty garbled; do \
+		! PDV_ANALYSIS_DB=$(ROUTE_VIOLATIONS_DB) PDV_ANALYSIS_DRC=$(ANALYSIS_WORK)/bad/route_violations.$$report.rpt \
+			PDV_ANALYSIS_BEFORE=$(ROUTE_VIOLATIONS_BEFORE) PDV_ANALYSIS_RESULT=$(ANALYSIS_WORK)/bad/route_violations.$$report.txt \
+			$(ANALYSIS_OPENROAD) tests/analysis/route_violations.tcl > $(ANALYSIS_WORK)/bad/route_violations.$$report.log 2>&1 || exit 1; \
+		grep '^route-violations: FAIL' $(ANALYSIS_WORK)/bad/route_violations.$$report.log || exit 1; \
+	done
+	@echo "route-violations-bad: the analysis failed on an empty and on a garbled report, as it must"
