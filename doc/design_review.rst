@@ -141,7 +141,7 @@ A reading of the routed block, its flow and its records after run route-5 gave s
 Findings from release 1.1
 -------------------------
 
-A reading of release 1.1 (run route-13) and its power gave six more findings, P1 to P6, which release 1.2 answers, a reading of the views of release 1.2 gave P7, and its power miss gave P8 and P9, for release 1.3.
+A reading of release 1.1 (run route-13) and its power gave six more findings, P1 to P6, which release 1.2 answers, a reading of the views of release 1.2 gave P7, and its power miss gave P8 and P9, which release 1.3 answers together with P10, found on the way.
 
 .. list-table::
    :header-rows: 1
@@ -190,15 +190,15 @@ A reading of release 1.1 (run route-13) and its power gave six more findings, P1
    * - P8
      - The leaf clock buffers were all BUFx12, though most leaves need less drive, and a smaller size chosen on the routed database could not be routed again without violations (leaf-2, leaf-3).
      - medium
-     - Each BUFx12 leaf takes the smallest of BUFx10, BUFx8, BUFx6f, BUFx5 and BUFx4f within 40.5 ps of clock pin slew at SS on the global route estimate, before detailed placement, so that the detailed router routes it with every other net. The limit comes from the extracted slew against the estimate, leaf by leaf, on route-15's databases, and stands for 44 ps once extracted. Open: the standard-cell power with the new leaves, which needs the ECO stage to finish (P10).
-     - ``make leaf-correlation`` and ``leaf-correlation-bad`` on route-15's databases; leaf-5 routed with 0 violations and ``make check-clocks`` passing on it before the ECO stage
+     - Each BUFx12 leaf takes the smallest of BUFx10, BUFx8, BUFx6f, BUFx5 and BUFx4f within 40.5 ps of clock pin slew at SS on the global route estimate, before detailed placement, so that the detailed router routes it with every other net. The limit comes from the extracted slew against the estimate, leaf by leaf, on route-15's databases, and stands for 44 ps once extracted. In route-19, 695 of 705 leaves came down (505 to BUFx4f), the clock tree buffers drew 4.77 mW against 6.23 mW in route-15, standard-cell power was 19.94 mW (20.03 mW in the sign-off measure, goal at most 20.65 mW) and the worst clock pin slew 33.2 ps at TT.
+     - ``make leaf-correlation`` and ``leaf-correlation-bad`` on route-15's databases; route-19 (``make signoff``, SIGNOFF PASS, ``make power-breakdown``, ``make check-clocks``)
    * - P9
      - With smaller leaves the registers are clocked a few ps sooner, and on route-15's wires the worst setup path between the subtrees (front to mem) read 9.7 ps, under the leakage recovery's 10 ps margin (leaf-1).
      - low
-     - The leaves are sized before the free chains are sized again at global route, with the parasitics estimated again after the swaps, and the leakage recovery runs on the routed database with the new leaves, so that its margin holds on the clocks as routed. In leaf-5 the free registers came 18.7 and 11.4 ps before the gated mean at global route (route-15: 18.1 and 6.8 ps), and before the ECO stage front to mem had 230.0 ps of setup slack at SS and the worst subtree skew was 33.3 ps.
-     - leaf-4 (the estimate missing after the swaps), leaf-5 before the ECO stage; open: the setup slack after the recovery on a finished run
+     - The leaves are sized before the free chains are sized again at global route, with the parasitics estimated again after the swaps, and the leakage recovery runs on the routed database with the new leaves, so that its margin holds on the clocks as routed. In leaf-5 the free registers came 18.7 and 11.4 ps before the gated mean at global route (route-15: 18.1 and 6.8 ps). In route-19, after the recovery, the worst setup path from front to mem has 20.8 ps of slack at SS, above the 10 ps margin, and the worst subtree skew is 34.1 ps at SS and 22.1 ps at FF.
+     - leaf-4 (the estimate missing after the swaps), leaf-5 before the ECO stage, ``make check-clocks`` on route-19
    * - P10
      - The ECO stage's detailed routing can stop on a pin without access (DRT-1231) on a net it did not touch, and leave shorts on M2 at new hold buffers that routing the named nets again does not clear (leaf-5: 42 violations, twice).
      - medium
-     - When that happens, every signal net loses its wires and the whole block is routed again on the guides that the database keeps, and the stage stops if that fails too. Open: in leaf-7 the whole block came back with the same 42 violations, most of them at new hold buffers, and a free site beside each new buffer did not cure them (leaf-8), so their cause, at the cells and not in the routes, is not yet found.
-     - leaf-7 and leaf-8 on leaf-5's routed database (both stopped)
+     - The cause (leaf-9, ``make route-violations``): the new buffers stand on sites over which nets that the round did not touch already ran wires, on the M2 tracks that the new pins need, and the router kept those wires. A round now also routes again every net whose M1 or M2 wires cross a new cell's outline widened by one site (728 nets in route-19), and its 393 buffers then routed with 0 violations. Should a round's routing still fail, every signal net loses its wires and the whole block is routed again, and the stage stops if that fails too. Not explained: why leaf-7's whole-block route came back with the same 42 violations.
+     - leaf-7 and leaf-8 (both stopped), leaf-9 and route-19, the ECO stage's report ``6_eco.rpt``; ``make route-violations-bad``

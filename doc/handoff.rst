@@ -1,7 +1,7 @@
 Hand-off note
 =============
 
-Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. The release to integrate is release 1.1 (commit ``b5fabe6``, run route-13), the latest with SIGNOFF PASS. Release 1.2 keeps its outline, pins and clocks and is not signed off (its standard-cell power goal is open), and release 1.3 has no release run yet. Every figure here comes from run route-15, release 1.2 (commit ``7ac4818``), unless another run is named. Route-15 is one ``make signoff`` on a clean checkout of that commit, and it gave the same figures as the earlier route-15 (see the README). The Specification, Interface and Integration notes hold the full rules.
+Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. The release to integrate is release 1.3 (commit ``512df4b``, run route-19), the latest with SIGNOFF PASS, on which the release bars passed too. It keeps the outline, pins and clocks of releases 1.1 and 1.2. Every figure here comes from route-19, one ``make signoff`` on a clean checkout of that commit, unless another run is named. The Specification, Interface and Integration notes hold the full rules.
 
 Outline and pins
 ----------------
@@ -27,7 +27,7 @@ The block is 206.442 x 139.050 um (28,706 um2), with a core of 202.122 x 134.730
 Views
 -----
 
-``make views`` writes the GDS, the abstract LEF, Liberty timing models of ``func`` at SS, TT and FF and of ``shift`` at SS and FF, the final netlist with its scan chains, one SPEF and the SDC of ``func`` and ``shift`` into ``build/views/``, and ``make views-read`` loads the LEF and each model in a one-instance parent as chip integration will, reads the GDS with KLayout and reads each mode's SDC on the netlist (run route-15, see Integration notes, Views). The ``shift`` models time the scan ports, and the ``func`` models every other port. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, and the parent merges the memories' own layouts in their place. The timing models are nominal. They carry neither the 5% OCV derate nor the 10% derate of the SRAM macros, whose own views are typical only, so the parent applies both. The models must be timed with propagated clocks, because they carry the block's clock insertion in every arc.
+``make views`` writes the GDS, the abstract LEF, Liberty timing models of ``func`` at SS, TT and FF and of ``shift`` at SS and FF, the final netlist with its scan chains, one SPEF and the SDC of ``func`` and ``shift`` into ``build/views/``, and ``make views-read`` loads the LEF and each model in a one-instance parent as chip integration will, reads the GDS with KLayout and reads each mode's SDC on the netlist (run route-19, see Integration notes, Views). The ``shift`` models time the scan ports, and the ``func`` models every other port. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, and the parent merges the memories' own layouts in their place. The timing models are nominal. They carry neither the 5% OCV derate nor the 10% derate of the SRAM macros, whose own views are typical only, so the parent applies both. The models must be timed with propagated clocks, because they carry the block's clock insertion in every arc.
 
 Clocks
 ------
@@ -41,23 +41,23 @@ Clocks
      - SS
      - FF
    * - ``clk``
-     - 306 ps
-     - 176 ps
+     - 303 ps
+     - 174 ps
    * - ``pclk``
-     - 130 ps
-     - 77 ps
+     - 129 ps
+     - 75 ps
 
-The port registers of ``clk`` lie within 19 ps of that mean at SS and 16 ps at FF. The parent balances its own registers that meet the block's ports against these figures.
+The port registers of ``clk`` lie within 24 ps of that mean at SS and 16 ps at FF. The parent balances its own registers that meet the block's ports against these figures.
 
 Scan
 ----
 
-Sixteen chains shift on ``scan_en`` high, 15 on ``clk`` (490 or 491 flops) and one on ``pclk`` (110 flops), at the tester's 200 MHz. Each scan flop shifts the inverse of its scan input. All clock gates pass the clock while ``scan_en`` is high, and ``scan_out`` is low while it is low. ``scan_en`` reaches its 7,570 scan enables and clock gate test enables through a planned tree of 372 buffers in 8 levels, 3,036 ps after the tester's clock edge at SS at the latest, with its 2 ns input budget, so the tester must hold ``scan_en`` steady for one tester period (5 ns) after each change before the next shift or capture edge. ``make scan-check-final`` shifts a pattern through every chain of the final netlist.
+Sixteen chains shift on ``scan_en`` high, 15 on ``clk`` (490 or 491 flops) and one on ``pclk`` (110 flops), at the tester's 200 MHz. Each scan flop shifts the inverse of its scan input. All clock gates pass the clock while ``scan_en`` is high, and ``scan_out`` is low while it is low. ``scan_en`` reaches its 7,570 scan enables and clock gate test enables through a planned tree of 372 buffers in 8 levels, 3,032 ps after the tester's clock edge at SS at the latest, with its 2 ns input budget, so the tester must hold ``scan_en`` steady for one tester period (5 ns) after each change before the next shift or capture edge. ``make scan-check-final`` shifts a pattern through every chain of the final netlist.
 
 Power and Vt
 ------------
 
-Power is given for the standard cells at TT over the streaming window of the workload, computed on the final netlist (``make power-breakdown``). The sign-off power of the whole block, 89.3 mW, adds the macros with the estimates of the sign-off limits, and the IR drop is computed at it.
+Power is given for the standard cells at TT over the streaming window of the workload, computed on the final netlist (``make power-breakdown``). The sign-off power of the whole block, 87.8 mW, adds the macros with the estimates of the sign-off limits, and the IR drop is computed at it.
 
 .. list-table::
    :header-rows: 1
@@ -66,34 +66,34 @@ Power is given for the standard cells at TT over the streaming window of the wor
      - Value
      - Run
    * - standard-cell power at TT, streaming window of the workload
-     - 21.41 mW (flops 7.48, clock tree 6.23, logic 5.48, other buffers 1.83, hold buffers 0.27, clock gates 0.13 mW)
-     - route-15, ``make power-breakdown``
+     - 19.94 mW (flops 7.45, clock tree 4.77, logic 5.48, other buffers 1.83, hold buffers 0.28, clock gates 0.13 mW)
+     - route-19, ``make power-breakdown``
    * - the same over the idle stretch (both reference buffers full, next word waiting)
-     - 0.90 mW, 4.2% of streaming, against at most 15%
-     - route-15, ``make idle-power``
+     - 0.84 mW, 4.2% of streaming, against at most 15%
+     - route-19, ``make idle-power``
    * - standard-cell leakage at TT and at SS
-     - 0.017 mW and 0.201 mW
-     - route-15, ``make power-breakdown``
+     - 0.016 mW and 0.181 mW
+     - route-19, ``make power-breakdown``
    * - macro power and leakage at TT (the kit's Liberty, no estimate)
      - 49.71 mW and 1.29 mW
-     - route-15, ``make power-breakdown``
+     - route-19, ``make power-breakdown``
    * - static IR drop, ``VDD`` and ``VSS``
      - 1.33% and 1.33% of the supply, against at most 2%, worst at the coverage macros of banks 3 and 1 (buffer 0, x = 103.8 um)
-     - route-15, sign-off run
+     - route-19, sign-off run
    * - RVT
-     - 53,106 cells (90.6%), 7,297.7 um2 (88.8%)
-     - route-15, ``make check-vt``
+     - 53,236 cells (90.6%), 7,305.6 um2 (89.6%)
+     - route-19, ``make check-vt``
    * - LVT
-     - 5,492 cells (9.4%), 920.3 um2 (11.2%): the clock tree, the clock gates, and the cells on paths without slack for RVT
-     - route-15, ``make check-vt``
+     - 5,506 cells (9.4%), 848.1 um2 (10.4%): the clock tree, the clock gates, and the cells on paths without slack for RVT
+     - route-19, ``make check-vt``
    * - SLVT
      - none
-     - route-15, ``make check-vt``
+     - route-19, ``make check-vt``
 
 Status
 ------
 
-``make signoff`` gave SIGNOFF OPEN: every check passed except the standard-cell power goal of release 1.2 (21.50 mW in the sign-off measure against at most 20.65 mW), which stands in the pending list with every attempt and its cause. Setup is +10.0 ps at SS in ``func`` and +268.8 ps in ``shift``, hold +28.0, +14.7 and +6.4 ps at SS, TT and FF, clock-pin slew 33.0 ps at TT, IR drop 1.33%, DRC and LVS clean, and the routed netlist proved equal to the RTL and passing every bench run (sustained 2.977 shots per cycle, peak 4.000, worst latency 89 cycles, the same as the RTL). The project's own checks all pass on the final database (scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, clock skew between subtrees and at the port registers, ``scan_en`` timing, the views read back). The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps, which is all the block keeps for the parent's own timing. Release 1.1 (commit ``b5fabe6``, run route-13) was signed off with SIGNOFF PASS and remains the signed-off release. The README gives the verdict of the latest run and the list of open items.
+``make signoff`` gave SIGNOFF PASS, and ``signoff run --release`` passed in the same checkout. Setup is +10.1 ps at SS in ``func`` and +271.5 ps in ``shift``, hold +24.8, +13.5 and +5.1 ps at SS, TT and FF, clock-pin slew 33.2 ps at TT, IR drop 1.33%, DRC and LVS clean, and the routed netlist proved equal to the RTL and passing every bench run (sustained 2.977 shots per cycle, peak 4.000, worst latency 89 cycles, the same as the RTL). Standard-cell power is 20.03 mW in the sign-off measure against the goal of at most 20.65 mW, and the clock network draws 4.90 mW. The project's own checks all pass on the final database (scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, clock skew between subtrees and at the port registers, ``scan_en`` timing, the views read back). The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps, which is all the block keeps for the parent's own timing. The README gives the verdict of the latest run and the list of open items.
 
 Known weaknesses
 ----------------
@@ -102,4 +102,4 @@ Four mutants of the RTL survive the mutant runs, and no test at the ports can ca
 
 An APB write that completes without error is kept, unless a core reset starts within the last three ``pclk`` cycles and five ``clk`` cycles before its completion (Interface, APB access at a core reset). No synchronizer can report such a reset in time, so software that must know reads the register back after a core reset.
 
-Standard-cell power is 6.3% below release 1.1, short of the 10% that release 1.2 aimed at. Most paths at SS end near the 10 ps margin that the leakage recovery keeps, so a parent's flat timing that reads the block's paths a few ps slower than the block alone leaves less room than in release 1.1 (+21.4 ps).
+Standard-cell power is 12.8% below release 1.1. Most paths at SS end near the 10 ps margin that the leakage recovery keeps, so a parent's flat timing that reads the block's paths a few ps slower than the block alone leaves less room than in release 1.1 (+21.4 ps).

@@ -56,15 +56,15 @@ An input that reaches a register has a setup and a hold constraint to its clock,
      - TT
      - FF
    * - ``clk``, minimum and maximum
-     - 243.1, 326.7 ps
-     - 177.9, 256.1 ps
-     - 141.4, 215.8 ps
+     - 216.9, 310.2 ps
+     - 157.0, 227.8 ps
+     - 123.7, 182.8 ps
    * - ``pclk``, minimum and maximum
-     - 100.0, 129.0 ps
-     - 75.4, 96.7 ps
-     - 61.6, 78.3 ps
+     - 96.5, 128.3 ps
+     - 72.3, 95.1 ps
+     - 58.8, 76.3 ps
 
-These figures are from the views of run route-11, which ``make signoff`` writes and reads back (``make views-read``). Run views-1 first read the views of route-6 and is recorded with its findings.
+These figures are from the ``func`` views of run route-19, which ``make signoff`` writes and reads back (``make views-read``). Run views-1 first read the views of route-6 and is recorded with its findings.
 
 Some ports carry no arc. ``apb_paddr[1:0]``, ``apb_pprot``, ``apb_pstrb[3:2]`` and ``apb_pwdata[31:16]`` are connected to nothing inside the block. In the ``func`` models ``scan_en`` and ``scan_out`` have no arc, because ``scan_en`` is held low in ``func``, while ``scan_in`` keeps the setup and hold constraints of the first flop of its chain. ``rst_n`` and ``presetn`` have only the setup constraints of their bound of one core period, and they have no budget in Port timing.
 
@@ -144,7 +144,7 @@ Clocks
      - 10.000 ns
      - 5.000 ns
 
-``clk`` and ``pclk`` have no phase relation. The insertion delay of each clock is taken from the routed run. It is carried in the Liberty views and given in the README with that run. In run route-15, the mean clock arrival at the registers, midway between early and late, was:
+``clk`` and ``pclk`` have no phase relation. The insertion delay of each clock is taken from the routed run. It is carried in the Liberty views and given in the README with that run. In run route-19, the mean clock arrival at the registers, midway between early and late, was:
 
 .. list-table::
    :header-rows: 1
@@ -154,15 +154,15 @@ Clocks
      - TT
      - FF
    * - ``clk``
-     - 306 ps
-     - 223 ps
-     - 176 ps
+     - 303 ps
+     - 220 ps
+     - 174 ps
    * - ``pclk``
-     - 130 ps
-     - 96 ps
-     - 77 ps
+     - 129 ps
+     - 95 ps
+     - 75 ps
 
-The parent balances its own registers that talk to this block's ports against these figures. The port registers of ``clk`` lie within 19 ps of the mean at SS and 16 ps at FF.
+The parent balances its own registers that talk to this block's ports against these figures. The port registers of ``clk`` lie within 24 ps of the mean at SS and 16 ps at FF.
 
 Asynchronous inputs
 -------------------
@@ -206,7 +206,7 @@ Scan
 
 ``scan_en`` high selects scan shift on 16 chains. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``pclk``, both driven by the tester at 200 MHz. All clock gates pass the clock while ``scan_en`` is high. Each scan flop shifts the inverse of its scan input, so a chain of odd length returns the inverse of the bit shifted in. ``scan_out`` is low while ``scan_en`` is low. Chain lengths are fixed by scan insertion and are given in the README with the run that made the netlist.
 
-``scan_en`` is timed in ``shift`` from both clocks with the 2 ns input budget of the scan ports, so its tree must settle at every scan enable and every clock gate's test enable within the tester period, after the last shift edge and after the capture edge. ``scan_en`` is a buffer tree planned from its port, 372 buffers in 8 levels. In run route-15 it arrived at its 7,570 pins between 767 and 3,036 ps after the tester's clock edge at SS, budget included, with 760.7 ps of setup slack (``make scan-enable-timing``). The tester must therefore change ``scan_en`` no later than 2 ns after a clock edge and give it one full tester period to settle before the next edge. The ``scan_out`` gates take ``scan_en`` from the top of its tree, so ``scan_out`` follows it within the same budget.
+``scan_en`` is timed in ``shift`` from both clocks with the 2 ns input budget of the scan ports, so its tree must settle at every scan enable and every clock gate's test enable within the tester period, after the last shift edge and after the capture edge. ``scan_en`` is a buffer tree planned from its port, 372 buffers in 8 levels. In run route-19 it arrived at its 7,570 pins between 762 and 3,032 ps after the tester's clock edge at SS, budget included, with 763.6 ps of setup slack (``make scan-enable-timing``). The tester must therefore change ``scan_en`` no later than 2 ns after a clock edge and give it one full tester period to settle before the next edge. The ``scan_out`` gates take ``scan_en`` from the top of its tree, so ``scan_out`` follows it within the same budget.
 
 Port timing
 -----------

@@ -238,7 +238,7 @@ Reference words that are stalled because both reference buffers are full do not 
 
 Each gate closes 16 cycles after the last of its enable conditions ends.
 
-The tree is built of LVT BUFx12 from the root to the leaves, each leaf driving up to 20 registers within 40 um, and the leaves are sized down at global route (below). The free registers follow delay chains that the tree builder makes to match the gated subtrees, and every chain stage but the last, which drives only the next stage, is a BUFx4. The tree has no dummy loads. The chains are first sized on placement parasitics and sized again at global route, where the free registers aim 20 ps before the mean of the gated ones, because extraction takes 17 to 22 ps less latency from the free registers than from the gated ones (runs route-13 and rvt-1). Leaves more than 15 ps before the median get one more stage, and branches more than 15 ps after it move up one stage. At global route, a leaf whose registers see more than 55 ps of clock slew at SS is split when its registers spread over more than 60 um, and otherwise its buffer moves to the centre of its registers when it lies more than 10 um from it and becomes a BUFx24.
+The tree is built of LVT BUFx12 from the root to the leaves, each leaf driving up to 20 registers within 40 um, and the leaves are sized down at global route (below). In run route-19, 695 of the 705 leaves came down: 505 to BUFx4f, 49 to BUFx5, 86 to BUFx6f, 37 to BUFx8 and 18 to BUFx10, and 4 of the 10 left at BUFx12 were then sized up to BUFx24 beside their registers. The free registers follow delay chains that the tree builder makes to match the gated subtrees, and every chain stage but the last, which drives only the next stage, is a BUFx4. The tree has no dummy loads. The chains are first sized on placement parasitics and sized again at global route, where the free registers aim 20 ps before the mean of the gated ones, because extraction takes 17 to 22 ps less latency from the free registers than from the gated ones (runs route-13 and rvt-1). Leaves more than 15 ps before the median get one more stage, and branches more than 15 ps after it move up one stage. At global route, a leaf whose registers see more than 55 ps of clock slew at SS is split when its registers spread over more than 60 um, and otherwise its buffer moves to the centre of its registers when it lies more than 10 um from it and becomes a BUFx24.
 
 Leaf sizes are chosen at global route, before the free chains are sized again there and before detailed placement, so that the smaller cells are legalized and the detailed router routes the leaves with every other net. Each BUFx12 leaf takes the smallest of BUFx10, BUFx8, BUFx6f, BUFx5 and BUFx4f that keeps every clock pin below it within 40.5 ps of slew at SS on the global route estimate. The limit stands for 44 ps on the extracted wires, the selection of run leaf-1: on route-15's global route and routed databases, leaf by leaf and size by size, the extracted slew was 0.87 to 0.94 of the estimate on average and at most 5.1 ps above it, and 40.5 ps is the largest limit with no chosen leaf over 44 ps once extracted (``make leaf-correlation``, ``runs/leaf_correlation_route15.txt``). The parasitics are estimated again after the swaps, since a swap leaves the nets around the leaf without their estimate, and the free chains are then balanced on the latencies of the new leaves.
 
@@ -254,7 +254,7 @@ In route-13 the flops took 7.76 mW of the 22.86 mW, the clock tree buffers 6.53 
 .. list-table::
    :header-rows: 1
 
-   * - Target (release 1.2)
+   * - Target (releases 1.2 and 1.3)
      - Limit
      - Derivation
    * - standard-cell power at TT, streaming window
@@ -295,9 +295,9 @@ Each class of cell has its own threshold-voltage flavour:
 
 The leakage recovery runs on the routed database with the parasitics extracted from its wires, after the hold repair and the setup swap to SLVT of the ECO stage. A swap between flavours keeps each cell's outline and pins, so no net is routed again. Cells are swapped in batches ranked by their worst setup slack at SS, with ``scan_en`` free so that the scan hops are timed too. After each batch the swaps on every path that broke a rule are undone: an endpoint that falls under the flow's 10 ps setup margin or under its slack before, one under 5 ps of hold at SS or FF or under its slack before, and a pin over its slew or capacitance limit. The clock tree, the clock gates and the dummy loads keep their flavour. The stage writes its own report (``6_eco_power.rpt``). Recovery before routing was not used, since the timing at global route differs from the routed block by up to 20 ps on the clock alone, and a swap made there would need the same margin.
 
-In run route-15 the standard cells drew 21.41 mW and leaked 0.201 mW at SS, so the leakage target is met and the power target is missed by 0.84 mW. The flops drew 7.48 mW and the clock tree buffers 6.23 mW of it. Whole-tree swaps to smaller leaf buffers and an RVT tree took the clock pin slew or the subtree skew past route-13. A size chosen for each leaf on its own, the smallest that keeps its registers' clock pins within about 35 ps at TT, brought 691 of the 702 BUFx12 leaves down to BUFx6f and the power to 20.22 mW on route-15's wires, with the clock check passing. Routing the smaller leaves again on the routed database left 12 violations on M2 that further routing did not clear. The leaves are therefore sized at global route (Clocking), and run leaf-5 routed 695 smaller leaves with no violation and passed the clock check before the ECO stage, but the ECO stage's first hold round left 42 violations at its new hold buffers, which routing the whole block again did not clear (leaf-7, leaf-8). The power with the new leaves is not yet measured, and the miss stands in the pending list of the sign-off configuration with every attempt.
+In run route-15 (release 1.2) the standard cells drew 21.41 mW and leaked 0.201 mW at SS, so the leakage target was met and the power target missed by 0.84 mW, with the clock tree buffers at 6.23 mW. Whole-tree swaps to smaller leaf buffers and an RVT tree took the clock pin slew or the subtree skew past route-13, and a size chosen for each leaf on the routed database could not be routed again without violations (runs leaf-1 to leaf-3). The leaves are therefore sized at global route (Clocking). In run route-19 (release 1.3) the standard cells draw 19.94 mW (20.03 mW in the sign-off measure) and leak 0.181 mW at SS, and the clock network draws 4.90 mW in the sign-off measure, so every power target is met. The clock tree buffers draw 4.77 mW, and the flops, logic and other buffers are within 0.03 mW of route-15. Idle power is 0.84 mW, 4.2% of streaming.
 
-The platform's list of cells not to use keeps out every fractional-drive cell (``*xp*``), and the flow keeps them out. On route-15's final database the paths allow them on 12,964 cells with setup and hold held, and the router places them with no violation. Setup at SS then fell to -4.9 ps on the new wires, for 0.68 mW less power, so a downsizing on the routed database needs a setup repair after extraction before it can be used.
+The platform's list of cells not to use keeps out every fractional-drive cell (``*xp*``), and the flow keeps them out. On route-15's final database the paths allow them on 12,964 cells with setup and hold held, and the router places them with no violation. Setup at SS then fell to -4.9 ps on the new wires, for 0.68 mW less power, so a downsizing on the routed database needs a setup repair after extraction before it can be used. Release 1.3 meets its power target without them.
 
 DFT
 ---

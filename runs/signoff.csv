@@ -6,17 +6,17 @@ pdv,bench_result_latency_cycles,82
 pdv,bench_stream_end_ns,2703.5
 pdv,bench_stream_start_ns,357.5
 pdv,bench_sustained_shots_per_cycle,2.977
-pdv,cell_area_um2,8218.05
+pdv,cell_area_um2,8153.72
 pdv,core_area_um2,27231.9
 pdv,die_area_um2,28705.8
 pdv,excepted_endpoints,723
 pdv,exceptions,14
-pdv,hold_slack_ns,0.006403
+pdv,hold_slack_ns,0.005111
 pdv,max_delays_ns,6
 pdv,period_ns,1
-pdv,power_mw,89.2626
-pdv,setup_slack_ns,0.010005
-pdv,standard_cell_power_mw,21.4976
+pdv,power_mw,87.7909
+pdv,setup_slack_ns,0.010067
+pdv,standard_cell_power_mw,20.0259
 pdv,synth_cells,55587
 pdv,timed_endpoints,41202
-pdv,wire_length_um,344254
+pdv,wire_length_um,344286

@@ -4,7 +4,7 @@ Mazama-PDV is the pattern-data verifier of a mask writer's data-path ASIC. It ta
 
 ![Routed design](doc/images/pdv_routed.png)
 
-Run route-15 (`make signoff` on a clean checkout of the release commit, see below), 206.44 x 139.05 um die, drawn from the final database by `make picture` (`scripts/routed_picture.py`). The supply grid is left out, and the signal and clock routing is drawn in light grey beneath the cells. Standard cells are coloured by unit. Repair, hold and scan buffers are named outside the unit hierarchy, so each one is given the unit of the cells on its nets. The shot intake, checksum and engines fill the west half, and the two columns of coverage macros sit in the middle with the bank pipelines between them. The compare, the two reference macros and the control follow toward the east edge.
+Run route-19 (`make signoff` on a clean checkout of the commit of release 1.3, see below), 206.44 x 139.05 um die, drawn from the final database by `make picture` (`scripts/routed_picture.py`). The supply grid is left out, and the signal and clock routing is drawn in light grey beneath the cells. Standard cells are coloured by unit. Repair, hold and scan buffers are named outside the unit hierarchy, so each one is given the unit of the cells on its nets. The shot intake, checksum and engines fill the west half, and the two columns of coverage macros sit in the middle with the bank pipelines between them. The compare, the two reference macros and the control follow toward the east edge.
 
 | Colour | Cells |
 |---|---|
@@ -22,62 +22,60 @@ Run route-15 (`make signoff` on a clean checkout of the release commit, see belo
 | navy outline | SRAM macros: coverage buffers 0 and 1 of banks 0 to 3, and reference buffers 0 and 1 |
 | light grey | signal and clock routing |
 
-**The release to integrate is release 1.1, commit `b5fabe6` (run route-13), the latest with SIGNOFF PASS; `signoff run --release` passed on it.** Release 1.0 is commit `2d4c44d` (run route-11). Both stay buildable from their commits.
+**The release to integrate is release 1.3, commit `512df4b` (run route-19), the latest with SIGNOFF PASS; `signoff run --release` passed on it.** Route-19 is one `make signoff` on a clean checkout of that commit with an empty build folder, from synthesis to the own checks and the views. Every check passed, every own check passed, and the release bars passed in the same checkout. The figures below, the picture, the hand-off note and the integration notes are those of route-19.
 
-**Release 1.2 is commit `7ac4818`, run route-15, and it is not signed off: the sign-off run gave SIGNOFF OPEN.** Route-15 is one `make signoff` on a clean checkout of that commit, from synthesis to the own checks and the views. Every check passed except one goal, the standard-cell power of this release, 21.50 mW against at most 20.65 mW in the sign-off measure, which stands in `signoff/pending` with every attempt and its cause. The release bars (`--release`) were therefore not run. Route-15 reproduced route-14, an earlier run of the same files that had been stopped and resumed in one checkout, to the last digit: the same stage keys, the same `runs/signoff.csv` and the same own-check figures. The figures below, the picture, the hand-off note and the integration notes are those of route-15.
+Release 1.3 meets the power goal that release 1.2 missed. Each leaf clock buffer is sized at global route, before detailed placement, from BUFx12 down to BUFx4f within a clock pin slew limit derived from route-15's databases (`make leaf-correlation`), so that the detailed router routes the smaller leaves with every other net; 695 of 705 leaves came down, 505 of them to BUFx4f. The ECO stage's hold rounds now also route again the nets whose wires cross the sites of their new buffers, which had left 42 routing violations (runs leaf-5 to leaf-9). Standard-cell power at TT is 19.94 mW (20.03 mW in the sign-off measure), 12.8% below route-13, against the target of 10%, and the clock network draws 4.90 mW against 6.36 mW in release 1.2.
 
-Release 1.2 recovers power with every other target held. The clock tree has no dummy loads and BUFx4 delay-chain stages, the flow loads RVT, hold buffers are RVT, and the ECO stage swaps every cell with setup slack to spare to RVT on the routed database. Standard-cell leakage at SS fell from 0.756 to 0.201 mW (target at most 0.378 mW), and standard-cell power at TT from 22.86 to 21.41 mW (6.3%, target 10%). The free chains of the clock tree are now sized again at global route with a lead for what extraction takes from the gated branches, and the skew between the gated subtrees is within the 40 ps budget for the first time (35.0 ps at SS). `scan_en` is a planned buffer tree, and the views carry `shift` timing models.
-
-**Release 1.3 is in progress on main and has no release run yet.** Commits `c8eb779` to `bc4d613` size each leaf clock buffer at global route, from BUFx12 down to BUFx4f, within a slew limit derived from route-15's databases (`make leaf-correlation`), and make the ECO stage route the whole block again when its incremental routing stops. Run leaf-5 routed the new leaves with no violation and passed the clock check before the ECO stage, and its ECO stage stopped in routing at new hold buffers, as did the ECO stage of `bc4d613` on leaf-5's database (leaf-7; see Open). Main's flow therefore differs from route-15's from the global route stage on, and `make signoff` on main stops today in the ECO stage's first hold round; releases 1.1 and 1.2 build from their own commits.
+Release 1.2 is commit `7ac4818`, run route-15, and is not signed off: its sign-off run gave SIGNOFF OPEN on the standard-cell power goal (21.50 mW against at most 20.65 mW). Release 1.1 is commit `b5fabe6` (run route-13) and release 1.0 commit `2d4c44d` (run route-11), both with SIGNOFF PASS. Each stays buildable from its commit, and releases 1.1, 1.2 and 1.3 share the outline, pins and clocks.
 
 The lock check is not applicable in a checkout outside the project's home, and it passes in this repository (`make test`). The lock now also holds the testbench `tb/pdv_tb.sv`, its cases `tests/cases/` and `design.json`, which are kept exactly as locked.
 
 ## Targets and results
 
-All figures are from run route-15 unless the row names another run. The RTL figures are from the bench on the RTL in the same run, and the netlist figures from the same bench on the routed netlist in the sign-off run (`gatesim`). Power figures are standard-cell power at TT over the streaming window of the workload unless they say otherwise. The sign-off power adds each macro's estimate of the sign-off limits and is the figure at which IR drop is computed (Specification, Power).
+All figures are from run route-19 unless the row names another run. The RTL figures are from the bench on the RTL in the same run, and the netlist figures from the same bench on the routed netlist in the sign-off run (`gatesim`). Power figures are standard-cell power at TT over the streaming window of the workload unless they say otherwise. The sign-off power adds each macro's estimate of the sign-off limits and is the figure at which IR drop is computed (Specification, Power).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 2.5 shots per cycle | 2.977 on the RTL, 2.977 on the routed netlist | route-15, bench `+test=workload` |
-| Peak throughput | 4 shots per cycle | 4.000 on the RTL, 4.000 on the routed netlist | route-15, bench `+test=peak` |
-| Result latency, `res_ready` high | at most 96 cycles | 89 worst over all runs, 82 in the workload, the same on the RTL and the routed netlist | route-15, bench |
-| Setup at 1.0 GHz, SS, 5% OCV, 30 ps | no violation | +10.0 ps (TT +159.3, FF +232.8), the leakage recovery's 10 ps margin | route-15 sign-off |
-| Setup in `shift` at 200 MHz, SS | no violation | +268.8 ps | route-15 sign-off |
-| Hold at SS, TT and FF, 8 ps | no violation | +28.0, +14.7, +6.4 ps, after the ECO stage's repair to 5 ps with extracted parasitics (249 buffers) | route-15 sign-off |
-| Standard-cell power, release 1.2 | at most 20.57 mW (20.65 mW in the sign-off measure), 10% below route-13 | 21.41 mW, 6.3% below route-13's 22.86 mW (21.50 mW in the sign-off measure), **missed**, every attempt in `signoff/pending` | route-15, `make power-breakdown` and sign-off |
-| Standard-cell leakage at SS, release 1.2 | at most 0.378 mW, half of route-13 | 0.201 mW (route-13: 0.756 mW) | route-15, `make power-breakdown` |
-| Clock network power | at most route-13's 6.90 mW (sign-off measure) | 6.36 mW | route-15 sign-off |
-| Size | about 50,000 cells | 55,587 standard cells at synthesis, 58,598 placed after the tree, repair and ECO stage (2,989 of them hold buffers) | route-15 sign-off, `make cell-origin` |
-| Outline | 1.5:1, long side east-west, frozen | 202.122 x 134.730 um core, 206.442 x 139.050 um die (28,706 um2, goal at most 28,706) | route-15 sign-off |
-| Starting utilization | 47% | 47.0% after the scan-flop swap (49.0% routed) | route-15 |
-| Vt mix | SLVT at most 32% of cells | SLVT none, LVT 9.4% (5,492 cells, 920.3 um2), RVT 90.6% (53,106 cells, 7,297.7 um2) | route-15, `make check-vt` |
-| Static IR drop | at most 2% per rail | VDD 1.33% (9.30 mV at the macro of bank 3, buffer 0, at 103.8, 119.8 um), VSS 1.33% (9.34 mV at the macro of bank 1, buffer 0, at 103.8, 52.8 um), at the sign-off power (89.3 mW), from the M9 pins | route-15 sign-off |
-| Idle power | at most 15% of full load | 4.2% (0.90 mW idle, 21.41 mW streaming; windows 2,991.5 to 4,991.5 ns and 357.5 to 2,703.5 ns) | route-15, `make idle-power` |
-| Skew between gated subtrees | 40 ps (specification budget) | 35.0 ps at SS (front to mem), 24.7 ps at FF | route-15, `make check-clocks` |
-| Port-flop skew | within 50 ps of the mean | 19.1 ps at SS, 15.8 ps at FF (28.8 ps in the sign-off run's own measure, which counts every register in `shift`) | route-15, `make check-clocks` and sign-off |
-| Clock-pin slew | at most 60 ps at TT | 33.0 ps | route-15 sign-off |
-| DRC, LVS | no error beyond a stock ASAP7 block's | none | route-15 sign-off |
-| Coverage of lines and branches | 90% | 100%, 100% | route-15 sign-off |
-| Mutants | at least 85%, 70% in control | 93%, 90% | route-15 sign-off |
-| Scan | 16 chains, 15 on `clk`, 1 on `pclk` | 15 chains of 490 or 491 flops and one of 110, shift check passes on the final netlist | route-15, `make scan-check-final` |
-| `scan_en` settling in `shift` | within the 5 ns tester period | arrives at all 7,570 scan and test enables by 3,036 ps after the clock edge at SS (2 ns budget included), 760.7 ps of setup slack | route-15, `make scan-enable-timing` |
-| Control outputs known after reset (four-state) | no X | none, RTL and final netlist | route-15, `make xcheck-final` |
+| Sustained throughput | at least 2.5 shots per cycle | 2.977 on the RTL, 2.977 on the routed netlist | route-19, bench `+test=workload` |
+| Peak throughput | 4 shots per cycle | 4.000 on the RTL, 4.000 on the routed netlist | route-19, bench `+test=peak` |
+| Result latency, `res_ready` high | at most 96 cycles | 89 worst over all runs, 82 in the workload, the same on the RTL and the routed netlist | route-19, bench |
+| Setup at 1.0 GHz, SS, 5% OCV, 30 ps | no violation | +10.1 ps (TT +161.0, FF +235.1), the leakage recovery's 10 ps margin | route-19 sign-off |
+| Setup in `shift` at 200 MHz, SS | no violation | +271.5 ps | route-19 sign-off |
+| Hold at SS, TT and FF, 8 ps | no violation | +24.8, +13.5, +5.1 ps, after the ECO stage's repair to 5 ps with extracted parasitics (393 buffers) | route-19 sign-off |
+| Standard-cell power, release 1.2 and 1.3 | at most 20.57 mW (20.65 mW in the sign-off measure), 10% below route-13 | 19.94 mW, 12.8% below route-13's 22.86 mW (20.03 mW in the sign-off measure) | route-19, `make power-breakdown` and sign-off |
+| Standard-cell leakage at SS, release 1.2 and 1.3 | at most 0.378 mW, half of route-13 | 0.181 mW (route-13: 0.756 mW) | route-19, `make power-breakdown` |
+| Clock network power | at most route-13's 6.90 mW (sign-off measure) | 4.90 mW | route-19 sign-off |
+| Size | about 50,000 cells | 55,587 standard cells at synthesis, 58,742 placed after the tree, repair and ECO stage (3,133 of them hold buffers) | route-19 sign-off, `make cell-origin` |
+| Outline | 1.5:1, long side east-west, frozen | 202.122 x 134.730 um core, 206.442 x 139.050 um die (28,706 um2, goal at most 28,706) | route-19 sign-off |
+| Starting utilization | 47% | 47.0% after the scan-flop swap (48.7% routed) | route-19, `make check-floorplan` and sign-off |
+| Vt mix | SLVT at most 32% of cells | SLVT none, LVT 9.4% (5,506 cells, 848.1 um2), RVT 90.6% (53,236 cells, 7,305.6 um2) | route-19, `make check-vt` |
+| Static IR drop | at most 2% per rail | VDD 1.33% (9.28 mV at the macro of bank 3, buffer 0, at 103.8, 119.8 um), VSS 1.33% (9.32 mV at the macro of bank 1, buffer 0, at 103.8, 52.8 um), at the sign-off power (87.8 mW), from the M9 pins | route-19 sign-off |
+| Idle power | at most 15% of full load | 4.2% (0.84 mW idle, 19.94 mW streaming; windows 2,991.5 to 4,991.5 ns and 357.5 to 2,703.5 ns) | route-19, `make idle-power` |
+| Skew between gated subtrees | 40 ps (specification budget) | 34.1 ps at SS (free to front), 22.1 ps at FF | route-19, `make check-clocks` |
+| Port-flop skew | within 50 ps of the mean | 23.8 ps at SS, 16.4 ps at FF (28.6 ps in the sign-off run's own measure, which counts every register in `shift`) | route-19, `make check-clocks` and sign-off |
+| Clock-pin slew | at most 60 ps at TT | 33.2 ps | route-19 sign-off |
+| DRC, LVS | no error beyond a stock ASAP7 block's | none | route-19 sign-off |
+| Coverage of lines and branches | 90% | 100%, 100% | route-19 sign-off |
+| Mutants | at least 85%, 70% in control | 93%, 90% | route-19 sign-off |
+| Scan | 16 chains, 15 on `clk`, 1 on `pclk` | 15 chains of 490 or 491 flops and one of 110, shift check passes on the final netlist | route-19, `make scan-check-final` |
+| `scan_en` settling in `shift` | within the 5 ns tester period | arrives at all 7,570 scan and test enables by 3,032 ps after the clock edge at SS (2 ns budget included), 763.6 ps of setup slack | route-19, `make scan-enable-timing` |
+| Control outputs known after reset (four-state) | no X | none, RTL and final netlist | route-19, `make xcheck-final` |
 
 The locked limits give a planned size of 100,000 cells, twice the requirements' estimate of 50,000. The design is counted against 50,000 here, and is 11% over it at synthesis with all four coverage engines.
 
 ## RTL freeze
 
-The RTL is frozen as of commit `b853992`, the last commit that changed `rtl/`, and the freeze holds: no file under `rtl/` has changed since. Coverage of lines and branches is 100% over the ten runs, and every whole sign-off run from route-1 to route-15 proved the routed netlist equal to this RTL. A change to `rtl/` must name in its commit the report, review finding or failing test that calls for it.
+The RTL is frozen as of commit `b853992`, the last commit that changed `rtl/`, and the freeze holds: no file under `rtl/` has changed since. Coverage of lines and branches is 100% over the ten runs, and every whole sign-off run from route-1 to route-19 proved the routed netlist equal to this RTL. A change to `rtl/` must name in its commit the report, review finding or failing test that calls for it.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the reference model, the RTL of every unit at full size, the self-checking testbench with ten runs (locked), coverage and mutants in CI, the constraints of both modes with `scan_en` timed in `shift`, the flow to GDS with the project's own synthesis, frozen outline, floorplan, macro, pin, power grid, scan, `scan_en` tree, clock tree, routing and finishing scripts, the ECO stage on the routed database with hold repair on extracted parasitics and the leakage recovery to RVT, stages that rerun on the content of their inputs, `make signoff` from a clean checkout with SIGNOFF PASS (route-11, release 1.0, and route-13, release 1.1) and of release 1.2 with one goal open (route-15), the hand-off views written and read back (`make views-read`: LEF and the `func` and `shift` timing models in a parent session, the GDS with KLayout, the SDC of both modes on the netlist view, line for line against the source constraints read on the block's parasitics), the power breakdown by class, flavour and unit (`make power-breakdown`), the hand-off note (`doc/handoff.rst`), and the project's own checks on the final database, each shown failing on a bad input. Every own check passes on route-15, the clock check included: the skew between the gated subtrees, open since route-5, is within its budget.
+Closed: the specification and interface (doc/), the reference model, the RTL of every unit at full size, the self-checking testbench with ten runs (locked), coverage and mutants in CI, the constraints of both modes with `scan_en` timed in `shift`, the flow to GDS with the project's own synthesis, frozen outline, floorplan, macro, pin, power grid, scan, `scan_en` tree, clock tree, routing and finishing scripts, the ECO stage on the routed database with hold repair on extracted parasitics and the leakage recovery to RVT, stages that rerun on the content of their inputs, `make signoff` from a clean checkout with SIGNOFF PASS and the release bars passed (route-11, release 1.0; route-13, release 1.1; route-19, release 1.3) and of release 1.2 with one goal open (route-15), the standard-cell power goal of releases 1.2 and 1.3 with the leaf clock buffers sized at global route, the hand-off views written and read back (`make views-read`: LEF and the `func` and `shift` timing models in a parent session, the GDS with KLayout, the SDC of both modes on the netlist view, line for line against the source constraints read on the block's parasitics), the power breakdown by class, flavour and unit (`make power-breakdown`), the hand-off note (`doc/handoff.rst`), and the project's own checks on the final database, each shown failing on a bad input. Every own check passes on route-19, the clock check included. `signoff/pending` is empty.
 
 Open:
 
-- Standard-cell power of release 1.2: 21.41 mW against the target of 20.57 mW (21.50 against 20.65 mW in the sign-off measure), so route-15 gave SIGNOFF OPEN, and the goal stands in `signoff/pending` with every attempt. Clock gating of groups under 8 registers reaches only 48 more registers (gate-1), and downsizing with the fractional-drive cells gives 20.73 mW once routed but leaves setup at -4.9 ps (downsize-1). Making each leaf clock buffer as small as its clock pin slew allows gives 20.22 mW on route-15's wires with BUFx6f as the smallest size (leaf-1), but as an ECO step on the routed database its routing left 12 violations (leaf-2, leaf-3). Main now chooses the leaf sizes at global route (695 of 705 leaves smaller, 505 of them BUFx4f, in leaf-5), and leaf-5 routed them with no violation, with the clock check passing before the ECO stage. Its ECO stage then stopped in routing, on a pin without access and on 42 violations at new hold buffers, which came back at the same places when the whole block was routed again (leaf-7) and stayed with a free site beside each new buffer (leaf-8), so their cause lies at the cells and is not yet found. The power of a finished run with the new leaves is not yet measured, and release 1.3 needs one `make signoff` on a clean checkout once the ECO stage finishes.
-- Setup at SS is +10.0 ps, the margin that the leakage recovery keeps, where route-13 had +21.4 ps. Hold at FF is +6.4 ps, close to the ECO stage's 5 ps target, so the block keeps only that much for the parent's timing. Hold inside a block can read a few ps worse in a parent's flat timing.
-- Fractional-drive cells (`*xp*`) stay out of the flow, as the platform's list of cells not to use has it. The paths allow them on 12,964 cells of route-15 and the router placed them with no violation in 21 minutes, but the new wires took setup at SS to -4.9 ps, and the gain (0.68 mW) is smaller than the leaf buffers' (run downsize-1, `make downsize-probe` and `make downsize-route`).
+- The ECO stage's routing: in run leaf-7 the whole block, routed again from its guides with every wire taken off, came back with the same 42 violations that routing the nets over the new cells later cleared (leaf-9), and why is not explained. The stage still falls back to that whole-block route should a round's routing stop, and stops if it fails too. `make route-violations` reads the cells at each violation of such a stop.
+- Setup at SS is +10.1 ps, the margin that the leakage recovery keeps, where route-13 had +21.4 ps. Hold at FF is +5.1 ps, close to the ECO stage's 5 ps target, so the block keeps only that much for the parent's timing. Hold inside a block can read a few ps worse in a parent's flat timing.
+- Fractional-drive cells (`*xp*`) stay out of the flow, as the platform's list of cells not to use has it. The paths allow them on 12,964 cells of route-15 and the router placed them with no violation in 21 minutes, but the new wires took setup at SS to -4.9 ps, and the gain (0.68 mW on route-15) was not needed once the leaf buffers were sized (run downsize-1, `make downsize-probe` and `make downsize-route`).
 - Unchecked in the views: a parent router's access to the M9 straps. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, which the parent must replace with the memories' layouts.
 - Four mutant survivors that no test at the ports can catch (run mutants-2): a write-mask bit stuck at 1 and the scatter-combine's bank 2 mask register never loading both make a bank write back lanes that no shot reached with their own value (the register has no reset and the mutant runs start from all ones, so it holds 1111, and from a start with a zero bit all ten runs fail at the first tile); the memory clock inverted returns each record one cycle sooner, within the 96-cycle bound; the memory gate's hold counter stuck keeps the memory clock running through idle, which costs power only.
 
