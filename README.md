@@ -24,7 +24,7 @@ Run route-19 (`make signoff` on a clean checkout of the commit of release 1.3, s
 
 **The release to integrate is release 1.3, commit `512df4b` (run route-19), the latest with SIGNOFF PASS; `signoff run --release` passed on it.** Route-19 is one `make signoff` on a clean checkout of that commit with an empty build folder, from synthesis to the own checks and the views. Every check passed, every own check passed, and the release bars passed in the same checkout. The figures below, the picture, the hand-off note and the integration notes are those of route-19.
 
-Release 1.3 meets the power goal that release 1.2 missed. Each leaf clock buffer is sized at global route, before detailed placement, from BUFx12 down to BUFx4f within a clock pin slew limit derived from route-15's databases (`make leaf-correlation`), so that the detailed router routes the smaller leaves with every other net; 695 of 705 leaves came down, 505 of them to BUFx4f. The ECO stage's hold rounds now also route again the nets whose wires cross the sites of their new buffers, which had left 42 routing violations (runs leaf-5 to leaf-9). Standard-cell power at TT is 19.94 mW (20.03 mW in the sign-off measure), 12.8% below route-13, against the target of 10%, and the clock network draws 4.90 mW against 6.36 mW in release 1.2.
+Release 1.3 meets the power goal that release 1.2 missed. Each leaf clock buffer is sized at global route, before detailed placement, from BUFx12 down to BUFx4f within a clock pin slew limit derived from route-15's databases (`make leaf-correlation`), so that the detailed router routes the smaller leaves with every other net; 695 of 705 leaves came down, 505 of them to BUFx4f. The ECO stage's hold rounds now also route again the nets whose wires cross the sites of their new buffers; kept in place, those wires had left 42 routing violations at the new buffers (runs leaf-5 to leaf-9). Standard-cell power at TT is 19.94 mW (20.03 mW in the sign-off measure), 12.8% below route-13, against the target of 10%, and the clock network draws 4.90 mW against 6.36 mW in release 1.2.
 
 Release 1.2 is commit `7ac4818`, run route-15, and is not signed off: its sign-off run gave SIGNOFF OPEN on the standard-cell power goal (21.50 mW against at most 20.65 mW). Release 1.1 is commit `b5fabe6` (run route-13) and release 1.0 commit `2d4c44d` (run route-11), both with SIGNOFF PASS. Each stays buildable from its commit, and releases 1.1, 1.2 and 1.3 share the outline, pins and clocks.
 
