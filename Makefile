@@ -9,6 +9,7 @@ all: final
 include flow/Makefile.flow
 include flow/eco.mk
 include flow/views.mk
+include eco/eco1.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include tests/power/checks.mk

@@ -390,8 +390,18 @@ Registers are 32 bits wide at word addresses. A write sets only the bytes whose 
      - ID
      - [31:0]
      - RO
-     - 0x50445601
+     - 0x50445601 (revision 1), 0x50445602 (revision 2)
      - block identifier and revision
+   * - 0x024
+     - FIRST_FAIL
+     - [2:0] ``tile_column``, [5:3] ``tile_row``, [6] ``fail``, [7] ``flagged``, [8] ``index_mismatch``, [23:16] ``field``, [31] ``valid``
+     - RO, revision 2 only
+     - 0
+     - the first failing tile record queued since FIRST_FAIL was last cleared, see below
+
+Revision 1 of the block (releases 1.0 to 1.3) has the registers from 0x000 to 0x020, and an access to 0x024 completes with ``apb_pslverr`` high. Revision 2 (release 1.4) adds FIRST_FAIL at 0x024 and reads 0x50445602 from ID. Everything else is the same in both revisions: ports, records, stream timing, the other registers, throughput and latency. In both, an access at 0x028 and above completes with ``apb_pslverr`` high.
+
+FIRST_FAIL (revision 2) keeps the first failing tile record, that is the first tile record that sets STATUS ``tile_fail``, queued while its ``valid`` bit [31] is 0. It captures the record's ``tile_column`` in [2:0] and ``tile_row`` in [5:3]; [6] is set when the record's ``fail_count`` is nonzero, [7] when its ``flag_count`` is nonzero, and [8] when its ``index_mismatch`` is set. [23:16] is the field index, FIELD_COUNT[7:0] as it reads when the record is queued: the number of field records queued before it since the core reset, modulo 256. [31] ``valid`` is set by the capture. Other bits read 0. While ``valid`` is 1 the register holds, whatever later tiles or fields fail. A write of 1 to STATUS bit [0], the write that clears ``tile_fail``, clears every bit of FIRST_FAIL. A core reset clears it; an APB reset alone leaves it.
 
 ``enable`` takes effect at the next beat. Clearing it stops both input ports at a beat boundary. Records and reference words already inside finish normally. THRESHOLD can be written at any time, and a pass already running keeps the value it sampled.
 
@@ -435,6 +445,10 @@ Where requests meet
      - it waits at the intake until a record leaves
    * - a STATUS bit set and cleared by APB in one cycle
      - stays set
+   * - a failing tile record queued in the cycle of a write of 1 to STATUS bit [0] (revision 2)
+     - FIRST_FAIL is cleared and captures that record in the same cycle: it reads the record with ``valid`` 1, as the event wins for STATUS ``tile_fail``
+   * - a read of FIRST_FAIL performed in the cycle in which a failing tile record is queued (revision 2)
+     - reads the value from before the capture; the capture shows from the next access
    * - THRESHOLD written during a compare pass
      - applies from the next pass
    * - CTRL ``enable`` cleared during a beat

@@ -1,0 +1,13 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -67,7 +67,8 @@
+       "+test=backpressure",
+       "+test=sequencing",
+       "+test=core_reset",
+-      "+test=apb"
++      "+test=apb",
++      "+test=first_fail"
+     ]
+   },
+   "spec": "doc/specification.rst",
