@@ -23,20 +23,32 @@ test:
 early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-ci: test place early check-floorplan check-floorplan-bad stage-key-bad
+# The landing checks of both revisions run beside placement.
+ci:
+	$(MAKE) --no-print-directory -j 3 test eco1-test place
+	$(MAKE) --no-print-directory early check-floorplan check-floorplan-bad stage-key-bad
 
 cases:
 	python3 tests/gen_cases.py
 
-# the whole sign-off run, then every own check on the final database. The run writes its
+# the whole sign-off run of release 1.3 and every own check on its final database, then ECO 1
+# on that database, its sign-off run and the own checks on its database. The runs write their
 # figures to runs/signoff.csv (SIGNOFF_RECORD empty to leave the file alone).
 FINAL_NETLIST = $(CURDIR)/build/scan/pdv_final.v
 SIGNOFF_RECORD = --record
 
 signoff: eco
-	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/pdv; status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
+	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/pdv; status=$$?; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) eco1-synth && $(MAKE) eco1-stage || exit 1; \
+	$(ECO1_SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/pdv_eco1 || status=1; \
+	$(MAKE) -k eco1-own-checks || status=1; \
+	exit $$status
 
-own-checks: check-floorplan scan-check-final xcheck-final idle-power power-breakdown check-vt check-clocks cell-origin scan-enable-timing views-read
+OWN_CHECKS = check-floorplan scan-check-final xcheck-final idle-power power-breakdown check-vt check-clocks cell-origin \
+	scan-enable-timing views-read
+
+own-checks: $(OWN_CHECKS)
 
 scan-check-final:
 	$(MAKE) scan-check NETLIST=$(FINAL_NETLIST) DB=$(ECO_RESULTS)/6_final.odb

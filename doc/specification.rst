@@ -451,4 +451,16 @@ The measured throughput and latency figures are given in the README with the run
 RTL freeze
 ----------
 
-The RTL is frozen at the state in which all ten testbench runs cover every line and branch and the first routed netlist was proved equal to it, commit ``b853992``. The freeze holds, and no RTL file has changed since. A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its commit.
+The RTL is frozen at the state in which all ten testbench runs cover every line and branch and the first routed netlist was proved equal to it, commit ``b853992``. The freeze holds, and no file under ``rtl/`` has changed since. A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its commit.
+
+Revisions
+---------
+
+Revision 1 is the frozen RTL, built by the flow into releases 1.0 to 1.3. Revision 2 adds the FIRST_FAIL register at 0x024 and reads 0x50445602 from ID (see Interface, Registers). It is released as 1.4 and made as an engineering change order (ECO 1) on release 1.3's routed database, so that the layout of revision 1 is kept:
+
+- ``eco/rtl.patch`` changes ``pdv_regs.v`` (the register, its capture and clear, the read at 0x024, the error limit and the ID) and ``pdv_control.v`` (the tile record's column, row and failure reasons passed to the registers). The testbench, its cases, the model and ``design.json`` of revision 2 are patches in ``eco/`` as well. ``make eco1-source`` applies them to a copy under ``build/eco1/src``, and ``rtl/``, ``tb/``, ``tests/cases/``, ``model/``, ``constraints/`` and ``design.json`` stay those of revision 1.
+- The copy is synthesized with the flow's synthesis script, and that netlist is the reference for the equivalence check of the ECO's layout.
+- The ECO stage (``make eco1``, ``flow/eco1.tcl``) adds to release 1.3's final database the 18 FIRST_FAIL registers as scan flops and the gates of ``eco/first_fail_logic.v``. These gates decode the clearing write and the capture, and add the register's bits and the new ID to the D inputs of the APB bridge's held response registers, which load only in the cycle in which the bridge performs an access. No cell of release 1.3 is removed or moved. The synthesized cone of those response registers is the whole read multiplexer of the register file, several hundred cells, against about 110 gates written for the change.
+- Release 1.3 holds no spare cells, so the change could not be made in the metal layers alone. A metal-only change would have needed at least 18 spare scan flops on the clock leaves of the registers, and about 30 spare two-input and AND-OR gates with 20 inverters near the control band.
+- The new registers have no enable of their own in the layout. Each takes its next state from a multiplexer in its D logic and is clocked from a leaf of the free-running clock that already clocks the registers of ``u_regs``, at most three new registers a leaf, so that no leaf buffer is resized and the clock tree keeps its cells and places. Synthesis of the patched copy gives them no clock gate either.
+- The registers are stitched into scan chains 13 and 14, ten and eight flops, so that each chain keeps the parity of its inversion (see Interface, Scan).

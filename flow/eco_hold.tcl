@@ -14,6 +14,12 @@
 # flops are repaired as well as the functional ones.
 
 set hold_target $::env(PDV_ECO_HOLD_TARGET)
+
+# A functional ECO sets this to 0: the resizer would also buffer endpoints elsewhere that sit
+# between the target and its own aim, so only the endpoints under the target get buffers.
+if {![info exists ::eco_hold_resizer]} {
+    set ::eco_hold_resizer 1
+}
 set hold_repair $::env(PDV_ECO_HOLD_REPAIR)
 set hold_rounds $::env(PDV_ECO_HOLD_ROUNDS)
 
@@ -101,7 +107,7 @@ proc eco_hold_round {target repair report} {
     source [file join $::eco_flow_dir route_prepare.tcl]
     global_route -start_incremental
     set_dont_use $::env(DONT_USE_CELLS)
-    if {$::eco_round == 1} {
+    if {$::eco_round == 1 && $::eco_hold_resizer} {
         repair_timing -hold -hold_margin $repair -setup_margin 0 -max_buffer_percent 10 -verbose
     }
     # In later rounds the endpoints left are those whose repair the resizer misjudged, and each

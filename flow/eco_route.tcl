@@ -1,5 +1,11 @@
 set ::eco_flow_dir [file dirname [info script]]
 
+# A functional ECO sets this to 0, so that a round that fails to route stops the stage at once
+# and leaves its database for make route-violations instead of routing the whole block again.
+if {![info exists ::eco_whole_route]} {
+    set ::eco_whole_route 1
+}
+
 # Extraction drops the wires' patches from the database, which then streams without them and
 # breaks minimum area and corner spacing all over the block (seen in sign-off). The routed
 # database is therefore extracted in a session of its own, and this one reads the SPEF.
@@ -184,10 +190,10 @@ proc eco_reroute {nets label} {
             }
             set reason "left violations on [llength [lsort -unique $violations]] nets ($drc)"
         }
-        if {$attempt == 2} {
+        if {$attempt == 2 || !$::eco_whole_route} {
             # for make route-violations, with the instance list that the caller wrote
             write_db $::env(RESULTS_DIR)/6_eco_failed_$label.odb
-            error "eco: detailed routing of the whole block $reason"
+            error "eco: detailed routing [expr {$attempt == 2 ? {of the whole block} : "round $label"}] $reason"
         }
         set destroyed 0
         foreach net [[ord::get_db_block] getNets] {
