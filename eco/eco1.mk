@@ -10,7 +10,7 @@ ECO1_SRC = $(ECO1_WORK)/src
 ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO1_SIGNOFF = signoff run signoff/pdv_eco1.toml -j $(SIGNOFF_JOBS)
 
-.PHONY: eco1-source eco1-test eco1-synth eco1 eco1-stage eco1-own-checks
+.PHONY: eco1-source eco1-test eco1-synth eco1 eco1-stage eco1-own-checks trailer-latency
 
 eco1-source:
 	rm -rf $(ECO1_SRC)
@@ -84,3 +84,25 @@ ECO1_OWN_CHECKS = $(filter-out check-floorplan,$(OWN_CHECKS))
 
 eco1-own-checks:
 	$(MAKE) -k $(ECO1_OWN_CHECKS) $(ECO1_CHECKS)
+
+# A run of empty fields straight ahead of a tile end takes that tile's record past the 96-cycle
+# latency rule in both revisions (135 cycles), since field records leave one every five cycles.
+# The run is kept out of design.json and fails here on revision 2 and on release 1.3's RTL, each
+# with the patched testbench. It is a known miss, so CI does not run it.
+TRAILER_WORK = $(ECO1_WORK)/trailer_latency
+TRAILER_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module pdv_tb -o pdv_tb \
+	sim/ICGx2_ASAP7_75t_L.v sim/fakeregfile_64x64.v sim/fakeram7_64x256.v
+
+trailer-latency: eco1-source
+	rm -rf $(TRAILER_WORK)
+	mkdir -p $(TRAILER_WORK)
+	$(TRAILER_BUILD) --Mdir $(TRAILER_WORK)/revision2 $(ECO1_SRC)/rtl/*.v $(ECO1_SRC)/tb/pdv_tb.sv > $(TRAILER_WORK)/revision2.log
+	$(TRAILER_BUILD) --Mdir $(TRAILER_WORK)/revision1 rtl/*.v $(ECO1_SRC)/tb/pdv_tb.sv > $(TRAILER_WORK)/revision1.log
+	status=0; \
+	for revision in revision2 revision1; do \
+		$(TRAILER_WORK)/$$revision/pdv_tb +test=trailer_latency +period_ns=1 > $(TRAILER_WORK)/$$revision.run 2>&1; \
+		grep "BENCH" $(TRAILER_WORK)/$$revision.run | sed "s/^/$$revision: /"; \
+		grep -qx "BENCH PASS" $(TRAILER_WORK)/$$revision.run || status=1; \
+	done; \
+	exit $$status

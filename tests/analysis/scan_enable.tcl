@@ -41,6 +41,17 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/pdv_shift.sdc
 say "database $db, shift mode at SS"
 
+# The path searches update the timing. Pin arrivals read before that are infinite, and were taken
+# for numbers until eco1-3, whose check printed no arrival range and still passed.
+set setup {}
+foreach end [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 1] {
+    set setup [list [get_property $end slack] [get_full_name [$end pin]]]
+}
+set hold {}
+foreach end [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1] {
+    set hold [list [get_property $end slack] [get_full_name [$end pin]]]
+}
+
 # every scan enable and clock gate test enable that scan_en reaches
 set pins {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -61,7 +72,7 @@ foreach iterm $pins {
     set pin [get_pins "[[$iterm getInst] getName]/SE"]
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_fall]
-    if {![string is double -strict $late] || ![string is double -strict $early]} {
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9 || abs($early) > 1e9} {
         incr untimed
         continue
     }
@@ -73,15 +84,6 @@ foreach iterm $pins {
 }
 if {$untimed} {
     stop "$untimed of [llength $pins] scan enable pins have no arrival"
-}
-# path objects do not outlive the next search
-set setup {}
-foreach end [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 1] {
-    set setup [list [get_property $end slack] [get_full_name [$end pin]]]
-}
-set hold {}
-foreach end [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1] {
-    set hold [list [get_property $end slack] [get_full_name [$end pin]]]
 }
 if {![llength $setup] || ![llength $hold]} {
     stop "no timed path from scan_en"
