@@ -23,9 +23,16 @@ test:
 early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-# The landing checks of both revisions run beside placement.
+# The landing checks of both revisions run beside placement. The flow runs in a make of its own
+# without jobs, since ORFS's steps fail when a parallel make hands them its job slots.
+CI_TESTS_LOG = build/ci_tests.log
+
 ci:
-	$(MAKE) --no-print-directory -j 3 test eco1-test place
+	mkdir -p build
+	$(MAKE) --no-print-directory -j 2 test eco1-test > $(CI_TESTS_LOG) 2>&1 & tests=$$!; \
+	$(MAKE) --no-print-directory -j 1 place; placed=$$?; \
+	wait $$tests; tested=$$?; cat $(CI_TESTS_LOG); \
+	test $$placed -eq 0 && test $$tested -eq 0
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-bad stage-key-bad
 
 cases:
