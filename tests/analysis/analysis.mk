@@ -61,13 +61,27 @@ timing-correlation-bad:
 	@echo "timing-correlation-bad: the analysis failed on the placed database with the routed SPEF, as it must"
 
 # arrival of scan_en at every scan enable in shift, for the tester's settling time
-.PHONY: scan-enable-timing
+.PHONY: scan-enable-timing scan-enable-timing-bad
 
 scan-enable-timing:
 	mkdir -p $(ANALYSIS_WORK)
 	PDV_ANALYSIS_DB=$(ANALYSIS_DB) PDV_ANALYSIS_SPEF=$(ANALYSIS_SPEF) \
 		$(ANALYSIS_OPENROAD) tests/analysis/scan_enable.tcl > $(ANALYSIS_WORK)/scan_enable.log 2>&1; \
 	status=$$?; grep '^scan-enable' $(ANALYSIS_WORK)/scan_enable.log; exit $$status
+
+# One scan flop's SE is moved to an undriven net, so it has no arrival. The check must fail on it.
+SCAN_ENABLE_BAD = $(ANALYSIS_WORK)/scan_enable_bad
+
+scan-enable-timing-bad:
+	rm -rf $(SCAN_ENABLE_BAD)
+	mkdir -p $(SCAN_ENABLE_BAD)
+	PDV_ANALYSIS_DB=$(ANALYSIS_DB) PDV_CUT_DB=$(SCAN_ENABLE_BAD)/cut.odb \
+		$(ANALYSIS_OPENROAD) tests/analysis/scan_enable_cut.tcl > $(SCAN_ENABLE_BAD)/cut.log 2>&1
+	! PDV_ANALYSIS_DB=$(SCAN_ENABLE_BAD)/cut.odb PDV_ANALYSIS_SPEF=$(ANALYSIS_SPEF) \
+		$(ANALYSIS_OPENROAD) tests/analysis/scan_enable.tcl > $(SCAN_ENABLE_BAD)/check.log 2>&1
+	grep '^scan-enable' $(SCAN_ENABLE_BAD)/check.log
+	grep -q '^scan-enable: 1 of [0-9]* scan enable pins have no arrival' $(SCAN_ENABLE_BAD)/check.log
+	@echo "scan-enable-timing-bad: the check failed on the scan enable without an arrival, as it must"
 
 # How far the final database can move down in drive strength, one size a step and the
 # fractional-drive cells included, with the setup margin of the leakage recovery, the hold target
