@@ -202,3 +202,53 @@ A reading of release 1.1 (run route-13) and its power gave six more findings, P1
      - medium
      - The cause (leaf-9, ``make route-violations``): the new buffers stand on sites over which nets that the round did not touch already ran wires, on the M2 tracks that the new pins need, and the router kept those wires. A round now also routes again every net whose M1 or M2 wires cross a new cell's outline widened by one site (728 nets in route-19), and its 393 buffers then routed with 0 violations. Should a round's routing still fail, every signal net loses its wires and the whole block is routed again, and the stage stops if that fails too. Not explained: why leaf-7's whole-block route came back with the same 42 violations.
      - leaf-7 and leaf-8 (both stopped), leaf-9 and route-19, the ECO stage's report ``6_eco.rpt``; ``make route-violations-bad``
+
+Findings from ECO 1
+-------------------
+
+Revision 2 (release 1.4) was made as ECO 1 on release 1.3's database. Its rows E1 to E6 cover the points where the change meets the existing design, and E7 a miss of revision 1 that the new testbench run found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A failing tile record is queued in the cycle of the write that clears STATUS ``tile_fail``. If the write cleared FIRST_FAIL after the capture, the register would read 0 while STATUS still shows a failing tile.
+     - medium
+     - The capture is enabled while ``valid`` is 0 or a clearing write is in the same cycle, and it takes precedence over the clear, as the event does for STATUS.
+     - ``+test=first_fail`` sweep of 21 trials across the capture's cycle, which fails unless the same-cycle case occurs and STATUS and FIRST_FAIL agree in every trial; ``equiv`` of the ECO's layout against the patched RTL
+   * - E2
+     - A read of FIRST_FAIL in the cycle of a capture could return a mix of the old and new value.
+     - low
+     - The bridge samples the whole register in one cycle into its held response, so a read returns either 0 or the capture.
+     - ``+test=first_fail`` sweep (11 trials read 0, 10 read the capture, no other value)
+   * - E3
+     - The response registers' next state changes at 0x020 and 0x024, so the change reaches into the bridge of release 1.3, whose synthesized cone is the whole read multiplexer.
+     - medium
+     - The ECO adds gates at the response registers' D inputs and keeps the old cone, so no cell of release 1.3 is removed. The response registers load only when the bridge performs an access, and the gates are qualified by that cycle too.
+     - ``equiv`` and ``rtl`` of the sign-off run (eco1-3), ``frozen`` (cells removed 0, moved 0)
+   * - E4
+     - New registers on a new clock branch would add skew between the subtrees, and flops far from their leaf break the clock pin slew limit (eco1-1: 131 ps of slew at slow, 32 ps later than the leaf).
+     - medium
+     - The 18 registers start at the mean of ``u_regs`` and join the nearest leaf of the free clock that clocks ``u_regs``, three a leaf at most, and the stage stops if a new clock pin lies over 10 ps outside its leaf's arrivals or slews, checked on placement parasitics before routing.
+     - the stage's clock check (eco1-1 stopped by it), ``make check-clocks`` on eco1-3 (subtree skew 34.6 ps at SS, 22.3 ps at FF), ``clocks`` of the sign-off run (slew 34.7 ps at TT)
+   * - E5
+     - The new flops must shift in the chains and meet hold in ``shift``, and their scan hops are new short paths.
+     - medium
+     - The flops are stitched into chains 13 and 14 (10 and 8 flops, so each chain keeps its inversion), with ``SE`` on the scan enable net of the flop they precede, and the stage's hold rounds run with ``scan_en`` free. No hop came under the 5 ps target.
+     - ``make scan-check`` on the ECO's netlist (chains of 501 and 499 flops), ``make scan-enable-timing``, the stage's hold report (0 endpoints under 5 ps)
+   * - E6
+     - The ``[frozen]`` check would fail on the new clock sinks, and an exception list written as a blanket could hide a moved or removed cell.
+     - low
+     - The exceptions name only the 18 new registers, in ``clock_tree``. Placement, ports, pins, pin order and outline are kept with no exception, and the goals bound cells moved and removed at 0.
+     - ``frozen`` of the sign-off run (eco1-2 without exceptions: 18 changes, all new sinks)
+   * - E7
+     - A run of empty fields, four trailers to a beat, straight ahead of a tile end delays that tile's record past 96 cycles, because field records leave one every five cycles and the port accepts the tile end behind them. Revision 1 misses the rule in the same way.
+     - medium
+     - Not fixed: the RTL of both revisions is frozen. The case is kept as the run ``trailer_latency``, which fails on both revisions (135 cycles), and the integration notes state the limit.
+     - ``make trailer-latency`` (fails)

@@ -83,7 +83,7 @@ Units
      - 6,000
      - 6,288
    * - control
-     - tile sequencing, result queue, core half of the APB handshake, registers, interrupt, clock-gate enables
+     - tile sequencing, result queue, core half of the APB handshake, registers (FIRST_FAIL in revision 2), interrupt, clock-gate enables
      - 2,500
      - 2,489
    * - top level
@@ -440,6 +440,10 @@ The reference model ``model/pdv_model.py`` computes every result record from a s
      - long reset with idle streams, reset in mid-traffic and in the idle stretch, restart at a field start
    * - ``+test=apb``
      - register access, strobes and errors, accesses at short and long core resets and at an APB reset, an access in the first cycle after each reset ends
+   * - ``+test=first_fail`` (revision 2)
+     - capture on the first failing tile of a field, each failure reason alone, hold across later failing tiles and fields, field indices 0x5A, 0xA5 and past 256, writes that clear and that do not, a clearing write and a read swept across the cycle of a capture, core reset in mid-traffic and APB reset, ID and the error at 0x028
+
+The bench of revision 2 (``eco/tb.patch``) runs all eleven, and also holds the run ``+test=trailer_latency``, which ``design.json`` leaves out: a tile end behind a run of empty fields, on which both revisions miss the 96-cycle rule (``make trailer-latency``, see the README).
 
 The bench prints ``FIGURE sustained_shots_per_cycle``, ``FIGURE peak_shots_per_cycle`` and ``FIGURE result_latency_cycles`` (the worst tile with ``res_ready`` high). Scripts of the project cover a scan shift simulation through every chain, a four-state reset simulation in which no control output is unknown after reset, the idle-power ratio, the SLVT share, and the floorplan targets on the placed design.
 
@@ -461,6 +465,6 @@ Revision 1 is the frozen RTL, built by the flow into releases 1.0 to 1.3. Revisi
 - ``eco/rtl.patch`` changes ``pdv_regs.v`` (the register, its capture and clear, the read at 0x024, the error limit and the ID) and ``pdv_control.v`` (the tile record's column, row and failure reasons passed to the registers). The testbench, its cases, the model and ``design.json`` of revision 2 are patches in ``eco/`` as well. ``make eco1-source`` applies them to a copy under ``build/eco1/src``, and ``rtl/``, ``tb/``, ``tests/cases/``, ``model/``, ``constraints/`` and ``design.json`` stay those of revision 1.
 - The copy is synthesized with the flow's synthesis script, and that netlist is the reference for the equivalence check of the ECO's layout.
 - The ECO stage (``make eco1``, ``flow/eco1.tcl``) adds to release 1.3's final database the 18 FIRST_FAIL registers as scan flops and the gates of ``eco/first_fail_logic.v``. These gates decode the clearing write and the capture, and add the register's bits and the new ID to the D inputs of the APB bridge's held response registers, which load only in the cycle in which the bridge performs an access. No cell of release 1.3 is removed or moved. The synthesized cone of those response registers is the whole read multiplexer of the register file, several hundred cells, against about 110 gates written for the change.
-- Release 1.3 holds no spare cells, so the change could not be made in the metal layers alone. A metal-only change would have needed at least 18 spare scan flops on the clock leaves of the registers, and about 30 spare two-input and AND-OR gates with 20 inverters near the control band.
+- Release 1.3 holds no spare cells, so the change could not be made in the metal layers alone. A metal-only change would have needed, near the control band, 18 spare scan flops already on leaves of the registers' free clock and in chains 13 and 14, and spare gates for the 111 that the change maps to: 28 inverters, 21 AND2, 17 OAI22, 16 AO21, 8 AND3, 4 AND4 and 17 others (AND5, OR2, OR3, OR5, NAND2, NAND3, NOR2, NOR3, AO221, AO31, AO32, OA21, OA31), in sizes that drive the 80 um from the compare unit, for which the ECO's resizer added 19 buffers. Spare cells of that kind take about the 20.7 um2 of cell area that ECO 1 added, and their leakage, in every release.
 - The new registers have no enable of their own in the layout. Each takes its next state from a multiplexer in its D logic and is clocked from a leaf of the free-running clock that already clocks the registers of ``u_regs``, at most three new registers a leaf, so that no leaf buffer is resized and the clock tree keeps its cells and places. Synthesis of the patched copy gives them no clock gate either.
 - The registers are stitched into scan chains 13 and 14, ten and eight flops, so that each chain keeps the parity of its inversion (see Interface, Scan).
