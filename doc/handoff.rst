@@ -1,7 +1,7 @@
 Hand-off note
 =============
 
-Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. The release to integrate is release 1.3 (commit ``512df4b``, run route-19), the latest with SIGNOFF PASS, on which the release bars passed too. It keeps the outline, pins and clocks of releases 1.1 and 1.2. Every figure here comes from route-19, one ``make signoff`` on a clean checkout of that commit, unless another run is named. The Specification, Interface and Integration notes hold the full rules.
+Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. The release to integrate is release 1.4 (commit ``66baa9d``, run route-20), revision 2 of the block, with SIGNOFF PASS on both of its configurations and the release bars passed. Revision 2 adds the register FIRST_FAIL (see Revision 2 below) and was made by an ECO on release 1.3's routed database, so it keeps release 1.3's outline, pins, clocks and placement. Release 1.3 (commit ``512df4b``, run route-19) remains the release of revision 1. The figures here come from route-19, the release run of release 1.3, where revision 2 does not change them, and the section Revision 2 gives those that it changes. The Specification, Interface and Integration notes hold the full rules.
 
 Outline and pins
 ----------------
@@ -90,13 +90,53 @@ Power is given for the standard cells at TT over the streaming window of the wor
      - none
      - route-19, ``make check-vt``
 
+Revision 2
+----------
+
+Release 1.4 is release 1.3's routed database with ECO 1 (``make eco1``): 18 FIRST_FAIL registers as scan flops on leaves of the free clock of ``u_regs``, 111 gates of ``eco/first_fail_logic.v`` and 19 buffers of the resizer, 148 cells in all. No cell of release 1.3 was removed or moved, and the clock tree kept its buffers and places (``frozen``). The sign-off configuration of revision 2 is ``signoff/pdv_eco1.toml``, and its views are written and read back as release 1.3's are (``make eco1-own-checks``, into ``build/eco1/views/``). The figures that change, from route-20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (route-19)
+     - Release 1.4 (route-20)
+   * - cells, cell area
+     - 58,742, 8,153.7 um2
+     - 58,890, 8,174.5 um2
+   * - standard-cell power at TT, own measure and sign-off measure
+     - 19.94 mW, 20.03 mW
+     - 19.98 mW, 20.06 mW
+   * - idle power
+     - 0.84 mW, 4.2%
+     - 0.88 mW, 4.4%
+   * - clock network power, clock pin slew at TT
+     - 4.90 mW, 33.2 ps
+     - 4.91 mW, 34.7 ps
+   * - subtree skew at SS / FF, port-flop skew at SS / FF
+     - 34.1 / 22.1 ps, 23.8 / 16.4 ps
+     - 34.6 / 22.3 ps, 23.8 / 17.3 ps
+   * - setup at SS in ``func`` and in ``shift``, hold at FF
+     - +10.1 ps, +271.5 ps, +5.1 ps
+     - +10.1 ps, +160.4 ps, +5.1 ps
+   * - scan chains 13 and 14
+     - 491 and 491 flops
+     - 501 and 499 flops
+   * - ``scan_en``, latest scan enable at SS
+     - 7,570 enables, 3,032 ps
+     - 7,588 enables, 3,080 ps
+
+``shift`` setup at SS falls to +160.4 ps on the new path from the APB address register through the address decode to FIRST_FAIL, a path that ``func`` bounds by its 1 ns crossing limit. The LEF is release 1.3's except one obstruction: release 1.3's covers the SLVT implant layers, from three SLVT fill cells that its fill had placed and that ECO 1's fill did not place again. The timing models differ from release 1.3's by the few ps of the new clock loads and wires.
+
 Status
 ------
 
-``make signoff`` gave SIGNOFF PASS, and ``signoff run --release`` passed in the same checkout. Setup is +10.1 ps at SS in ``func`` and +271.5 ps in ``shift``, hold +24.8, +13.5 and +5.1 ps at SS, TT and FF, clock-pin slew 33.2 ps at TT, IR drop 1.33%, DRC and LVS clean, and the routed netlist proved equal to the RTL and passing every bench run (sustained 2.977 shots per cycle, peak 4.000, worst latency 89 cycles, the same as the RTL). Standard-cell power is 20.03 mW in the sign-off measure against the goal of at most 20.65 mW, and the clock network draws 4.90 mW. The project's own checks all pass on the final database (scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, clock skew between subtrees and at the port registers, ``scan_en`` timing, the views read back). The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps, which is all the block keeps for the parent's own timing. The README gives the verdict of the latest run and the list of open items.
+In route-20, ``make signoff`` gave SIGNOFF PASS on release 1.3's configuration and on revision 2's, and ``signoff run --release`` passed on both in the same checkout. For release 1.3 (route-19, which route-20 repeated) setup is +10.1 ps at SS in ``func`` and +271.5 ps in ``shift``, hold +24.8, +13.5 and +5.1 ps at SS, TT and FF, clock-pin slew 33.2 ps at TT, IR drop 1.33%, DRC and LVS clean, and the routed netlist proved equal to the RTL and passing every bench run (sustained 2.977 shots per cycle, peak 4.000, worst latency 89 cycles, the same as the RTL). Standard-cell power is 20.03 mW in the sign-off measure against the goal of at most 20.65 mW, and the clock network draws 4.90 mW. The project's own checks all pass on the final database (scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, clock skew between subtrees and at the port registers, ``scan_en`` timing, the views read back). The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps, which is all the block keeps for the parent's own timing. The README gives the verdict of the latest run and the list of open items.
 
 Known weaknesses
 ----------------
+
+A run of empty fields straight ahead of a tile end delays that tile's record past the 96-cycle rule, in both revisions: 27 empty fields packed four trailers to a beat gave 135 cycles (``make trailer-latency``, which fails). Field records leave one every five cycles, and the port accepts the tile end while trailers are still queued.
 
 Four mutants of the RTL survive the mutant runs, and no test at the ports can catch them (run mutants-2). A write-mask bit stuck at 1 and the scatter-combine's bank 2 mask register never loading both make a bank write back lanes that no shot reached with their own value. The memory clock inverted shifts results by one cycle within the latency bound. The memory gate's hold counter stuck keeps the memory clock running through idle stretches, which costs power only.
 

@@ -20,3 +20,24 @@ pdv,standard_cell_power_mw,20.0259
 pdv,synth_cells,55587
 pdv,timed_endpoints,41202
 pdv,wire_length_um,344286
+pdv_eco1,bench_idle_end_ns,4991.5
+pdv_eco1,bench_idle_start_ns,2991.5
+pdv_eco1,bench_peak_shots_per_cycle,4
+pdv_eco1,bench_result_latency_cycles,82
+pdv_eco1,bench_stream_end_ns,2703.5
+pdv_eco1,bench_stream_start_ns,357.5
+pdv_eco1,bench_sustained_shots_per_cycle,2.977
+pdv_eco1,cell_area_um2,8174.47
+pdv_eco1,core_area_um2,27231.9
+pdv_eco1,die_area_um2,28705.8
+pdv_eco1,excepted_endpoints,795
+pdv_eco1,exceptions,14
+pdv_eco1,hold_slack_ns,0.005094
+pdv_eco1,max_delays_ns,6
+pdv_eco1,period_ns,1
+pdv_eco1,power_mw,87.8265
+pdv_eco1,setup_slack_ns,0.010068
+pdv_eco1,standard_cell_power_mw,20.0615
+pdv_eco1,synth_cells,55663
+pdv_eco1,timed_endpoints,41292
+pdv_eco1,wire_length_um,351189
