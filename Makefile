@@ -10,6 +10,7 @@ include flow/Makefile.flow
 include flow/eco.mk
 include flow/views.mk
 include eco/eco1.mk
+include rev3/rev3.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include tests/power/checks.mk
