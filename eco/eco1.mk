@@ -10,7 +10,7 @@ ECO1_SRC = $(ECO1_WORK)/src
 ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO1_SIGNOFF = signoff run signoff/pdv_eco1.toml -j $(SIGNOFF_JOBS)
 
-.PHONY: eco1-source eco1-test eco1-synth eco1 eco1-stage eco1-own-checks trailer-latency
+.PHONY: eco1-source eco1-test eco1-synth eco1 eco1-base eco1-stage eco1-own-checks
 
 eco1-source:
 	rm -rf $(ECO1_SRC)
@@ -55,10 +55,16 @@ PDV_ECO1_SETUP_MARGIN = 10
 # ps that a new clock pin may lie outside its leaf's arrivals and above its slowest slew
 PDV_ECO1_CLOCK_SPREAD = 10
 
-eco1: eco eco1-synth
+# The stage is made for release 1.3's final database. Once flow/config.mk reads another RTL than
+# rtl/, the flow's database is another revision's, and the stage and its checks stop here.
+eco1-base:
+	@grep -qF 'export VERILOG_FILES = $$(sort $$(wildcard $$(PDV_ROOT)/rtl/*.v))' flow/config.mk || \
+		{ echo "eco1: the flow no longer builds release 1.3, so ECO 1 cannot run on its database; check out 66baa9d to run it"; exit 1; }
+
+eco1: eco1-base eco eco1-synth
 	$(MAKE) --no-print-directory eco1-stage
 
-eco1-stage:
+eco1-stage: eco1-base
 	rm -rf $(ECO1_RESULTS)/5_* $(ECO1_RESULTS)/6_* $(FLOW_WORK)/logs/asap7/pdv/eco1/6_* $(FLOW_WORK)/reports/asap7/pdv/eco1/6_*
 	LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM ECO1_WORK=$(ECO1_WORK) yosys -q -c eco/first_fail_logic.tcl
 	python3 eco/first_fail_cells.py $(ECO1_WORK)/first_fail_logic.json $(ECO1_WORK)/first_fail_cells.tcl
@@ -82,27 +88,5 @@ ECO1_CHECKS = ECO_RESULTS=$(ECO1_RESULTS) CHECK_WORK=$(CURDIR)/$(ECO1_WORK)/chec
 # The floorplan check reads release 1.3's placed database, which the ECO leaves as it is.
 ECO1_OWN_CHECKS = $(filter-out check-floorplan,$(OWN_CHECKS))
 
-eco1-own-checks:
+eco1-own-checks: eco1-base
 	$(MAKE) -k $(ECO1_OWN_CHECKS) $(ECO1_CHECKS)
-
-# A run of empty fields straight ahead of a tile end takes that tile's record past the 96-cycle
-# latency rule in both revisions (135 cycles), since field records leave one every five cycles.
-# The run is kept out of design.json and fails here on revision 2 and on release 1.3's RTL, each
-# with the patched testbench. It is a known miss, so CI does not run it.
-TRAILER_WORK = $(ECO1_WORK)/trailer_latency
-TRAILER_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 \
-	-MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module pdv_tb -o pdv_tb \
-	sim/ICGx2_ASAP7_75t_L.v sim/fakeregfile_64x64.v sim/fakeram7_64x256.v
-
-trailer-latency: eco1-source
-	rm -rf $(TRAILER_WORK)
-	mkdir -p $(TRAILER_WORK)
-	$(TRAILER_BUILD) --Mdir $(TRAILER_WORK)/revision2 $(ECO1_SRC)/rtl/*.v $(ECO1_SRC)/tb/pdv_tb.sv > $(TRAILER_WORK)/revision2.log
-	$(TRAILER_BUILD) --Mdir $(TRAILER_WORK)/revision1 rtl/*.v $(ECO1_SRC)/tb/pdv_tb.sv > $(TRAILER_WORK)/revision1.log
-	status=0; \
-	for revision in revision2 revision1; do \
-		$(TRAILER_WORK)/$$revision/pdv_tb +test=trailer_latency +period_ns=1 > $(TRAILER_WORK)/$$revision.run 2>&1; \
-		grep "BENCH" $(TRAILER_WORK)/$$revision.run | sed "s/^/$$revision: /"; \
-		grep -qx "BENCH PASS" $(TRAILER_WORK)/$$revision.run || status=1; \
-	done; \
-	exit $$status

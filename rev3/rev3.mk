@@ -18,8 +18,8 @@ REV3_SIGNOFF = signoff run signoff/pdv_rev3.toml -j $(SIGNOFF_JOBS)
 # The copy is made in a folder of its own and takes the place of the old one only when their
 # content differs. Unchanged files keep their dates, and a make running beside this one (make ci)
 # never reads a copy half written.
-# Revision 2's testbench reads its cases from build/eco1/src, so the copy's testbench is pointed
-# at the copy's own cases.
+# The testbench reads its cases from a folder named in it, which must be the copy's own, since
+# revision 2's testbench names build/eco1/src.
 rev3-source:
 	mkdir -p $(REV3_WORK)
 	set -e; staged=$$(mktemp -d $(REV3_WORK)/staged.XXXXXX); trap 'rm -rf $$staged' EXIT; \
@@ -33,8 +33,8 @@ rev3-source:
 	sed -i -e 's#"rtl/#"$(REV3_SRC)/rtl/#' -e 's#"tb/#"$(REV3_SRC)/tb/#' \
 		-e 's#"tests/cases"#"$(REV3_SRC)/tests/cases"#' -e 's#"model/#"$(REV3_SRC)/model/#' $$staged/design.json; \
 	if grep -n '"\(rtl\|tb\|model\)/\|"tests/cases"' $$staged/design.json; then exit 1; fi; \
-	sed -i 's#^\( *localparam string CASE_DIR = \)"[^"]*";#\1"$(REV3_SRC)/tests/cases/";#' $$staged/tb/pdv_tb.sv; \
-	grep -q '^ *localparam string CASE_DIR = "$(REV3_SRC)/tests/cases/";' $$staged/tb/pdv_tb.sv; \
+	grep -q '^ *localparam string CASE_DIR = "$(REV3_SRC)/tests/cases/";' $$staged/tb/pdv_tb.sv || \
+		{ echo "rev3-source: the testbench does not read the cases of $(REV3_SRC)"; exit 1; }; \
 	if diff -r -q $$staged $(REV3_SRC) > /dev/null 2>&1; then \
 		echo "rev3-source: $(REV3_SRC) unchanged"; \
 	else \
@@ -44,3 +44,28 @@ rev3-source:
 # landing checks of revision 3: lock, sources, bench, coverage and mutants on the patched copy
 rev3-test: rev3-source
 	$(REV3_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/rev3-test
+
+# Revision 3's latency streams (run trailer_latency) on the RTL of each revision, with revision 3's
+# testbench. Revisions 1 and 2 miss the 96-cycle rule behind runs of trailers, and revision 3 when
+# its result queue is full of field records behind a tile record. The target fails while any
+# revision misses, and prints each tile record's latency.
+TRAILER_WORK = $(REV3_WORK)/trailer_latency
+TRAILER_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module pdv_tb -o pdv_tb \
+	sim/ICGx2_ASAP7_75t_L.v sim/fakeregfile_64x64.v sim/fakeram7_64x256.v
+
+.PHONY: trailer-latency
+
+trailer-latency: rev3-source eco1-source
+	rm -rf $(TRAILER_WORK)
+	mkdir -p $(TRAILER_WORK)
+	$(TRAILER_BUILD) --Mdir $(TRAILER_WORK)/revision1 rtl/*.v $(REV3_SRC)/tb/pdv_tb.sv > $(TRAILER_WORK)/revision1.log
+	$(TRAILER_BUILD) --Mdir $(TRAILER_WORK)/revision2 $(ECO1_SRC)/rtl/*.v $(REV3_SRC)/tb/pdv_tb.sv > $(TRAILER_WORK)/revision2.log
+	$(TRAILER_BUILD) --Mdir $(TRAILER_WORK)/revision3 $(REV3_SRC)/rtl/*.v $(REV3_SRC)/tb/pdv_tb.sv > $(TRAILER_WORK)/revision3.log
+	status=0; \
+	for revision in revision1 revision2 revision3; do \
+		$(TRAILER_WORK)/$$revision/pdv_tb +test=trailer_latency +period_ns=1 > $(TRAILER_WORK)/$$revision.run 2>&1; \
+		grep "record .* cycles after the beat\|BENCH" $(TRAILER_WORK)/$$revision.run | sed "s/^/$$revision: /"; \
+		grep -qx "BENCH PASS" $(TRAILER_WORK)/$$revision.run || status=1; \
+	done; \
+	exit $$status
