@@ -1,8 +1,8 @@
-SIGNOFF_CONFIG = signoff/pdv.toml
+SIGNOFF_CONFIG = signoff/pdv_rev3.toml
 SIGNOFF_JOBS = 4
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-.PHONY: all test ci early cases signoff own-checks scan-check-final xcheck-final picture clean
+.PHONY: all test rev1-test ci early cases signoff own-checks scan-check-final xcheck-final picture clean
 
 all: final
 
@@ -16,21 +16,28 @@ include tests/scan/scan.mk
 include tests/power/checks.mk
 include tests/analysis/analysis.mk
 
-# landing checks: lock, sources, testbench. The goals need a whole run and are judged in make signoff.
-test:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/test
+# Landing checks (lock, sources, testbench, coverage, mutants) of revision 1 on the locked sources
+# and of revision 3 on the patched copy. The goals need a whole run and are judged in make signoff.
+REV1_SIGNOFF = signoff run signoff/pdv.toml -j $(SIGNOFF_JOBS)
+
+test: rev1-test rev3-test
+
+rev1-test:
+	$(REV1_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # constraints and taps of the placed design
 early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-# The landing checks of both revisions run beside placement. The flow runs in a make of its own
-# without jobs, since ORFS's steps fail when a parallel make hands them its job slots.
+# The landing checks of revisions 1 and 3 run beside placement. The flow runs in a make of its own
+# without jobs, since ORFS's steps fail when a parallel make hands them its job slots. Revision 3's
+# copy is written first, so that the two makes find it in place and leave it alone.
 CI_TESTS_LOG = build/ci_tests.log
 
 ci:
 	mkdir -p build
-	$(MAKE) --no-print-directory -j 2 test eco1-test > $(CI_TESTS_LOG) 2>&1 & tests=$$!; \
+	$(MAKE) --no-print-directory rev3-source
+	$(MAKE) --no-print-directory -j 2 test > $(CI_TESTS_LOG) 2>&1 & tests=$$!; \
 	$(MAKE) --no-print-directory -j 1 place; placed=$$?; \
 	wait $$tests; tested=$$?; cat $(CI_TESTS_LOG); \
 	test $$placed -eq 0 && test $$tested -eq 0
@@ -39,19 +46,20 @@ ci:
 cases:
 	python3 tests/gen_cases.py
 
-# the whole sign-off run of release 1.3 and every own check on its final database, then ECO 1
-# on that database, its sign-off run and the own checks on its database. The runs write their
-# figures to runs/signoff.csv (SIGNOFF_RECORD empty to leave the file alone).
+# The whole sign-off run of revision 3 and every own check on its final database. The run writes
+# its figures to runs/signoff.csv (SIGNOFF_RECORD empty to leave the file alone).
+# The sign-off run has a line of its own without $(MAKE), since make -n runs every line that
+# names it. A failure is kept in a file, so that the own checks still run.
 FINAL_NETLIST = $(CURDIR)/build/scan/pdv_final.v
 SIGNOFF_RECORD = --record
+SIGNOFF_FAILED = build/signoff/signoff.failed
 
 signoff: eco
-	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/pdv; status=$$?; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) eco1-synth && $(MAKE) eco1-stage || exit 1; \
-	$(ECO1_SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/pdv_eco1 || status=1; \
-	$(MAKE) -k eco1-own-checks || status=1; \
-	exit $$status
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/pdv_rev3 || touch $(SIGNOFF_FAILED)
+	$(MAKE) -k own-checks || touch $(SIGNOFF_FAILED)
+	test ! -e $(SIGNOFF_FAILED)
 
 OWN_CHECKS = check-floorplan scan-check-final xcheck-final idle-power power-breakdown check-vt check-clocks cell-origin \
 	scan-enable-timing views-read

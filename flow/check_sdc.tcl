@@ -6,14 +6,9 @@ utl::redirectStringBegin
 read_sdc $::env(PDV_CHECK_SDC)
 set sdc_log [utl::redirectStringEnd]
 
-# OpenSTA passes no edge through a clock gate whose test enable is held high, so in shift every
-# gated register reads as unclocked. The shift constraints skip this part (PDV_CHECK_SETUP=0).
-set setup_log ""
-if {$::env(PDV_CHECK_SETUP)} {
-    utl::redirectStringBegin
-    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
-    set setup_log [utl::redirectStringEnd]
-}
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
+set setup_log [utl::redirectStringEnd]
 
 set problems {}
 foreach line [split $sdc_log \n] {

@@ -9,13 +9,13 @@ proc fail_stage {message} {
 proc check_constraints {db_file} {
     set script [file join $::pdv_flow_dir check_sdc.tcl]
     set runs [list \
-        [list $::env(PDV_FUNC_SDC) {} 1] \
-        [list $::env(PDV_FUNC_SDC) {-u PDV_SCAN_EN_FREE} 1] \
-        [list $::env(PDV_SHIFT_SDC) {-u PDV_SCAN_EN_FREE} 0]]
+        [list $::env(PDV_FUNC_SDC) {}] \
+        [list $::env(PDV_FUNC_SDC) {-u PDV_SCAN_EN_FREE}] \
+        [list $::env(PDV_SHIFT_SDC) {-u PDV_SCAN_EN_FREE}]]
     set failed 0
     foreach run $runs {
-        lassign $run sdc unset setup
-        set command [list env {*}$unset PDV_CHECK_DB=$db_file PDV_CHECK_SDC=$sdc PDV_CHECK_SETUP=$setup \
+        lassign $run sdc unset
+        set command [list env {*}$unset PDV_CHECK_DB=$db_file PDV_CHECK_SDC=$sdc \
             $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 $script]
         if {[catch {exec {*}$command 2>@1} output]} {
             incr failed

@@ -192,7 +192,7 @@ def referenced_files(path):
 
 
 def display_name(path):
-    path = path.resolve()
+    path = Path(os.path.abspath(path))
     try:
         return str(path.relative_to(ROOT))
     except ValueError:
@@ -250,8 +250,10 @@ def stage_manifests(flow_home, dont_use, command_line):
     inputs = {stage: [] for stage in STAGES}
     first_stage = {}
 
+    # Files are named as the project names them, so that a key does not depend on where the
+    # build folder's link points.
     def add_file(path, stage):
-        path = path.resolve()
+        path = Path(os.path.abspath(path))
         if path in first_stage and STAGES.index(first_stage[path]) <= STAGES.index(stage):
             return
         first_stage[path] = stage

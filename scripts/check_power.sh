@@ -22,6 +22,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 db=$1
 spef=${2:-}
 work=${POWER_WORK:-$root/build/checks/power}
+bench=${POWER_BENCH:-$root/tb/pdv_tb.sv}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 lib_dir=$flow_home/platforms/asap7/lib/NLDM
 threads=3
@@ -37,6 +38,8 @@ for tool in openroad yosys verilator timeout make c++; do
     command -v "$tool" >/dev/null 2>&1 || fail "$tool is not installed"
 done
 [ -f "$db" ] || fail "no database $db"
+[ -f "$bench" ] || fail "no testbench $bench"
+bench=$(cd "$(dirname "$bench")" && pwd)/$(basename "$bench")
 db=$(cd "$(dirname "$db")" && pwd)/$(basename "$db")
 if [ -n "$spef" ]; then
     [ -f "$spef" ] || fail "no SPEF $spef"
@@ -91,7 +94,7 @@ else
     timeout 1800 verilator --binary --timing -j $threads --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         --trace-saif --trace-underscore --top-module pdv_power_top -Mdir "$work/obj" -o pdv_power_top \
         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-        "$root/tests/power/pdv_power.vlt" "$root/tests/power/pdv_power_top.v" "$root/tb/pdv_tb.sv" \
+        "$root/tests/power/pdv_power.vlt" "$root/tests/power/pdv_power_top.v" "$bench" \
         "$work/pdv.v" "$work/cells.v" "$work/clock_gates.v" "$work/physical_cells.v" \
         "$root/sim/fakeregfile_64x64.v" "$root/sim/fakeram7_64x256.v" >"$work/build.log" 2>&1 || {
         grep '^%Error' "$work/build.log" | head -n 5

@@ -1,6 +1,7 @@
-# Sign-off settings shared by the configurations of the block: pdv.toml (revision 1, release 1.3's
-# flow) and pdv_eco1.toml (revision 2, made by ECO 1 on release 1.3's database). Each names its own
-# design, netlist, database and GDS.
+# Sign-off settings shared by the configurations of the block: pdv_rev3.toml (revision 3, the
+# flow's run), pdv.toml (revision 1 on the locked sources, for the landing checks only) and
+# pdv_eco1.toml (revision 2, made by ECO 1 on release 1.3's database at the commit of release 1.4).
+# Each names its own design, and pdv_rev3.toml and pdv_eco1.toml their netlist, database and GDS.
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -3,14 +3,17 @@ CHECK_SPEF ?= $(basename $(CHECK_DB)).spef
 CHECK_WORK = $(CURDIR)/build/checks
 CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads 3
 
+# The netlist is revision 3's, so the activity comes from revision 3's testbench and cases.
+CHECK_POWER = POWER_BENCH=$(CURDIR)/$(REV3_SRC)/tb/pdv_tb.sv scripts/check_power.sh
+
 # Without a SPEF beside the database the checks estimate parasitics from placement, and say so.
 CHECK_PARASITICS = $(wildcard $(CHECK_SPEF))
 
 .PHONY: idle-power idle-power-bad power-breakdown power-breakdown-bad check-vt check-vt-bad check-clocks \
 	check-clocks-bad
 
-idle-power:
-	POWER_WORK=$(CHECK_WORK)/power scripts/check_power.sh $(CHECK_DB) $(CHECK_PARASITICS)
+idle-power: rev3-source
+	POWER_WORK=$(CHECK_WORK)/power $(CHECK_POWER) $(CHECK_DB) $(CHECK_PARASITICS)
 
 # The streaming window's activity is given for both windows, so the ratio is 1. The activity
 # comes from the last idle-power run when it is newer than the database, else from a new run,
@@ -18,11 +21,11 @@ idle-power:
 POWER_GOOD = $(CHECK_WORK)/power
 POWER_BAD = $(CHECK_WORK)/power_bad
 
-idle-power-bad:
+idle-power-bad: rev3-source
 	rm -rf $(POWER_BAD)
 	mkdir -p $(POWER_BAD)
 	if [ ! $(POWER_GOOD)/stream.saif -nt $(CHECK_DB) ]; then \
-		POWER_WORK=$(POWER_GOOD) scripts/check_power.sh $(CHECK_DB) $(CHECK_PARASITICS) > $(POWER_BAD)/good.log 2>&1 || true; \
+		POWER_WORK=$(POWER_GOOD) $(CHECK_POWER) $(CHECK_DB) $(CHECK_PARASITICS) > $(POWER_BAD)/good.log 2>&1 || true; \
 	fi
 	test -s $(POWER_GOOD)/stream.saif
 	test -s $(POWER_GOOD)/stream_start.saif
@@ -30,7 +33,7 @@ idle-power-bad:
 	cp $(POWER_GOOD)/stream.saif $(POWER_BAD)/idle.saif
 	cp $(POWER_GOOD)/stream_start.saif $(POWER_BAD)/stream_start.saif
 	cp $(POWER_GOOD)/stream_start.saif $(POWER_BAD)/idle_start.saif
-	! POWER_WORK=$(POWER_BAD) scripts/check_power.sh -a $(POWER_BAD) $(CHECK_DB) $(CHECK_PARASITICS) > $(POWER_BAD)/check.log 2>&1
+	! POWER_WORK=$(POWER_BAD) $(CHECK_POWER) -a $(POWER_BAD) $(CHECK_DB) $(CHECK_PARASITICS) > $(POWER_BAD)/check.log 2>&1
 	cat $(POWER_BAD)/check.log
 	grep -q '^idle-power: FAIL, ratio 1.000' $(POWER_BAD)/check.log
 	@echo "idle-power-bad: the check failed with the streaming activity in the idle window, as it must"
@@ -40,14 +43,14 @@ idle-power-bad:
 define power_activity
 	mkdir -p $(POWER_GOOD)
 	if [ ! $(POWER_GOOD)/stream.saif -nt $(CHECK_DB) ] || [ ! $(POWER_GOOD)/stream_start.saif -nt $(CHECK_DB) ]; then \
-		POWER_WORK=$(POWER_GOOD) scripts/check_power.sh $(CHECK_DB) $(CHECK_PARASITICS) > $(POWER_GOOD)/idle-power.log 2>&1 || \
+		POWER_WORK=$(POWER_GOOD) $(CHECK_POWER) $(CHECK_DB) $(CHECK_PARASITICS) > $(POWER_GOOD)/idle-power.log 2>&1 || \
 		echo "power-breakdown: idle-power did not pass, see $(POWER_GOOD)/idle-power.log"; \
 	fi
 endef
 
 BREAKDOWN_RUN = PDV_CHECK_DB=$(CHECK_DB) PDV_CHECK_SPEF=$(CHECK_SPEF) $(CHECK_OPENROAD) scripts/power_breakdown.tcl
 
-power-breakdown:
+power-breakdown: rev3-source
 	@for file in $(CHECK_DB) $(CHECK_SPEF); do \
 		[ -f $$file ] || { echo "power-breakdown: no file $$file"; echo "power-breakdown: FAIL"; exit 1; }; \
 	done
@@ -69,7 +72,7 @@ power-breakdown:
 # The streaming activity is cut in half at a line end, so the SAIF ends inside the design's scope.
 BREAKDOWN_BAD = $(CHECK_WORK)/power_breakdown_bad
 
-power-breakdown-bad:
+power-breakdown-bad: rev3-source
 	rm -rf $(BREAKDOWN_BAD)
 	mkdir -p $(BREAKDOWN_BAD)
 	$(power_activity)
