@@ -25,7 +25,7 @@ The plan in the specification was reviewed before design work began by reviewers
    * - R3
      - Three 600 nm shots of row 0 at x = 6,800, 7,900 and 8,900 nm give bank 0 words 0, 1, 1 and bank 1 words 0, 0, 1. Issued in two cycles after the word count, one contribution is lost, because every pair conflicts and the beat needs three.
      - high
-     - Each beat is split greedily in record order over one to four cycles. The sustained rate is measured on the model's workload, and the latency budget carries the worst case (87 of 96 cycles).
+     - Each beat is split greedily in record order over one to four cycles. The sustained rate is measured on the model's workload, and the latency budget carries the worst case (91 of 96 cycles in revisions 1 and 2, 92 in revision 3, Specification, Latency).
      - ``+test=conflicts``, ``+test=workload``
    * - R4
      - ``rst_n`` is held low for 100 cycles with both streams idle. The empty gated units close their root gates 16 cycles in, so the clearing pass writes nothing and the first tile accumulates onto power-up contents.
@@ -35,7 +35,7 @@ The plan in the specification was reviewed before design work began by reviewers
    * - R5
      - The coverage macros were on the bank subtree while the compare drives and captures them. For the last tile before the idle stretch the bank gate closed after about 15 of 64 compare reads, and the rest of the tile was never read or cleared.
      - high
-     - Two root gates. The memory gate feeds every macro and every flop that drives or captures one, and stays open while a compare pass runs. Paths between subtrees have a 40 ps skew budget.
+     - Two root gates. The memory gate feeds every macro and stays open while a compare pass runs. The compare pass's read address and enable and the clearing pass's write address and enable start on the free clock, and every path between subtrees has a 40 ps skew budget.
      - ``+test=workload``, paths between subtrees in the placed timing report (run place-2) and the routed sign-off runs (route-1, route-5), where the skew reached 51.5 and 53.8 ps against the 40 ps budget with every path met, listed as open
    * - R6
      - A core reset after 70 of a tile's 128 reference beats makes the block pair beats 70 to 127 of that tile with beats 0 to 69 of the next, and every later tile fails.
@@ -250,5 +250,50 @@ Revision 2 (release 1.4) was made as ECO 1 on release 1.3's database. Its rows E
    * - E7
      - A run of empty fields, four trailers to a beat, straight ahead of a tile end delays that tile's record past 96 cycles, because field records leave one every five cycles and the port accepts the tile end behind them. Revision 1 misses the rule in the same way.
      - medium
-     - Not fixed: the RTL of both revisions is frozen. The case is kept as the run ``trailer_latency``, which fails on both revisions (135 cycles), and the integration notes state the limit.
-     - ``make trailer-latency`` (fails)
+     - Not fixed in revisions 1 and 2, whose RTL is frozen. Their worst case found is 141 cycles, behind eleven trailers between tile ends 80 cycles apart. Revision 3 mends it (F2).
+     - ``make trailer-latency`` (fails on revisions 1 and 2)
+
+Findings for revision 3
+-----------------------
+
+Revision 3 (release 1.5) mends two faults of revisions 1 and 2 that streams at the ports showed, and is laid out by a new run of the flow. Rows F1 to F5 cover the faults, the result queue that the mend needs and a stage check, and F6 a miss of the new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Beats of a tile are held in the skid buffer and the input register while CTRL ``enable`` is cleared and set. The intake cleared its first-shot state in the cycle after ``enable`` rose when no beat moved, so the held beat was decoded as the start of a new tile: shots of the tile were flagged for their index, left out of its coverage, and ``index_mismatch`` was set or missed.
+     - high
+     - The first-shot state is cleared only by a core reset, and nothing else that is decoded at the input register depends on ``enable``. Interface, Flagged records states the rule.
+     - the CTRL enable segments of ``+test=flags`` (fail on revision 2)
+   * - F2
+     - Trailers were accepted only once no tile end was outstanding and one every five cycles, so a tile end behind eleven trailers had its record leave 141 cycles after its beat.
+     - high
+     - Trailers are accepted whenever the result queue has room, one a cycle, and the queue puts records back in stream order (Specification, Tile sequencing).
+     - ``+test=trailer_latency`` streams of eleven, 27 and four trailers
+   * - F3
+     - The queue holds 12 records, and at most four tile records or records of fields with shots. When it is full of field records behind a tile record still being compared and the port then takes a tile end behind more trailers, those trailers wait for records to leave, and the tile's record misses 96 cycles.
+     - medium
+     - Not fixed. A queue that never fills needs room for about 80 records. Listed in ``signoff/pending`` with its figure.
+     - ``+test=trailer_latency`` queue-filling streams (fail)
+   * - F4
+     - A queue of 12 whole records took synthesis to 8,291 flops and the starting utilization to 49.2%, outside the floorplan target of 47 +- 1.5% in the frozen outline.
+     - medium
+     - The record of an empty field is two mismatch bits, kept in its order slot, and only tile records and fields with shots take one of four record slots, where a trailer's expected sum and count also wait. Synthesis gives 7,683 flops and 47.9%.
+     - ``make check-floorplan``
+   * - F5
+     - The stage check read the ``shift`` constraints without ``check_setup``, on the reason that OpenSTA passes no edge through a clock gate whose test enable is held high, which stopped being true when ``scan_en`` left the case analysis of ``shift``.
+     - low
+     - ``check_setup`` runs on ``shift`` as on ``func``.
+     - the CI stage check
+   * - F6
+     - In route-21 the skew between the gated subtrees and the free clock reaches 65.6 ps at SS and 56.1 ps at FF, over the 40 ps budget (release 1.3: 34.1 ps). Every path between the subtrees meets setup and hold, with 12.6 ps of setup slack at worst.
+     - medium
+     - Not fixed. The free registers arrive up to 358.6 ps at SS, 37.8 ps after the latest of the front subtree, and the leaves that run late were not read. Listed in ``signoff/pending``.
+     - ``make check-clocks`` (fails)

@@ -1,7 +1,7 @@
 Hand-off note
 =============
 
-Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. The release to integrate is release 1.4 (commit ``66baa9d``, run route-20), revision 2 of the block, with SIGNOFF PASS on both of its configurations and the release bars passed. Revision 2 adds the register FIRST_FAIL (see Revision 2 below) and was made by an ECO on release 1.3's routed database, so it keeps release 1.3's outline, pins, clocks and placement. Release 1.3 (commit ``512df4b``, run route-19) remains the release of revision 1. The figures here come from route-19, the release run of release 1.3, where revision 2 does not change them, and the section Revision 2 gives those that it changes. The Specification, Interface and Integration notes hold the full rules.
+Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. The release to integrate is release 1.5 (commit ``a1ac941``, run route-21), revision 3 of the block. It is not signed off, because it misses the 96-cycle latency rule when its result queue is full of field records (Known weaknesses), and that miss stands in ``signoff/pending``. Revision 3 keeps the first-shot search across CTRL ``enable`` writes and accepts field trailers while a tile is being compared (see Revisions below). It is a new layout in the frozen outline, with the pins and clocks of releases 1.0 to 1.4. The figures here come from route-21. The Specification, Interface and Integration notes hold the full rules.
 
 Outline and pins
 ----------------
@@ -27,7 +27,7 @@ The block is 206.442 x 139.050 um (28,706 um2), with a core of 202.122 x 134.730
 Views
 -----
 
-``make views`` writes the GDS, the abstract LEF, Liberty timing models of ``func`` at SS, TT and FF and of ``shift`` at SS and FF, the final netlist with its scan chains, one SPEF and the SDC of ``func`` and ``shift`` into ``build/views/``, and ``make views-read`` loads the LEF and each model in a one-instance parent as chip integration will, reads the GDS with KLayout and reads each mode's SDC on the netlist (run route-19, see Integration notes, Views). The ``shift`` models time the scan ports, and the ``func`` models every other port. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, and the parent merges the memories' own layouts in their place. The timing models are nominal. They carry neither the 5% OCV derate nor the 10% derate of the SRAM macros, whose own views are typical only, so the parent applies both. The models must be timed with propagated clocks, because they carry the block's clock insertion in every arc.
+``make views`` writes the GDS, the abstract LEF, Liberty timing models of ``func`` at SS, TT and FF and of ``shift`` at SS and FF, the final netlist with its scan chains, one SPEF and the SDC of ``func`` and ``shift`` into ``build/views/``, and ``make views-read`` loads the LEF and each model in a one-instance parent as chip integration will, reads the GDS with KLayout and reads each mode's SDC on the netlist (run route-21, see Integration notes, Views). The ``shift`` models time the scan ports, and the ``func`` models every other port. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, and the parent merges the memories' own layouts in their place. The timing models are nominal. They carry neither the 5% OCV derate nor the 10% derate of the SRAM macros, whose own views are typical only, so the parent applies both. The models must be timed with propagated clocks, because they carry the block's clock insertion in every arc.
 
 Clocks
 ------
@@ -41,23 +41,23 @@ Clocks
      - SS
      - FF
    * - ``clk``
-     - 303 ps
-     - 174 ps
+     - 302 ps
+     - 172 ps
    * - ``pclk``
-     - 129 ps
-     - 75 ps
+     - 126 ps
+     - 74 ps
 
-The port registers of ``clk`` lie within 24 ps of that mean at SS and 16 ps at FF. The parent balances its own registers that meet the block's ports against these figures.
+The port registers of ``clk`` lie within 34 ps of that mean at SS and 23 ps at FF (``make check-clocks``). The parent balances its own registers that meet the block's ports against these figures.
 
 Scan
 ----
 
-Sixteen chains shift on ``scan_en`` high, 15 on ``clk`` (490 or 491 flops) and one on ``pclk`` (110 flops), at the tester's 200 MHz. Each scan flop shifts the inverse of its scan input. All clock gates pass the clock while ``scan_en`` is high, and ``scan_out`` is low while it is low. ``scan_en`` reaches its 7,570 scan enables and clock gate test enables through a planned tree of 372 buffers in 8 levels, 3,032 ps after the tester's clock edge at SS at the latest, with its 2 ns input budget, so the tester must hold ``scan_en`` steady for one tester period (5 ns) after each change before the next shift or capture edge. ``make scan-check-final`` shifts a pattern through every chain of the final netlist.
+Sixteen chains shift on ``scan_en`` high, 15 on ``clk`` (504 or 505 flops) and one on ``pclk`` (110 flops), at the tester's 200 MHz. Each scan flop shifts the inverse of its scan input. All clock gates pass the clock while ``scan_en`` is high, and ``scan_out`` is low while it is low. ``scan_en`` reaches its 7,785 scan enables and clock gate test enables through a planned tree, 3,035 ps after the tester's clock edge at SS at the latest, with its 2 ns input budget, so the tester must hold ``scan_en`` steady for one tester period (5 ns) after each change before the next shift or capture edge. ``make scan-check-final`` shifts a pattern through every chain of the final netlist.
 
 Power and Vt
 ------------
 
-Power is given for the standard cells at TT over the streaming window of the workload, computed on the final netlist (``make power-breakdown``). The sign-off power of the whole block, 87.8 mW, adds the macros with the estimates of the sign-off limits, and the IR drop is computed at it.
+Power is given for the standard cells at TT over the streaming window of the workload, computed on the final netlist (``make power-breakdown``). The sign-off power of the whole block, 87.7 mW, adds the macros with the estimates of the sign-off limits, and the IR drop is computed at it.
 
 .. list-table::
    :header-rows: 1
@@ -66,32 +66,34 @@ Power is given for the standard cells at TT over the streaming window of the wor
      - Value
      - Run
    * - standard-cell power at TT, streaming window of the workload
-     - 19.94 mW (flops 7.45, clock tree 4.77, logic 5.48, other buffers 1.83, hold buffers 0.28, clock gates 0.13 mW)
-     - route-19, ``make power-breakdown``
+     - 19.91 mW (flops 7.66, clock tree 4.63, logic 5.47, other buffers 1.76, hold buffers 0.26, clock gates 0.14 mW)
+     - route-21, ``make power-breakdown``
    * - the same over the idle stretch (both reference buffers full, next word waiting)
-     - 0.84 mW, 4.2% of streaming, against at most 15%
-     - route-19, ``make idle-power``
+     - 1.11 mW, 5.6% of streaming, against at most 15%
+     - route-21, ``make idle-power``
    * - standard-cell leakage at TT and at SS
-     - 0.016 mW and 0.181 mW
-     - route-19, ``make power-breakdown``
+     - 0.016 mW and 0.183 mW
+     - route-21, ``make power-breakdown``
    * - macro power and leakage at TT (the kit's Liberty, no estimate)
      - 49.71 mW and 1.29 mW
-     - route-19, ``make power-breakdown``
+     - route-21, ``make power-breakdown``
    * - static IR drop, ``VDD`` and ``VSS``
-     - 1.33% and 1.33% of the supply, against at most 2%, worst at the coverage macros of banks 3 and 1 (buffer 0, x = 103.8 um)
-     - route-19, sign-off run
+     - 1.32% and 1.22% of the supply, against at most 2%
+     - route-21, sign-off run
    * - RVT
-     - 53,236 cells (90.6%), 7,305.6 um2 (89.6%)
-     - route-19, ``make check-vt``
+     - 55,666 cells (91.2%), 7,552.9 um2 (90.0%)
+     - route-21, ``make check-vt``
    * - LVT
-     - 5,506 cells (9.4%), 848.1 um2 (10.4%): the clock tree, the clock gates, and the cells on paths without slack for RVT
-     - route-19, ``make check-vt``
+     - 5,374 cells (8.8%), 840.1 um2 (10.0%): the clock tree, the clock gates, and the cells on paths without slack for RVT
+     - route-21, ``make check-vt``
    * - SLVT
      - none
-     - route-19, ``make check-vt``
+     - route-21, ``make check-vt``
 
-Revision 2
-----------
+Revisions
+---------
+
+Release 1.5 is revision 3, a new run of the flow on revision 2's RTL with ``rev3/rtl.patch``, in the same outline and with the same pins (``flow/pins.tcl`` places them from the port names and the die alone). Its sign-off configuration is ``signoff/pdv_rev3.toml``, and ``make signoff`` builds and checks it alone. Against release 1.3 it has 61,040 cells (8,392.9 um2) against 58,742, 7,683 scan flops against 7,472, chains of 504 or 505 flops against 490 or 491, and ``shift`` setup of +110.2 ps against +271.5 ps. Release 1.4 was made from release 1.3 as follows, and its figures are those of route-20.
 
 Release 1.4 is release 1.3's routed database with ECO 1 (``make eco1``): 18 FIRST_FAIL registers as scan flops on leaves of the free clock of ``u_regs``, 111 gates of ``eco/first_fail_logic.v`` and 19 buffers of the resizer, 148 cells in all. No cell of release 1.3 was removed or moved, and the clock tree kept its buffers and places (``frozen``). The sign-off configuration of revision 2 is ``signoff/pdv_eco1.toml``, and its views are written and read back as release 1.3's are (``make eco1-own-checks``, into ``build/eco1/views/``). The figures that change, from route-20:
 
@@ -131,12 +133,16 @@ Release 1.4 is release 1.3's routed database with ECO 1 (``make eco1``): 18 FIRS
 Status
 ------
 
-In route-20, ``make signoff`` gave SIGNOFF PASS on release 1.3's configuration and on revision 2's, and ``signoff run --release`` passed on both in the same checkout. For release 1.3 (route-19, which route-20 repeated) setup is +10.1 ps at SS in ``func`` and +271.5 ps in ``shift``, hold +24.8, +13.5 and +5.1 ps at SS, TT and FF, clock-pin slew 33.2 ps at TT, IR drop 1.33%, DRC and LVS clean, and the routed netlist proved equal to the RTL and passing every bench run (sustained 2.977 shots per cycle, peak 4.000, worst latency 89 cycles, the same as the RTL). Standard-cell power is 20.03 mW in the sign-off measure against the goal of at most 20.65 mW, and the clock network draws 4.90 mW. The project's own checks all pass on the final database (scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, clock skew between subtrees and at the port registers, ``scan_en`` timing, the views read back). The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps, which is all the block keeps for the parent's own timing. The README gives the verdict of the latest run and the list of open items.
+Route-21 is one ``make signoff`` on a clean checkout of release 1.5. Its sign-off run gave SIGNOFF FAIL only because two rows of ``signoff/pending`` named the items of ``gatesim`` wrongly, which are corrected, and ``signoff run --only gatesim`` with the corrected rows had not ended when this was written. Everything that fails is listed there: the latency miss in run ``trailer_latency`` on the RTL and on both netlists, coverage and mutants, which cannot be judged while that run fails, and the clock check's skew between subtrees. Setup is +10.1 ps at SS in ``func`` and +110.2 ps in ``shift``, hold +26.9, +15.5 and +6.8 ps at SS, TT and FF, clock-pin slew 36.1 ps at TT, IR drop 1.32%, DRC and LVS clean, and the routed netlist is proved equal to revision 3's RTL and passes every other bench run (sustained 2.977 shots per cycle, peak 4.000, worst latency of the other runs 90 cycles). Standard-cell power is 19.99 mW in the sign-off measure against the goal of at most 20.65 mW, and the clock network draws 4.76 mW. The own checks pass on the final database but the clock check: scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, ``scan_en`` timing, the views read back, and the port-flop skew (33.8 ps at SS). The skew between the gated subtrees and the free clock is 65.6 ps at SS against the 40 ps budget, with every path between them met. The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps (6.8 ps reached). The README gives the list of open items.
 
 Known weaknesses
 ----------------
 
-A run of empty fields straight ahead of a tile end delays that tile's record past the 96-cycle rule, in both revisions: 27 empty fields packed four trailers to a beat gave 135 cycles (``make trailer-latency``, which fails). Field records leave one every five cycles, and the port accepts the tile end while trailers are still queued.
+The skew between the gated subtrees and the free clock is 65.6 ps at SS and 56.1 ps at FF against the 40 ps budget. Every path between the subtrees meets setup and hold in the block, but a parent's flat timing that reads the clock a few ps differently has less room on those paths than the budget assumes.
+
+Revision 3 meets the 96-cycle latency rule behind runs of up to 27 field trailers (94 cycles at worst), but not when its result queue is already full as the port takes a tile end behind more trailers: the queue holds 12 records, of which at most four are tile records or records of fields with shots, and its field records wait behind a tile record until that tile's compare pass ends. Eleven empty fields behind a tile end that is still being compared, followed by a tile end behind eleven more trailers, gave 105 cycles (run ``trailer_latency``, on the RTL and the routed netlist). The queue fills in this way only when more than 11 trailers, or more than three that close fields with shots, follow a tile end before its record leaves. Releases 1.3 and 1.4 miss the rule behind any run of trailers, 141 cycles at worst (``make trailer-latency``).
+
+Coverage and mutants of revision 3 were not judged by the sign-off run, because both need every bench run to pass. The four survivors below were found with revision 1's bench (run mutants-2).
 
 Four mutants of the RTL survive the mutant runs, and no test at the ports can catch them (run mutants-2). A write-mask bit stuck at 1 and the scatter-combine's bank 2 mask register never loading both make a bank write back lanes that no shot reached with their own value. The memory clock inverted shifts results by one cycle within the latency bound. The memory gate's hold counter stuck keeps the memory clock running through idle stretches, which costs power only.
 

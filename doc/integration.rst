@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Mazama-PDV is delivered as one hard macro, level ``pdv``, which the data-path ASIC places twice, one instance for each write channel. Each instance takes the shot and reference streams of its channel from the data-path splitter on its west edge, and has its result stream, interrupt and APB4 slave on its east edge. Ports, records, registers and resets are specified in Interface. Release 1.4 is revision 2 of the block, which adds the read-only register FIRST_FAIL at 0x024 and reads 0x50445602 from ID. Releases 1.0 to 1.3 are revision 1 (ID 0x50445601, an error at 0x024). Both revisions have the same outline, pins and clocks, and software tells them apart by ID.
+Mazama-PDV is delivered as one hard macro, level ``pdv``, which the data-path ASIC places twice, one instance for each write channel. Each instance takes the shot and reference streams of its channel from the data-path splitter on its west edge, and has its result stream, interrupt and APB4 slave on its east edge. Ports, records, registers and resets are specified in Interface. Release 1.5 is revision 3 of the block (ID 0x50445603), which keeps the first-shot search across CTRL ``enable`` writes and accepts field trailers while a tile is being compared (Interface, Registers). Release 1.4 is revision 2 (ID 0x50445602), which added the read-only register FIRST_FAIL at 0x024, and releases 1.0 to 1.3 are revision 1 (ID 0x50445601, an error at 0x024). All three have the same outline, pins and clocks, and software tells them apart by ID.
 
 Views
 -----
@@ -180,8 +180,8 @@ Asynchronous inputs
      - two-flop synchronizer in the ``pclk`` domain
      - may switch at any time, must stay low across at least two rising edges of a running ``pclk``
    * - ``scan_en``
-     - not synchronized, set by case analysis in each mode
-     - must be low in functional operation and change only while ``clk`` and ``pclk`` are stopped
+     - not synchronized. It is held at 0 by case analysis in ``func``. In ``shift`` it is timed from ``clk`` with the 2 ns budget of the scan ports, and its paths to ``pclk`` registers are bounded by the tester period
+     - must be low in functional operation, and in ``shift`` must change within the budget given in Scan
 
 No other input is synchronized. The stream ports must be driven and sampled on the same ``clk`` as the block, and the APB signals on ``pclk``, within the budgets of Port timing. The parent needs no synchronizer of its own on any port.
 
@@ -201,14 +201,16 @@ Reference tiles must arrive in the order of the tile ends, 128 beats a tile, wit
 
 The 96-cycle latency bound holds for tile ends taken at the port at least 80 cycles apart (see Interface, Performance). A stream in steady state meets this rule, because each tile needs 128 reference beats. A closer tile end waits for the compare pass of the one ahead.
 
-The bound does not hold behind a run of empty fields. Field records leave one every five cycles, and the port accepts a tile end while earlier trailers are still queued, so a tile end taken behind 27 empty fields packed four trailers to a beat had its record leave 135 cycles after its beat (``make trailer-latency``, both revisions). How many queued trailers the bound allows was not measured.
+In revision 3 the bound also holds behind field trailers as long as the result queue has room for them: up to 11 records of empty fields, or three of fields with shots, behind a tile record that is still being compared. A tile end that the port takes when the queue is already full of such records, with more trailers ahead of it, has its record leave up to 105 cycles after its beat (Specification, Latency). The queue fills in this way only when more than 11 trailers, or more than three that close fields with shots, follow a tile end before its record leaves.
+
+Revisions 1 and 2 (releases 1.3 and 1.4) miss the bound behind a run of field trailers, since they accept a trailer only once every tile end ahead of it has finished its compare pass and then one every five cycles. Eleven trailers between two tile ends taken 80 cycles apart delay the second tile's record to 141 cycles after its beat (``make trailer-latency``).
 
 Scan
 ----
 
-``scan_en`` high selects scan shift on 16 chains. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``pclk``, both driven by the tester at 200 MHz. All clock gates pass the clock while ``scan_en`` is high. Each scan flop shifts the inverse of its scan input, so a chain of odd length returns the inverse of the bit shifted in. ``scan_out`` is low while ``scan_en`` is low. Chain lengths are fixed by scan insertion and are given in the README with the run that made the netlist. Revision 2 (release 1.4) adds the 18 FIRST_FAIL registers to chains 13 and 14, which then hold 501 and 499 flops, against 491 each in revision 1. The longest chain, 501 flops, shifts in 2.505 us at 200 MHz.
+``scan_en`` high selects scan shift on 16 chains. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``pclk``, both driven by the tester at 200 MHz. All clock gates pass the clock while ``scan_en`` is high. Each scan flop shifts the inverse of its scan input, so a chain of odd length returns the inverse of the bit shifted in. ``scan_out`` is low while ``scan_en`` is low. Chain lengths are fixed by scan insertion and are given in the README with the run that made the netlist. In revision 3 (release 1.5) chains 0 to 14 hold 504 or 505 flops and chain 15 holds 110. The longest chain, 505 flops, shifts in 2.525 us at 200 MHz. Revision 2 had chains 13 and 14 of 501 and 499 flops and the others of 490 or 491, and revision 1 chains of 490 or 491.
 
-``scan_en`` is timed in ``shift`` from both clocks with the 2 ns input budget of the scan ports, so its tree must settle at every scan enable and every clock gate's test enable within the tester period, after the last shift edge and after the capture edge. ``scan_en`` is a buffer tree planned from its port, 372 buffers in 8 levels. In run route-19 it arrived at its 7,570 pins between 762 and 3,032 ps after the tester's clock edge at SS, budget included, with 763.6 ps of setup slack (``make scan-enable-timing``). The tester must therefore change ``scan_en`` no later than 2 ns after a clock edge and give it one full tester period to settle before the next edge. The ``scan_out`` gates take ``scan_en`` from the top of its tree, so ``scan_out`` follows it within the same budget.
+``scan_en`` is held at 0 by case analysis in ``func``. In ``shift`` it is timed from ``clk`` with the 2 ns budget of the scan ports, and its paths to ``pclk`` registers are bounded by the tester period, so its tree must settle at every scan enable and every clock gate's test enable within the tester period, after the last shift edge and after the capture edge. ``scan_en`` is a buffer tree planned from its port. In run route-21 it arrived at its 7,785 pins between 767 and 3,035 ps after the tester's clock edge at SS, budget included, with 753.2 ps of setup slack (``make scan-enable-timing``). The tester must therefore change ``scan_en`` no later than 2 ns after a clock edge and give it one full tester period to settle before the next edge. The ``scan_out`` gates take ``scan_en`` from the top of its tree, so ``scan_out`` follows it within the same budget.
 
 Port timing
 -----------

@@ -222,7 +222,7 @@ A record is flagged, and not accumulated, when any of the following holds:
 - it is a shot whose footprint reaches past pixel column 31 (``px = 31`` and ``ax1 > 0``) or past pixel row 31 (``py = 31`` and ``ay1 > 0``);
 - it is a shot whose tile index (``x[17:15]``, ``y[17:15]``) differs from the index of the first shot of the current tile.
 
-The first shot of a tile is the first type-0 record that is not a null record after the previous tile end or field trailer, or after the block is enabled. It is never flagged for its index. Flagged shots still count in the checksum. A reserved record does not.
+The first shot of a tile is the first type-0 record that is not a null record after the previous tile end or field trailer, or after a core reset. Clearing and setting ``enable`` does not restart the search. The first shot is never flagged for its index. Flagged shots still count in the checksum. A reserved record does not.
 
 Checksum
 --------
@@ -284,7 +284,7 @@ Every tile end gives one tile record and every field trailer one field record, i
      - ``kind``
      - 1
 
-A tile with no shots has no first shot, so ``index_mismatch`` is 0. Its coverage is all zero and it is compared as any other tile.
+A tile with no shots has no first shot, so ``index_mismatch`` is 0. Nor has a tile whose only shots come before its last field trailer. Its coverage is all zero and it is compared as any other tile.
 
 .. list-table:: Field record
    :header-rows: 1
@@ -313,21 +313,21 @@ A tile fails when its ``fail_count`` or ``flag_count`` is nonzero or ``index_mis
 Stream order and flow control
 -----------------------------
 
-The block accepts a tile end only when no earlier tile end is still being compared, its reference tile is complete, and the result queue has room for its record. It accepts a field trailer under the same result-queue rule and only once every tile end ahead of it has finished its compare pass. Records behind a waiting tile end or trailer wait too, so the port holds ``shot_ready`` low while they cannot move. Shots after the last tile end of a field and before its trailer belong to the next tile. Nothing is ever dropped for lack of room.
+The block accepts a tile end only when no earlier tile end is still being compared, its reference tile is complete, and the result queue has room for its record. It accepts a field trailer whenever the result queue has room for its record, also while a tile end ahead of it is being compared, and the field record then waits in the queue behind that tile's record. Records behind a waiting tile end or trailer wait too, so the port holds ``shot_ready`` low while they cannot move. The port takes up to two beats behind a tile end or trailer that waits. Shots after the last tile end of a field and before its trailer belong to the next tile. Nothing is ever dropped for lack of room.
 
-The result queue holds four records. A record is counted against the queue from the acceptance of its tile end or trailer, so the pipeline never has to stall for ``res_ready``.
+The result queue holds 12 records, of which at most four are tile records or records of fields with shots. The record of an empty field (no shot since the previous trailer or core reset) is one of the other eight. A record is counted against the queue from the acceptance of its tile end or trailer until it leaves at the port, so the pipeline never has to stall for ``res_ready``.
 
 Performance
 -----------
 
-A beat is issued in one to four cycles. Its records are taken in order and a new cycle starts at the first record that would reach a coverage bank on another word than a record already in the same cycle. A shot reaches a bank when it overlaps one of that bank's pixels by a nonzero area and its dose is nonzero, even where the contribution rounds to zero. Null, flagged, tile-end and trailer records reach no bank. A beat whose four shots fit together is issued in one cycle, which is the peak rate of four shots per cycle. On a workload whose shots arrive in raster order inside each tile, the sustained rate is at least 2.5 shots per cycle, measured as shots accepted over the cycles from the first to the last shot beat of each streaming phase, with idle stretches left out.
+A beat is issued in one to four cycles. Its records are taken in order and a new cycle starts at the first record that would reach a coverage bank on another word than a record already in the same cycle. A shot reaches a bank when it overlaps one of that bank's pixels by a nonzero area and its dose is nonzero, even where the contribution rounds to zero. Null, flagged, tile-end and trailer records reach no bank. A beat whose four shots fit together is issued in one cycle, which is the peak rate of four shots per cycle. With three engines a new cycle also starts at the fourth shot of a beat that is neither null nor flagged. On the sustained workload, whose tiles are covered in raster order by abutting shots 300 to 1,000 nm wide and 400 to 1,000 nm high, the sustained rate is at least 2.5 shots per cycle, measured as shots accepted over the cycles from the first to the last shot beat of each streaming phase, with idle stretches left out.
 
-The result record of a tile leaves within 96 cycles of the cycle in which the beat carrying its tile end is accepted at the port, with ``res_ready`` high. This bound holds when that tile end is accepted at least 80 cycles after the previous one and its reference tile is complete by then. A closer tile end waits for the compare pass of the one ahead, and its record leaves within 96 cycles of the end of that wait. A stream in steady state always meets the rule, because each reference tile takes 128 beats.
+The result record of a tile leaves within 96 cycles of the cycle in which the beat carrying its tile end is accepted at the port, with ``res_ready`` high. This bound holds when that tile end is accepted at least 80 cycles after the previous one and its reference tile is complete by then, that is, its last reference beat has been accepted no later than the tile end's beat. A closer tile end waits for the compare pass of the one ahead, and its record leaves within 96 cycles of the end of that wait. The wait ends at least 7 cycles before the record of the tile end ahead leaves (``res_ready`` high). A stream in steady state always meets the rule, because each reference tile takes 128 beats.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. A write sets only the bytes whose strobe is high. An access to an address not listed completes with ``apb_pslverr`` high, writes nothing and reads zero. A write to a read-only register completes without error and changes nothing.
+Registers are 32 bits wide at word addresses. A write sets only the bytes whose strobe is high. Bits not listed read 0, and writes to them have no effect. An access to an address not listed completes with ``apb_pslverr`` high, writes nothing and reads zero. A write to a read-only register completes without error and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +361,7 @@ Registers are 32 bits wide at word addresses. A write sets only the bytes whose 
      - [2:0]
      - RW
      - 0
-     - ``irq`` is high while any STATUS bit [2:0] and its enable are both set
+     - ``irq`` is high while any STATUS bit [2:0] and its enable are both set. ``irq`` follows them one ``clk`` cycle later
    * - 0x010
      - TILE_COUNT
      - [31:0]
@@ -390,24 +390,29 @@ Registers are 32 bits wide at word addresses. A write sets only the bytes whose 
      - ID
      - [31:0]
      - RO
-     - 0x50445601 (revision 1), 0x50445602 (revision 2)
+     - 0x50445601 (revision 1), 0x50445602 (revision 2), 0x50445603 (revision 3)
      - block identifier and revision
    * - 0x024
      - FIRST_FAIL
      - [2:0] ``tile_column``, [5:3] ``tile_row``, [6] ``fail``, [7] ``flagged``, [8] ``index_mismatch``, [23:16] ``field``, [31] ``valid``
-     - RO, revision 2 only
+     - RO, revisions 2 and 3
      - 0
      - the first failing tile record queued since FIRST_FAIL was last cleared, see below
 
-Revision 1 of the block (releases 1.0 to 1.3) has the registers from 0x000 to 0x020, and an access to 0x024 completes with ``apb_pslverr`` high. Revision 2 (release 1.4) adds FIRST_FAIL at 0x024 and reads 0x50445602 from ID. Everything else is the same in both revisions: ports, records, stream timing, the other registers, throughput and latency. In both, an access at 0x028 and above completes with ``apb_pslverr`` high.
+This document describes revision 3 of the block (release 1.5). Revision 1 (releases 1.0 to 1.3) has the registers from 0x000 to 0x020, and an access to 0x024 completes with ``apb_pslverr`` high. Revision 2 (release 1.4) adds FIRST_FAIL at 0x024 and reads 0x50445602 from ID. Revision 3 reads 0x50445603 from ID and differs from revision 2 in stream handling only:
 
-FIRST_FAIL (revision 2) keeps the first failing tile record, that is the first tile record that sets STATUS ``tile_fail``, queued while its ``valid`` bit [31] is 0. It captures the record's ``tile_column`` in [2:0] and ``tile_row`` in [5:3]; [6] is set when the record's ``fail_count`` is nonzero, [7] when its ``flag_count`` is nonzero, and [8] when its ``index_mismatch`` is set. [23:16] is the field index, FIELD_COUNT[7:0] as it reads when the record is queued: the number of field records queued before it since the core reset, modulo 256. [31] ``valid`` is set by the capture. Other bits read 0. While ``valid`` is 1 the register holds, whatever later tiles or fields fail. A write of 1 to STATUS bit [0], the write that clears ``tile_fail``, clears every bit of FIRST_FAIL. A core reset clears it; an APB reset alone leaves it.
+- In revisions 1 and 2, setting ``enable`` restarts the search for the first shot in the cycle after the write when no beat moves in that cycle, so a beat taken before the write and still held in the block can start a new tile.
+- In revisions 1 and 2, the result queue holds four records of any kind, and a field trailer is accepted only once every tile end ahead of it has finished its compare pass, with one trailer every five cycles at most. Behind a run of field trailers a tile record can therefore leave up to 141 cycles after its tile end's beat.
+
+Ports, record formats, the other registers and the throughput are the same in all three revisions. In each, an access at 0x028 and above completes with ``apb_pslverr`` high.
+
+FIRST_FAIL (revisions 2 and 3) keeps the first failing tile record, that is the first tile record that sets STATUS ``tile_fail``, queued while its ``valid`` bit [31] is 0. It captures the record's ``tile_column`` in [2:0] and ``tile_row`` in [5:3]; [6] is set when the record's ``fail_count`` is nonzero, [7] when its ``flag_count`` is nonzero, and [8] when its ``index_mismatch`` is set. [23:16] is the field index, FIELD_COUNT[7:0] as it reads when the record is queued: the number of field records queued before it since the core reset, modulo 256. [31] ``valid`` is set by the capture. Other bits read 0. While ``valid`` is 1 the register holds, whatever later tiles or fields fail. A write of 1 to STATUS bit [0], the write that clears ``tile_fail``, clears every bit of FIRST_FAIL. A core reset clears it; an APB reset alone leaves it.
 
 ``enable`` takes effect at the next beat. Clearing it stops both input ports at a beat boundary. Records and reference words already inside finish normally. THRESHOLD can be written at any time, and a pass already running keeps the value it sampled.
 
 Where a hardware event and a register write meet in one cycle, the event wins: a STATUS bit set in the same cycle as a write of 1 to it stays set, and a counter incremented in that cycle reads the new value on the next access.
 
-Registers live in the core domain, so every access crosses to ``clk`` and back and holds ``apb_pready`` low for several ``pclk`` cycles. Every outcome is decided in the core domain.
+Registers live in the core domain, so every access crosses to ``clk`` and back and holds ``apb_pready`` low for several ``pclk`` cycles. Every outcome is decided in the core domain. ``pclk`` may stop between accesses, and an access waits while ``clk`` is stopped.
 
 Resets
 ------
@@ -415,7 +420,7 @@ Resets
 ``rst_n`` and ``presetn`` are independent. Each is synchronized to its own clock, so its clock must run for it to take effect and for it to end. Outputs are low while their domain is in reset.
 
 Core reset alone
-   Every register, counter, tile, field and reference in progress is discarded and the registers return to their reset values. While ``rst_n`` is low and for the 64-cycle clearing pass after it, ``shot_ready``, ``ref_ready``, ``res_valid`` and ``irq`` are low and STATUS ``ready`` reads 0. The ports then stay not ready until ``enable`` is written to 1. The parent must restart both streams at the start of a field before it sets ``enable``, because reference beats carry no tile boundary.
+   Every register, counter, tile, field and reference in progress is discarded and the registers return to their reset values. From the fourth rising edge of ``clk`` after ``rst_n`` falls until the clearing pass after it ends, ``shot_ready``, ``ref_ready``, ``res_valid`` and ``irq`` are low and STATUS ``ready`` reads 0. The ports then stay not ready until ``enable`` is written to 1. The parent must restart both streams at the start of a field before it sets ``enable``, because reference beats carry no tile boundary.
 
 APB reset alone
    The APB slave and its half of the handshake return to idle. The core keeps running, with its registers unchanged. An access in flight is abandoned without a response. It has been performed once or not at all, never twice. The first access after ``presetn`` rises completes normally.
@@ -445,14 +450,18 @@ Where requests meet
      - it waits at the intake until a record leaves
    * - a STATUS bit set and cleared by APB in one cycle
      - stays set
-   * - a failing tile record queued in the cycle of a write of 1 to STATUS bit [0] (revision 2)
+   * - a failing tile record queued in the cycle of a write of 1 to STATUS bit [0] (revisions 2 and 3)
      - FIRST_FAIL is cleared and captures that record in the same cycle: it reads the record with ``valid`` 1, as the event wins for STATUS ``tile_fail``
-   * - a read of FIRST_FAIL performed in the cycle in which a failing tile record is queued (revision 2)
+   * - a read of FIRST_FAIL performed in the cycle in which a failing tile record is queued (revisions 2 and 3)
      - reads the value from before the capture; the capture shows from the next access
    * - THRESHOLD written during a compare pass
      - applies from the next pass
    * - CTRL ``enable`` cleared during a beat
      - the beat in flight is accepted, the next one waits
+   * - CTRL ``enable`` cleared and set while beats are held in the block
+     - the held beats are issued as if no write had been made, and the search for the first shot goes on
+   * - a field record ready while a tile end ahead of its trailer is being compared
+     - it waits in the result queue and leaves after that tile's record
    * - an APB access and a core reset
      - error, see Resets
    * - an APB access and an APB reset

@@ -40,7 +40,7 @@ APB slave
 
 The registers live in the core domain. The APB slave passes each access to the core over a four-phase request and acknowledge handshake, holds the address and data stable, and keeps ``apb_pready`` low while it waits. Every outcome is decided in the core domain. The core half performs a request only while the core is ready and otherwise acknowledges it with an error. The not-ready period of at least 66 core cycles is longer than the round trip of the handshake, so a short core reset cannot pass unseen by a request in flight.
 
-The slave completes an access at once with ``apb_pslverr`` high while its synchronized core-ready level is low. After it captures the core's response it keeps ``apb_pready`` low for two more ``pclk`` cycles, and completes with an error if the synchronized ``rst_n`` or core-ready level fell in that time. The two cycles cover the slave's own synchronizer, so a core reset that cleared the read data or wiped a performed write is reported as an error.
+The slave completes an access after one wait state with ``apb_pslverr`` high while its synchronized core-ready level is low. After it captures the core's response it keeps ``apb_pready`` low for two more ``pclk`` cycles, and completes with an error if the synchronized ``rst_n`` or core-ready level fell in that time. The two cycles cover the slave's own synchronizer, so a core reset that cleared the read data or wiped a performed write is reported as an error.
 
 After an APB reset the slave raises no new request until the acknowledge of the abandoned one has fallen. An access in flight is therefore performed at most once.
 
@@ -126,7 +126,7 @@ Pixels are interleaved over four coverage banks by parity. Pixel (``px``, ``py``
 Issue
 ~~~~~
 
-The intake splits each beat so that no bank receives two different words in one cycle. It takes the records in order and starts a new issue cycle at the first record that reaches a bank on another word than a record already in the current cycle. When a shot reaches a bank is defined in Interface, Performance. A beat takes one to four cycles, and the skid buffer holds the next beat meanwhile. Records after a tile end or a field trailer in the same beat are issued in a later cycle than it.
+The intake splits each beat so that no bank receives two different words in one cycle. It takes the records in order and starts a new issue cycle at the first record that reaches a bank on another word than a record already in the current cycle. When a shot reaches a bank is defined in Interface, Performance. A beat takes one to four cycles, and the port holds two more beats meanwhile, one in the skid buffer and one in the input register. A tile end or a field trailer ends its issue cycle, so records after it in the same beat are issued in a later cycle, and at most one tile end or trailer is taken in a cycle.
 
 Conflicts are not transitive, so the cycle count of a beat is not the number of distinct words in its busiest bank. Three shots of row 0, 600 nm wide, at x = 6,800, 7,900 and 8,900 nm cover columns 6 to 7, 7 to 8 and 8 to 9. Bank 0 sees words 0, 1, 1 and bank 1 sees words 0, 0, 1, yet every pair of shots conflicts in one bank, and the beat takes three cycles.
 
@@ -169,7 +169,9 @@ Tile sequencing
 
 Coverage buffers and reference buffers both ping-pong. A tile accumulates in one coverage buffer while the other is compared and cleared. The compare pass reads word ``i`` of the four banks (16 pixels) and reference word ``i`` in the same cycle for 64 cycles, and writes zero to each coverage word one cycle after reading it. A reference buffer is read only once it is complete and written only after its compare pass has read it. The reference path assembles each 256-bit word from two beats, which carry the two rows of the word.
 
-A tile end is accepted at the intake only when no earlier tile end is outstanding, its reference tile is complete and a result credit is free. A tile end is outstanding from its acceptance until its compare pass has issued its last read and clear, so the buffer that the following tile will use has always been cleared. There are four result credits, one for each entry of the result queue, and they count queued records and records still in the pipeline. The pipeline therefore never stalls for ``res_ready``. A field trailer takes a credit in the same way and is accepted only when no tile end is outstanding, so its field record is queued after the last tile record of its field.
+A tile end is accepted at the intake only when no earlier tile end is outstanding, its reference tile is complete and a result credit of each kind is free. A tile end is outstanding from its acceptance until its compare pass has issued its last read and clear, so the buffer that the following tile will use has always been cleared. A field trailer needs only free credits. Credits count records from the acceptance of their tile end or trailer until they leave at the port, so the pipeline never stalls for ``res_ready``.
+
+The result queue has 12 order slots and four record slots. Every tile end and trailer takes the next order slot when it is accepted, and a tile end or the trailer of a field with shots also takes the next record slot, so there are 12 credits of the first kind and four of the second. An order slot holds whether its record is ready and whether it lies in a record slot. The record of an empty field is all zero but for its kind and two mismatch bits, which the order slot holds itself. The intake knows a field has shots from the counted records it has taken since the previous trailer, those ahead of the trailer in its own beat included. Both slot numbers travel with a trailer through the checksum pipeline and with a tile end to its compare pass. The trailer's expected sum and count are written into its record slot one cycle after its acceptance, and the queue compares them with the field's totals when these arrive five cycles after the trailer, and writes the field record over them. A tile record is written at the end of its compare pass. Records are queued in order-slot order, so a field record that is ready before the tile record ahead of it waits. The registers count a record, and FIRST_FAIL captures it, when it is queued, so FIELD_COUNT as FIRST_FAIL reads it is the number of field records ahead of the tile record in the stream. The queued record moves to the output register in the same cycle when that register is free or its record leaves.
 
 Shots are checked against the index of the first shot of their tile. The index of each tile end is compared with the same first-shot index, and a difference sets ``index_mismatch`` in the tile record. Without this check a tile whose every shot carries the same wrong index would pass.
 
@@ -183,8 +185,8 @@ Latency is counted from the cycle in which the beat carrying the tile end is tak
 
    * - Step
      - Cycles
-   * - beat ahead in the skid buffer, issued in up to four cycles
-     - 4
+   * - two beats ahead, in the skid buffer and the input register, issued in up to four cycles each
+     - 8
    * - records ahead of the tile end in its own beat
      - 3
    * - coverage engine
@@ -197,19 +199,21 @@ Latency is counted from the cycle in which the beat carrying the tile end is tak
      - 64
    * - compare tail (read data, difference, reduction)
      - 5
-   * - result record and output register
-     - 2
+   * - result record, its slot of the result queue and the output register
+     - 3
    * - total
-     - 87
+     - 92
 
-This leaves 9 of the 96 cycles allowed. The total assumes that the reference tile is complete and that no earlier tile end is outstanding when the tile end reaches the intake.
+This leaves 4 of the 96 cycles allowed. The total assumes that the reference tile is complete, that no earlier tile end is outstanding when the tile end reaches the intake, and that the result queue has a free credit for every tile end and trailer ahead of it. A field trailer takes one issue cycle, as does every shot cycle, so trailers ahead of the tile end are covered by the first two rows.
 
-A tile end stays outstanding until its compare pass has made its last read, which is at most 4 + 3 + 4 + 2 + 3 + 64 = 80 cycles after its beat was taken at the port. A tile end taken 80 or more cycles after the previous one therefore never waits, and the total above applies. A tile end taken sooner waits at the intake for the previous pass, and its bound counts from the end of that wait (see Interface, Performance). A stream in steady state stays well clear of this case, because each tile needs 128 reference beats.
+A tile end stays outstanding until its compare pass has made its last read, which is at most 8 + 3 + 4 + 2 + 3 + 64 = 84 cycles after its beat was taken at the port. A tile end taken 80 cycles after the previous one can therefore find that pass running for up to four more cycles. It waits for at most five cycles after its beat, which is less than the eleven issue cycles of the records ahead of it in the first two rows, so the total above still applies. A tile end taken sooner waits at the intake for the previous pass, and its bound counts from the end of that wait (see Interface, Performance). A stream in steady state stays well clear of this case, because each tile needs 128 reference beats.
+
+The credits do not always cover the trailers. Up to 11 records of empty fields, or three records of fields with shots, can wait in the queue behind the record of a tile end that is being compared. When the queue is full of them and the port then takes a tile end with up to 11 more trailers ahead of it, those trailers are accepted only as records leave, one a cycle after that tile's record, and the tile end's record leaves up to 105 cycles after its beat (run ``+test=trailer_latency``). A queue that never fills would need room for every trailer accepted during a compare pass, about 80, and the record slots that fields with shots need would not fit the frozen outline at its starting utilization. This case misses the 96-cycle rule and is listed in the README.
 
 Throughput
 ----------
 
-The peak rate is four shots per cycle, one beat per cycle, while every beat fits in one issue cycle. On shots in raster order within each tile, one engine sustains 0.625 shots per cycle, so four engines give 2.5 shots per cycle. This corresponds to an average of 1.6 issue cycles per beat. Three engines would give 1.875 shots per cycle and no peak of four.
+The peak rate is four shots per cycle, one beat per cycle, while every beat fits in one issue cycle. On the sustained workload, whose tiles are covered in raster order by abutting shots 300 to 1,000 nm wide and 400 to 1,000 nm high, one engine sustains 0.625 shots per cycle, so four engines give 2.5 shots per cycle. This corresponds to an average of 1.6 issue cycles per beat. Three engines would give 1.875 shots per cycle and no peak of four.
 
 A reference tile takes 128 beats at one beat per cycle. At 2.5 shots per cycle a tile of fewer than 320 shots is therefore bound by the reference stream rather than by the engines. The sustained workload has tiles of several thousand shots, and its throughput is measured as defined in Interface, Performance.
 
@@ -230,7 +234,7 @@ Clocking and idle power
    * - free clock
      - shot and reference skid buffers, tile sequencing, result queue, registers, core half of the APB handshake, reset synchronizer of the core
 
-Every macro shares its subtree with every flop that drives or captures it, so the insertion delay of the memory gate is common to both ends of each macro path. Paths between either gated subtree and the free clock are budgeted with 40 ps of skew.
+The macros are clocked from the memory gate's subtree. The read address and enable of the compare pass and the write address and enable of the clearing pass start on the free clock, so those macro paths fall under the 40 ps budget between subtrees, as does every other path between either gated subtree and the free clock.
 
 Both gates are enabled while the synchronized core reset or the clearing pass is active, and while a record is in the skid buffer or in the front end. A gated clock starts one cycle after its enable rises, so the skid buffer releases a record only once both gated clocks run. The memory gate is also enabled while any contribution or reference word is in its units, and while a compare pass is pending or running. A compare is pending from the acceptance of its tile end until its pass starts. The registered ``shot_valid`` reopens both gates, and the registered ``ref_valid`` reopens the memory gate.
 
@@ -238,7 +242,7 @@ Reference words that are stalled because both reference buffers are full do not 
 
 Each gate closes 16 cycles after the last of its enable conditions ends.
 
-The tree is built of LVT BUFx12 from the root to the leaves, each leaf driving up to 20 registers within 40 um, and the leaves are sized down at global route (below). In run route-19, 695 of the 705 leaves came down: 505 to BUFx4f, 49 to BUFx5, 86 to BUFx6f, 37 to BUFx8 and 18 to BUFx10, and 4 of the 10 left at BUFx12 were then sized up to BUFx24 beside their registers. The free registers follow delay chains that the tree builder makes to match the gated subtrees, and every chain stage but the last, which drives only the next stage, is a BUFx4. The tree has no dummy loads. The chains are first sized on placement parasitics and sized again at global route, where the free registers aim 20 ps before the mean of the gated ones, because extraction takes 17 to 22 ps less latency from the free registers than from the gated ones (runs route-13 and rvt-1). Leaves more than 15 ps before the median get one more stage, and branches more than 15 ps after it move up one stage. At global route, a leaf whose registers see more than 55 ps of clock slew at SS is split when its registers spread over more than 60 um, and otherwise its buffer moves to the centre of its registers when it lies more than 10 um from it and becomes a BUFx24.
+The tree is built of LVT BUFx12 from the root to the leaves, each leaf driving up to 20 registers within 40 um, and the leaves are sized down at global route (below). In run route-21, 704 of the 711 leaves came down: 520 to BUFx4f, 53 to BUFx5, 89 to BUFx6f, 34 to BUFx8 and 8 to BUFx10. The free registers follow delay chains that the tree builder makes to match the gated subtrees, and every chain stage but the last, which drives only the next stage, is a BUFx4. The tree has no dummy loads. The chains are first sized on placement parasitics and sized again at global route, where the free registers aim 20 ps before the mean of the gated ones, because extraction takes 17 to 22 ps less latency from the free registers than from the gated ones (runs route-13 and rvt-1). Leaves more than 15 ps before the median get one more stage, and branches more than 15 ps after it move up one stage. At global route, a leaf whose registers see more than 55 ps of clock slew at SS is split when its registers spread over more than 60 um, and otherwise its buffer moves to the centre of its registers when it lies more than 10 um from it and becomes a BUFx24.
 
 Leaf sizes are chosen at global route, before the free chains are sized again there and before detailed placement, so that the smaller cells are legalized and the detailed router routes the leaves with every other net. Each BUFx12 leaf takes the smallest of BUFx10, BUFx8, BUFx6f, BUFx5 and BUFx4f that keeps every clock pin below it within 40.5 ps of slew at SS on the global route estimate. The limit stands for 44 ps on the extracted wires, the selection of run leaf-1: on route-15's global route and routed databases, leaf by leaf and size by size, the extracted slew was 0.87 to 0.94 of the estimate on average and at most 5.1 ps above it, and 40.5 ps is the largest limit with no chosen leaf over 44 ps once extracted (``make leaf-correlation``, ``runs/leaf_correlation_route15.txt``). The parasitics are estimated again after the swaps, since a swap leaves the nets around the leaf without their estimate, and the free chains are then balanced on the latencies of the new leaves.
 
@@ -295,7 +299,7 @@ Each class of cell has its own threshold-voltage flavour:
 
 The leakage recovery runs on the routed database with the parasitics extracted from its wires, after the hold repair and the setup swap to SLVT of the ECO stage. A swap between flavours keeps each cell's outline and pins, so no net is routed again. Cells are swapped in batches ranked by their worst setup slack at SS, with ``scan_en`` free so that the scan hops are timed too. After each batch the swaps on every path that broke a rule are undone: an endpoint that falls under the flow's 10 ps setup margin or under its slack before, one under 5 ps of hold at SS or FF or under its slack before, and a pin over its slew or capacitance limit. The clock tree, the clock gates and the dummy loads keep their flavour. The stage writes its own report (``6_eco_power.rpt``). Recovery before routing was not used, since the timing at global route differs from the routed block by up to 20 ps on the clock alone, and a swap made there would need the same margin.
 
-In run route-15 (release 1.2) the standard cells drew 21.41 mW and leaked 0.201 mW at SS, so the leakage target was met and the power target missed by 0.84 mW, with the clock tree buffers at 6.23 mW. Whole-tree swaps to smaller leaf buffers and an RVT tree took the clock pin slew or the subtree skew past route-13, and a size chosen for each leaf on the routed database could not be routed again without violations (runs leaf-1 to leaf-3). The leaves are therefore sized at global route (Clocking). In run route-19 (release 1.3) the standard cells draw 19.94 mW (20.03 mW in the sign-off measure) and leak 0.181 mW at SS, and the clock network draws 4.90 mW in the sign-off measure, so every power target is met. The clock tree buffers draw 4.77 mW, and the flops, logic and other buffers are within 0.03 mW of route-15. Idle power is 0.84 mW, 4.2% of streaming.
+In run route-15 (release 1.2) the standard cells drew 21.41 mW and leaked 0.201 mW at SS, so the leakage target was met and the power target missed by 0.84 mW, with the clock tree buffers at 6.23 mW. Whole-tree swaps to smaller leaf buffers and an RVT tree took the clock pin slew or the subtree skew past route-13, and a size chosen for each leaf on the routed database could not be routed again without violations (runs leaf-1 to leaf-3). The leaves are therefore sized at global route (Clocking). In run route-19 (release 1.3) the standard cells draw 19.94 mW (20.03 mW in the sign-off measure) and leak 0.181 mW at SS, and the clock network draws 4.90 mW in the sign-off measure, so every power target is met. The clock tree buffers draw 4.77 mW, and the flops, logic and other buffers are within 0.03 mW of route-15. Idle power is 0.84 mW, 4.2% of streaming. In run route-21 (release 1.5, revision 3) the standard cells draw 19.91 mW and leak 0.183 mW at SS, and idle power is 1.11 mW, 5.6% of streaming.
 
 The platform's list of cells not to use keeps out every fractional-drive cell (``*xp*``), and the flow keeps them out. On route-15's final database the paths allow them on 12,964 cells with setup and hold held, and the router places them with no violation. Setup at SS then fell to -4.9 ps on the new wires, for 0.68 mW less power, so a downsizing on the routed database needs a setup repair after extraction before it can be used. Release 1.3 meets its power target without them.
 
@@ -404,7 +408,7 @@ Risks
    * - The one-cycle bypass loop crosses the crowded centre into the macro write port.
      - Each bank pipeline sits between its own two macros, so the loop crosses only its channel.
    * - Root gating stretches the insertion delay on paths into the macros.
-     - Each macro shares the memory gate's subtree with every flop that drives or captures it. Paths to the free clock have a 40 ps skew budget.
+     - The macros are clocked from the memory gate's subtree. The compare pass's read address and enable and the clearing pass's write address and enable start on the free clock, and every path between a gated subtree and the free clock has a 40 ps skew budget.
    * - The macros need 55 ps of hold at their inputs.
      - Hold buffers are placed in the 5 um channels at the macro pin edges.
    * - An early macro clock tap takes setup from the bypass loop.
@@ -427,7 +431,7 @@ The reference model ``model/pdv_model.py`` computes every result record from a s
    * - ``+test=conflicts``
      - beats split over two to four issue cycles, including the non-transitive case above
    * - ``+test=flags``
-     - reserved records, footprints past row or column 31, wrong tile indices including a tile whose every shot carries the same wrong index
+     - reserved records, footprints past row or column 31, wrong tile indices including a tile whose every shot carries the same wrong index. In revision 3 also CTRL ``enable`` cleared and set while beats are held in the skid buffer and the input register, with a tile end waiting for its reference or for a result credit, and at random moments in a stream of full beats, with FLAG_COUNT, TILE_FAIL_COUNT, STATUS and FIRST_FAIL read after each segment
    * - ``+test=checksum``
      - CRC sum and count, null records in every slot position, missing and duplicated shots
    * - ``+test=compare``
@@ -443,7 +447,10 @@ The reference model ``model/pdv_model.py`` computes every result record from a s
    * - ``+test=first_fail`` (revision 2)
      - capture on the first failing tile of a field, each failure reason alone, hold across later failing tiles and fields, field indices 0x5A, 0xA5 and past 256, writes that clear and that do not, a clearing write and a read swept across the cycle of a capture, core reset in mid-traffic and APB reset, ID and the error at 0x028
 
-The bench of revision 2 (``eco/tb.patch``) runs all eleven, and also holds the run ``+test=trailer_latency``, which ``design.json`` leaves out: a tile end behind a run of empty fields, on which both revisions miss the 96-cycle rule (``make trailer-latency``, see the README).
+   * - ``+test=trailer_latency`` (revisions 2 and 3)
+     - tile ends behind runs of field trailers, each tile end held to the 96-cycle rule: eleven trailers between tile ends taken 80 and 84 cycles apart, 27 empty fields four to a beat, four empty fields in one beat, and in revision 3 the result queue filled with field records behind a tile record at five moments before the next tile end is taken
+
+Revision 1's bench (``tb/pdv_tb.sv``, ``design.json``) runs the first ten. The benches of revisions 2 and 3 are patches (``eco/tb.patch``, ``rev3/tb.patch``) and run all twelve. ``trailer_latency`` fails on revision 2 (135 cycles) and on revision 3 in the queue-filling streams (105 cycles), and ``make trailer-latency`` runs revision 3's streams on all three revisions (see the README).
 
 The bench prints ``FIGURE sustained_shots_per_cycle``, ``FIGURE peak_shots_per_cycle`` and ``FIGURE result_latency_cycles`` (the worst tile with ``res_ready`` high). Scripts of the project cover a scan shift simulation through every chain, a four-state reset simulation in which no control output is unknown after reset, the idle-power ratio, the SLVT share, and the floorplan targets on the placed design.
 
@@ -455,7 +462,7 @@ The measured throughput and latency figures are given in the README with the run
 RTL freeze
 ----------
 
-The RTL is frozen at the state in which all ten testbench runs cover every line and branch and the first routed netlist was proved equal to it, commit ``b853992``. The freeze holds, and no file under ``rtl/`` has changed since. A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its commit.
+The RTL of revision 1 is frozen at the state in which all ten testbench runs cover every line and branch and the first routed netlist was proved equal to it, commit ``b853992``. The freeze holds, and no file under ``rtl/`` has changed since. The changes of revisions 2 and 3 are patches applied to a copy (below), each named with the failing test or request that calls for it in its commit.
 
 Revisions
 ---------
@@ -468,3 +475,10 @@ Revision 1 is the frozen RTL, built by the flow into releases 1.0 to 1.3. Revisi
 - Release 1.3 holds no spare cells, so the change could not be made in the metal layers alone. A metal-only change would have needed, near the control band, 18 spare scan flops already on leaves of the registers' free clock and in chains 13 and 14, and spare gates for the 111 that the change maps to: 28 inverters, 21 AND2, 17 OAI22, 16 AO21, 8 AND3, 4 AND4 and 17 others (AND5, OR2, OR3, OR5, NAND2, NAND3, NOR2, NOR3, AO221, AO31, AO32, OA21, OA31), in sizes that drive the 80 um from the compare unit, for which the ECO's resizer added 19 buffers. Spare cells of that kind take about the 20.7 um2 of cell area that ECO 1 added, and their leakage, in every release.
 - The new registers have no enable of their own in the layout. Each takes its next state from a multiplexer in its D logic and is clocked from a leaf of the free-running clock that already clocks the registers of ``u_regs``, at most three new registers a leaf, so that no leaf buffer is resized and the clock tree keeps its cells and places. Synthesis of the patched copy gives them no clock gate either.
 - The registers are stitched into scan chains 13 and 14, ten and eight flops, so that each chain keeps the parity of its inversion (see Interface, Scan).
+
+Revision 3 (release 1.5) is revision 2 with two mends, and reads 0x50445603 from ID. It is laid out by a new run of the flow from synthesis, in the frozen outline and with the same pin plan, floorplan scripts and constraints, since the mends change the intake, the checksum and the result queue throughout and no change on release 1.4's routed database could hold them:
+
+- ``rev3/rtl.patch``, applied after ``eco/rtl.patch``, changes ``pdv_intake.v`` (the first-shot state no longer cleared when ``enable`` rises, trailers accepted on result credits alone, the slot numbers and whether a field has shots), ``pdv_checksum.v`` (a trailer every cycle, its expected sum and count sent to the result queue, slot tags down the pipeline), ``pdv_result_queue.v`` (order and record slots, see Tile sequencing), ``pdv_control.v`` (slot numbers with each tile, counters and FIRST_FAIL fed from the queued record), ``pdv_regs.v`` (ID) and ``pdv.v``. The testbench and cases of revision 3 are ``rev3/tb.patch`` and ``rev3/cases.patch`` on top of revision 2's.
+- ``make rev3-source`` writes the patched copy to ``build/rev3/src``, and the flow synthesizes it. ``rtl/``, ``tb/``, ``tests/cases/``, ``model/`` and ``design.json`` stay those of revision 1, whose landing checks still run on them (``signoff/pdv.toml``). The sign-off configuration of revision 3 is ``signoff/pdv_rev3.toml``.
+- Synthesis of revision 3 gives 7,683 flops, 193 more than revision 2, and a starting utilization of 47.9% in the frozen outline. A result queue of 12 whole records gave 8,291 flops and 49.2%, outside the floorplan target, so the records of empty fields are kept as two bits in their order slots.
+- ECO 1's stage (``flow/eco1.tcl``, ``eco/first_fail_*``, the stage targets of ``eco/eco1.mk``) works on release 1.3's database, which the flow no longer builds. It stays in the tree and runs at commit ``66baa9d``.

@@ -41,3 +41,24 @@ pdv_eco1,standard_cell_power_mw,20.0615
 pdv_eco1,synth_cells,55663
 pdv_eco1,timed_endpoints,41292
 pdv_eco1,wire_length_um,351189
+pdv_rev3,bench_idle_end_ns,4987.5
+pdv_rev3,bench_idle_start_ns,2987.5
+pdv_rev3,bench_peak_shots_per_cycle,4
+pdv_rev3,bench_result_latency_cycles,83
+pdv_rev3,bench_stream_end_ns,2703.5
+pdv_rev3,bench_stream_start_ns,357.5
+pdv_rev3,bench_sustained_shots_per_cycle,2.977
+pdv_rev3,cell_area_um2,8392.95
+pdv_rev3,core_area_um2,27231.9
+pdv_rev3,die_area_um2,28705.8
+pdv_rev3,excepted_endpoints,795
+pdv_rev3,exceptions,14
+pdv_rev3,hold_slack_ns,0.006807
+pdv_rev3,max_delays_ns,6
+pdv_rev3,period_ns,1
+pdv_rev3,power_mw,87.7469
+pdv_rev3,setup_slack_ns,0.010069
+pdv_rev3,standard_cell_power_mw,19.9856
+pdv_rev3,synth_cells,58111
+pdv_rev3,timed_endpoints,42269
+pdv_rev3,wire_length_um,343908
