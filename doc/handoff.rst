@@ -133,7 +133,7 @@ Release 1.4 is release 1.3's routed database with ECO 1 (``make eco1``): 18 FIRS
 Status
 ------
 
-Route-21 is one ``make signoff`` on a clean checkout of release 1.5. Its sign-off run gave SIGNOFF FAIL only because two rows of ``signoff/pending`` named the items of ``gatesim`` wrongly, which are corrected, and ``signoff run --only gatesim`` with the corrected rows had not ended when this was written. Everything that fails is listed there: the latency miss in run ``trailer_latency`` on the RTL and on both netlists, coverage and mutants, which cannot be judged while that run fails, and the clock check's skew between subtrees. Setup is +10.1 ps at SS in ``func`` and +110.2 ps in ``shift``, hold +26.9, +15.5 and +6.8 ps at SS, TT and FF, clock-pin slew 36.1 ps at TT, IR drop 1.32%, DRC and LVS clean, and the routed netlist is proved equal to revision 3's RTL and passes every other bench run (sustained 2.977 shots per cycle, peak 4.000, worst latency of the other runs 90 cycles). Standard-cell power is 19.99 mW in the sign-off measure against the goal of at most 20.65 mW, and the clock network draws 4.76 mW. The own checks pass on the final database but the clock check: scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, ``scan_en`` timing, the views read back, and the port-flop skew (33.8 ps at SS). The skew between the gated subtrees and the free clock is 65.6 ps at SS against the 40 ps budget, with every path between them met. The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps (6.8 ps reached). The README gives the list of open items.
+Route-21 is one ``make signoff`` on a clean checkout of release 1.5. Its sign-off run gave SIGNOFF FAIL only because two rows of ``signoff/pending`` named the items of ``gatesim`` wrongly, which are corrected, and ``signoff run --only gatesim`` with the corrected rows gave ``gatesim`` OPEN, failing only in run ``trailer_latency``. Everything that fails is listed there: the latency miss in run ``trailer_latency`` on the RTL and on both netlists, coverage and mutants, which cannot be judged while that run fails, and the clock check's skew between subtrees. Setup is +10.1 ps at SS in ``func`` and +110.2 ps in ``shift``, hold +26.9, +15.5 and +6.8 ps at SS, TT and FF, clock-pin slew 36.1 ps at TT, IR drop 1.32%, DRC and LVS clean, and the routed netlist is proved equal to revision 3's RTL and passes every other bench run (sustained 2.977 shots per cycle, peak 4.000, worst latency of the other runs 90 cycles). Standard-cell power is 19.99 mW in the sign-off measure against the goal of at most 20.65 mW, and the clock network draws 4.76 mW. The own checks pass on the final database but the clock check: scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, ``scan_en`` timing, the views read back, and the port-flop skew (33.8 ps at SS). The skew between the gated subtrees and the free clock is 65.6 ps at SS against the 40 ps budget, with every path between them met. The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps (6.8 ps reached). The README gives the list of open items.
 
 Known weaknesses
 ----------------

@@ -22,7 +22,7 @@ Run route-21 (`make signoff` on a clean checkout of the commit of release 1.5, s
 | navy outline | SRAM macros: coverage buffers 0 and 1 of banks 0 to 3, and reference buffers 0 and 1 |
 | light grey | signal and clock routing |
 
-**Release 1.5, commit `a1ac941` (run route-21), is revision 3 of the block and is not signed off: one `make signoff` on a clean checkout gave SIGNOFF FAIL on `signoff/pdv_rev3.toml`, only because two rows of `signoff/pending` named the items of `gatesim` wrongly (`run/` where that check names them `synth/` and `final/`); the rows are corrected in this commit, and `signoff run --only gatesim` with them on the same build had not ended when this was written. Every failing item is the latency miss behind a full result queue and the checks that it stops.** Every other check of the sign-off run passed, and so did every own check on its final database but `make check-clocks`, whose skew between the gated subtrees and the free clock is over its 40 ps budget (65.6 ps at SS, every path between the subtrees met), also listed in `signoff/pending`. Revision 3 keeps the search for a tile's first shot across CTRL `enable` writes, accepts field trailers while a tile is being compared, and reads 0x50445603 from ID (Interface, Registers). It is a new run of the flow from synthesis, in the frozen outline with the same pins (`flow/pins.tcl` places them from the port names and the die alone) and clocks. Integration should take release 1.5.
+**Release 1.5, commit `a1ac941` (run route-21), is revision 3 of the block and is not signed off: one `make signoff` on a clean checkout gave SIGNOFF FAIL on `signoff/pdv_rev3.toml`, only because two rows of `signoff/pending` named the items of `gatesim` wrongly (`run/` where that check names them `synth/` and `final/`); the rows are corrected in this commit, and `signoff run --only gatesim` with them on the same build gave `gatesim` OPEN, its only failures the two items of `trailer_latency` under those rows. Every failing item is the latency miss behind a full result queue and the checks that it stops.** Every other check of the sign-off run passed, and so did every own check on its final database but `make check-clocks`, whose skew between the gated subtrees and the free clock is over its 40 ps budget (65.6 ps at SS, every path between the subtrees met), also listed in `signoff/pending`. Revision 3 keeps the search for a tile's first shot across CTRL `enable` writes, accepts field trailers while a tile is being compared, and reads 0x50445603 from ID (Interface, Registers). It is a new run of the flow from synthesis, in the frozen outline with the same pins (`flow/pins.tcl` places them from the port names and the die alone) and clocks. Integration should take release 1.5.
 
 Releases 1.3 and 1.4 miss the 96-cycle latency rule behind runs of field trailers (141 cycles behind eleven trailers between tile ends taken 80 cycles apart, `make trailer-latency`), and are not signed off on it: their sign-off benches held no stream that reaches the case, and their `SIGNOFF PASS` and release bars stand for the other checks only. Release 1.4, commit `66baa9d` (run route-20), is revision 2, which added FIRST_FAIL as ECO 1 on release 1.3's routed database. Release 1.3, commit `512df4b` (run route-19), is revision 1 (ID 0x50445601). Release 1.2 is commit `7ac4818`, run route-15, and is not signed off: its sign-off run gave SIGNOFF OPEN on the standard-cell power goal (21.50 mW against at most 20.65 mW). Release 1.1 is commit `b5fabe6` (run route-13) and release 1.0 commit `2d4c44d` (run route-11). Each stays buildable from its commit, and all share the outline, pins and clocks.
 
