@@ -62,6 +62,9 @@ puts "eco: timing the routed database"
 
 source [file join [file dirname [info script]] eco_route.tcl]
 
+# leaf gates that routing left late
+source [file join [file dirname [info script]] eco_clock.tcl]
+
 # hold first, on the flow's constraints with scan_en free
 source [file join [file dirname [info script]] eco_hold.tcl]
 

@@ -1,0 +1,132 @@
+# Late leaf gates on the routed database, sourced by eco.tcl with the extracted parasitics read.
+#
+# The clock tree stage trims leaves and late branches on placement estimates, which rate long
+# clock wires low. In route-21 the three leaf gates of the result queue's record slots hung from
+# a buffer that a leaf buffer 80 um away drove. Their registers came 51 ps after the mean of
+# every clk register at SS once routed, against the specification's 40 ps budget between
+# subtrees. Each leaf gate whose registers are more than PDV_LEAF_BAND ps after that mean moves
+# to the clock net of the same subtree whose driver lies within PDV_ECO_CLOCK_REACH um and whose
+# arrival comes closest to taking the lateness away. A buffer left without a load goes. The
+# nets that changed are routed again and the block is extracted again.
+source [file join $::eco_flow_dir clock_lib.tcl]
+
+set band $::env(PDV_LEAF_BAND)
+set reach [expr {$::env(PDV_ECO_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
+
+proc tree_root {subtree} {
+    set block [ord::get_db_block]
+    switch $subtree {
+        free { return [[$block findBTerm clk] getNet] }
+        front { return [[[$block findInst u_gate_front.u_cell] findITerm GCLK] getNet] }
+        mem { return [[[$block findInst u_gate_mem.u_cell] findITerm GCLK] getNet] }
+    }
+    error "eco clock: no tree for subtree $subtree"
+}
+
+proc drives_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc gated_branches {} {
+    set groups [register_groups [ord::get_db_block]]
+    set pins [concat {*}[dict values $groups]]
+    set reference [mean [lmap pin $pins {clock_arrival $pin}]]
+    set branches [dict create]
+    foreach pin $pins {
+        set root [branch_root $pin]
+        if {$root ne "" && [string match ICG* [[[$root getInst] getMaster] getName]]} {
+            dict lappend branches $root $pin
+        }
+    }
+    return [list $reference $branches]
+}
+
+lassign [gated_branches] reference branches
+puts $report [format "clock: %d leaf gates, mean clk register arrival %.1f ps, band %.1f ps" \
+    [dict size $branches] $reference $band]
+
+set moves {}
+dict for {root members} $branches {
+    set arrival [mean [lmap pin $members {clock_arrival $pin}]]
+    set late [expr {$arrival - $reference}]
+    if {$late <= $band} {
+        continue
+    }
+    set gate [$root getInst]
+    set gate_arrival [clock_arrival $root]
+    set goal [expr {$gate_arrival - $late}]
+    lassign [$gate getLocation] x y
+
+    set best ""
+    set best_error Inf
+    foreach net [buffered_clock_nets [tree_root [clock_subtree $root]]] {
+        set driver [driver_pin $net]
+        if {$net eq [$root getNet] || $driver eq "" || [drives_macro $net]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
+            continue
+        }
+        set tap [clock_arrival $driver]
+        if {$tap > $gate_arrival - $band} {
+            continue
+        }
+        if {abs($tap - $goal) < $best_error} {
+            set best $net
+            set best_error [expr {abs($tap - $goal)}]
+            set best_arrival $tap
+        }
+    }
+    if {$best eq ""} {
+        puts $report [format "clock: %-32s %3d registers %5.1f ps late, no clock net within reach" \
+            [$gate getName] [llength $members] $late]
+        continue
+    }
+    lappend moves [list $root $best $members $arrival $gate_arrival $best_arrival]
+}
+
+if {[llength $moves]} {
+    remove_fillers
+    source [file join $::eco_flow_dir route_prepare.tcl]
+    global_route -start_incremental
+
+    set changed [dict create]
+    foreach move $moves {
+        lassign $move root net members arrival gate_arrival tap_arrival
+        set old [$root getNet]
+        $root disconnect
+        $root connect $net
+        dict set changed [$net getName] $net
+        set driver [driver_pin $old]
+        if {[llength [$old getITerms]] == 1 && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set buffer [$driver getInst]
+            set input [[$buffer findITerm A] getNet]
+            dict unset changed [$old getName]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $old
+            dict set changed [$input getName] $input
+        } else {
+            dict set changed [$old getName] $old
+        }
+    }
+    eco_reroute [dict values $changed] clock
+
+    foreach move $moves {
+        lassign $move root net members arrival gate_arrival tap_arrival
+        puts $report [format "clock: %-32s %3d registers %6.1f -> %6.1f ps, gate %6.1f -> %6.1f ps on %s (driver %.1f ps)" \
+            [[$root getInst] getName] [llength $members] $arrival [mean [lmap pin $members {clock_arrival $pin}]] \
+            $gate_arrival [clock_arrival $root] [$net getName] $tap_arrival]
+    }
+    lassign [gated_branches] reference branches
+    puts $report [format "clock: %d leaf gates moved, %d nets routed again, mean clk register arrival %.1f ps" \
+        [llength $moves] [dict size $changed] $reference]
+} else {
+    puts $report "clock: no leaf gate beyond the band"
+}
+flush $report
