@@ -46,6 +46,8 @@ proc gated_branches {} {
     return [list $reference $branches]
 }
 
+# arrivals are read as pin properties, which need the timing graph built first
+worst_of max
 lassign [gated_branches] reference branches
 puts $report [format "clock: %d leaf gates, mean clk register arrival %.1f ps, band %.1f ps" \
     [dict size $branches] $reference $band]
