@@ -69,3 +69,32 @@ trailer-latency: rev3-source eco1-source
 		grep -qx "BENCH PASS" $(TRAILER_WORK)/$$revision.run || status=1; \
 	done; \
 	exit $$status
+
+# Result queues sized for the latency rule (rev3/attempts, patches over revision 3's RTL), each run
+# on trailer_latency and synthesized to its starting utilization in the frozen outline. They are
+# not part of the flow. The target fails while any misses the rule or the 47 +- 1.5% window.
+ATTEMPT_WORK = build/attempts
+ATTEMPTS = $(basename $(notdir $(wildcard rev3/attempts/*.patch)))
+
+.PHONY: queue-attempts
+
+queue-attempts: rev3-source
+	rm -rf $(ATTEMPT_WORK)
+	status=0; \
+	for attempt in $(ATTEMPTS); do \
+		work=$(ATTEMPT_WORK)/$$attempt; \
+		mkdir -p $$work; \
+		cp -r $(REV3_SRC)/rtl $$work/rtl; \
+		patch -d $$work -p1 --batch --no-backup-if-mismatch < rev3/attempts/$$attempt.patch > $$work/patch.log || exit 1; \
+		$(TRAILER_BUILD) --Mdir $$work/sim $$work/rtl/*.v $(REV3_SRC)/tb/pdv_tb.sv > $$work/sim.log || exit 1; \
+		$$work/sim/pdv_tb +test=trailer_latency +period_ns=1 > $$work/trailer_latency.run 2>&1; \
+		grep "BENCH" $$work/trailer_latency.run | sed "s/^/$$attempt: /"; \
+		grep -q "^BENCH" $$work/trailer_latency.run || exit 1; \
+		grep -qx "BENCH PASS" $$work/trailer_latency.run || status=1; \
+		$(MAKE) -o rev3-source floorplan NUM_CORES=4 FLOW_WORK=$(CURDIR)/$$work/flow \
+			VERILOG_FILES="$$(ls $(CURDIR)/$$work/rtl/*.v | sort | tr '\n' ' ')" > $$work/flow.log 2>&1 || exit 1; \
+		line=$$(grep -m1 "starting utilization" $$work/flow.log) || exit 1; \
+		echo "$$attempt: $$line"; \
+		awk -v line="$$line" 'BEGIN { split(line, word, "utilization "); exit !(word[2] + 0 <= 0.485) }' || status=1; \
+	done; \
+	exit $$status
