@@ -115,9 +115,20 @@ proc eco_hold_round {target repair report} {
     # in every round, and in each of three rounds some endpoints came back at about 3.4 ps.
     set mended [eco_mend $repair]
 
-    # only the new cells move
+    # Only the new cells move, each a site clear of its neighbours. In route-22's first attempt a
+    # hold buffer abutting a flop left its D pin without an access point (DRT-1231).
     set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
         -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    set new_names {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend new_names [$inst getName]
+        }
+    }
+    if {[llength $new_names]} {
+        set_placement_padding -instances [get_cells $new_names] -left $::env(PDV_ECO_NEW_CELL_PAD) \
+            -right $::env(PDV_ECO_NEW_CELL_PAD)
+    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
