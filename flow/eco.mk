@@ -8,7 +8,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/pdv/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco PDV_ECO_SETUP_MARGIN=$(PDV_ECO_SETUP_MARGIN) PDV_ECO_HOLD_MARGIN=$(PDV_ECO_HOLD_MARGIN) \
 	PDV_ECO_HOLD_TARGET=$(PDV_ECO_HOLD_TARGET) PDV_ECO_HOLD_REPAIR=$(PDV_ECO_HOLD_REPAIR) PDV_ECO_HOLD_ROUNDS=$(PDV_ECO_HOLD_ROUNDS) \
 	PDV_ECO_POWER_STEPS='$(PDV_ECO_POWER_STEPS)' PDV_ECO_POWER_MARGIN=$(PDV_ECO_POWER_MARGIN) \
-	PDV_ECO_CLOCK_REACH=$(PDV_ECO_CLOCK_REACH) PDV_ECO_NEW_CELL_PAD=$(PDV_ECO_NEW_CELL_PAD)
+	PDV_ECO_CLOCK_STEP=$(PDV_ECO_CLOCK_STEP) PDV_ECO_CLOCK_REACH=$(PDV_ECO_CLOCK_REACH)
 # Margins in ps. Vt swaps for setup stop at PDV_ECO_HOLD_MARGIN of hold. Hold is repaired on the
 # routed database until no endpoint is under PDV_ECO_HOLD_TARGET at any corner, which the block
 # keeps for the parent's timing. The resizer aims at PDV_ECO_HOLD_REPAIR, since it sees the nets
@@ -19,11 +19,11 @@ PDV_ECO_HOLD_MARGIN = 3
 PDV_ECO_HOLD_TARGET = 5
 PDV_ECO_HOLD_REPAIR = 7
 PDV_ECO_HOLD_ROUNDS = 3
-# A late leaf gate takes its clock from a net whose driver lies within this many um of it, so
-# that the new wire adds little delay of its own.
+# The clock step (flow/eco_clock.tcl) is off, so that the stage gives release 1.5's layout. With
+# it on, a late leaf gate takes its clock from a net whose driver lies within PDV_ECO_CLOCK_REACH
+# um of it, so that the new wire adds little delay of its own.
+PDV_ECO_CLOCK_STEP = 0
 PDV_ECO_CLOCK_REACH = 30
-# sites kept free on either side of each new hold buffer
-PDV_ECO_NEW_CELL_PAD = 1
 # Setup slack in ps that a cell must have, at each step of the leakage recovery in turn, to go to
 # RVT. The steps are coarse where whole paths have room for RVT and fine near the margin, where
 # most swaps of a step are undone again.
@@ -59,7 +59,7 @@ eco-hold-bad:
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_BAD_RESULTS)/6_1_fill.sdc
 	! $(ORFS) WORK_HOME=$(ECO_BAD) FLOW_VARIANT=eco PDV_ECO_SETUP_MARGIN=$(PDV_ECO_SETUP_MARGIN) \
 		PDV_ECO_HOLD_MARGIN=$(PDV_ECO_HOLD_MARGIN) PDV_ECO_HOLD_TARGET=50 PDV_ECO_HOLD_REPAIR=52 PDV_ECO_HOLD_ROUNDS=0 \
-		PDV_ECO_CLOCK_REACH=$(PDV_ECO_CLOCK_REACH) PDV_ECO_NEW_CELL_PAD=$(PDV_ECO_NEW_CELL_PAD) \
+		PDV_ECO_CLOCK_STEP=0 PDV_ECO_CLOCK_REACH=$(PDV_ECO_CLOCK_REACH) \
 		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO_BAD)/eco.log 2>&1
 	grep 'eco hold: [0-9]* endpoints still under 50 ps after 0 rounds' $(ECO_BAD)/eco.log
 	test ! -e $(ECO_BAD_RESULTS)/6_1_fill.odb

@@ -62,11 +62,16 @@ puts "eco: timing the routed database"
 
 source [file join [file dirname [info script]] eco_route.tcl]
 
-# leaf gates that routing left late
-source [file join [file dirname [info script]] eco_clock.tcl]
-
 # hold first, on the flow's constraints with scan_en free
 source [file join [file dirname [info script]] eco_hold.tcl]
+
+# Leaf gates that routing left late, off by default. Run ahead of the hold repair (eco-clock-1 and
+# eco-clock-2), the hold round's routing stopped on a pin without an access point both times, so
+# the step now follows the repair and is followed by another pass of it.
+if {$::env(PDV_ECO_CLOCK_STEP)} {
+    source [file join [file dirname [info script]] eco_clock.tcl]
+    source [file join [file dirname [info script]] eco_hold.tcl]
+}
 
 # then setup in the func mode as sign-off reads it, scan_en held low
 set_case_analysis 0 [get_ports scan_en]

@@ -115,20 +115,9 @@ proc eco_hold_round {target repair report} {
     # in every round, and in each of three rounds some endpoints came back at about 3.4 ps.
     set mended [eco_mend $repair]
 
-    # Only the new cells move, each a site clear of its neighbours. In route-22's first attempt a
-    # hold buffer abutting a flop left its D pin without an access point (DRT-1231).
+    # only the new cells move
     set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
         -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-    set new_names {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} {
-            lappend new_names [$inst getName]
-        }
-    }
-    if {[llength $new_names]} {
-        set_placement_padding -instances [get_cells $new_names] -left $::env(PDV_ECO_NEW_CELL_PAD) \
-            -right $::env(PDV_ECO_NEW_CELL_PAD)
-    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -170,14 +159,18 @@ proc eco_hold_round {target repair report} {
     return [llength $added]
 }
 
-set ::eco_round 0
+# a second pass, after the clock step, goes on numbering the rounds
+if {![info exists ::eco_round]} {
+    set ::eco_round 0
+}
+set first_round $::eco_round
 set short [hold_short $hold_target]
 puts $report [format "hold before: WNS %.1f ps (all corners, scan_en free), %d endpoints under the %.1f ps target, %d logic cells, logic cell area %.1f um2" \
     [worst_of min] [dict size $short] $hold_target [logic_cells] [cell_area_um2]]
 flush $report
 set hold_added 0
 while {[dict size $short]} {
-    if {$::eco_round == $hold_rounds} {
+    if {$::eco_round - $first_round == $hold_rounds} {
         error "eco hold: [dict size $short] endpoints still under $hold_target ps after $hold_rounds rounds"
     }
     incr ::eco_round
