@@ -278,10 +278,10 @@ Revision 3 (release 1.5) mends two faults of revisions 1 and 2 that streams at t
      - Trailers are accepted whenever the result queue has room, one a cycle, and the queue puts records back in stream order (Specification, Tile sequencing).
      - ``+test=trailer_latency`` streams of eleven, 27 and four trailers
    * - F3
-     - The queue holds 12 records, and at most four tile records or records of fields with shots. When it is full of field records behind a tile record still being compared and the port then takes a tile end behind more trailers, those trailers wait for records to leave, and the tile's record misses 96 cycles.
+     - The queue holds 12 records, and at most four tile records or records of fields with shots. When it is full of field records behind a tile record still being compared and the port then takes a tile end behind more trailers, those trailers wait for records to leave, and for record slots, and the tile's record leaves up to 114 cycles after its beat.
      - medium
-     - Not fixed. A queue that never fills needs room for about 80 records. Listed in ``signoff/pending`` with its figure.
-     - ``+test=trailer_latency`` queue-filling streams (fail)
+     - Not fixed. A queue that never fills needs about 96 order and 96 record slots, which meet the rule but take the starting utilization to 74.3% (``make queue-attempts``). Listed in ``signoff/pending`` with its figure, 114 cycles.
+     - ``+test=trailer_latency`` streams that fill the order slots, the record slots and both (fail)
    * - F4
      - A queue of 12 whole records took synthesis to 8,291 flops and the starting utilization to 49.2%, outside the floorplan target of 47 +- 1.5% in the frozen outline.
      - medium
@@ -295,5 +295,5 @@ Revision 3 (release 1.5) mends two faults of revisions 1 and 2 that streams at t
    * - F6
      - In route-21 the skew between the gated subtrees and the free clock reaches 65.6 ps at SS and 56.1 ps at FF, over the 40 ps budget (release 1.3: 34.1 ps). Every path between the subtrees meets setup and hold, with 12.6 ps of setup slack at worst.
      - medium
-     - Not fixed. The free registers arrive up to 358.6 ps at SS, 37.8 ps after the latest of the front subtree, and the leaves that run late were not read. Listed in ``signoff/pending``.
+     - Not fixed. The late registers are the 156 of the result queue's record slots, behind three leaf gates fed over 80 um of wire. The ECO stage's clock step moves them 43 ps earlier, but with it ahead of the hold repair the hold round's routing stopped on a pin without an access point (eco-clock-1, eco-clock-2), so it is off. Listed in ``signoff/pending``.
      - ``make check-clocks`` (fails)

@@ -138,9 +138,9 @@ Route-21 is one ``make signoff`` on a clean checkout of release 1.5. Its sign-of
 Known weaknesses
 ----------------
 
-The skew between the gated subtrees and the free clock is 65.6 ps at SS and 56.1 ps at FF against the 40 ps budget. Every path between the subtrees meets setup and hold in the block, but a parent's flat timing that reads the clock a few ps differently has less room on those paths than the budget assumes.
+The skew between the gated subtrees and the free clock is 65.6 ps at SS and 56.1 ps at FF against the 40 ps budget, from the 156 registers of the result queue's record slots, which arrive 52 to 54 ps after the mean at SS. Every path between the subtrees meets setup and hold in the block, but a parent's flat timing that reads the clock a few ps differently has less room on those paths than the budget assumes.
 
-Revision 3 meets the 96-cycle latency rule behind runs of up to 27 field trailers (94 cycles at worst), but not when its result queue is already full as the port takes a tile end behind more trailers: the queue holds 12 records, of which at most four are tile records or records of fields with shots, and its field records wait behind a tile record until that tile's compare pass ends. Eleven empty fields behind a tile end that is still being compared, followed by a tile end behind eleven more trailers, gave 105 cycles (run ``trailer_latency``, on the RTL and the routed netlist). The queue fills in this way only when more than 11 trailers, or more than three that close fields with shots, follow a tile end before its record leaves. Releases 1.3 and 1.4 miss the rule behind any run of trailers, 141 cycles at worst (``make trailer-latency``).
+Revision 3 meets the 96-cycle latency rule behind runs of up to 27 field trailers (94 cycles at worst), but not when its result queue is already full as the port takes a tile end behind more trailers. The queue holds 12 records, of which at most four are tile records or records of fields with shots, and its field records wait behind a tile record until that tile's compare pass ends. Eight empty fields and three fields with shots behind a tile end that is still being compared, followed by a tile end behind six trailers of fields with shots, gave 114 cycles (run ``trailer_latency`` on the RTL, whose streams on route-21's routed netlist gave 105 before this one was added). The queue fills in this way only when more than 11 trailers, or more than three that close fields with shots, follow a tile end before its record leaves. A queue that never fills would need about 96 records and does not fit the frozen outline (``make queue-attempts``). Releases 1.3 and 1.4 miss the rule behind any run of trailers, 141 cycles at worst (``make trailer-latency``).
 
 Coverage and mutants of revision 3 were not judged by the sign-off run, because both need every bench run to pass. The four survivors below were found with revision 1's bench (run mutants-2).
 

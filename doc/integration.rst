@@ -201,7 +201,7 @@ Reference tiles must arrive in the order of the tile ends, 128 beats a tile, wit
 
 The 96-cycle latency bound holds for tile ends taken at the port at least 80 cycles apart (see Interface, Performance). A stream in steady state meets this rule, because each tile needs 128 reference beats. A closer tile end waits for the compare pass of the one ahead.
 
-In revision 3 the bound also holds behind field trailers as long as the result queue has room for them: up to 11 records of empty fields, or three of fields with shots, behind a tile record that is still being compared. A tile end that the port takes when the queue is already full of such records, with more trailers ahead of it, has its record leave up to 105 cycles after its beat (Specification, Latency). The queue fills in this way only when more than 11 trailers, or more than three that close fields with shots, follow a tile end before its record leaves.
+In revision 3 the bound also holds behind field trailers as long as the result queue has room for them: up to 11 records of empty fields, or three of fields with shots, behind a tile record that is still being compared. A tile end that the port takes when the queue is already full of such records, with more trailers ahead of it, has its record leave up to 114 cycles after its beat (Specification, Latency). The queue fills in this way only when more than 11 trailers, or more than three that close fields with shots, follow a tile end before its record leaves.
 
 Revisions 1 and 2 (releases 1.3 and 1.4) miss the bound behind a run of field trailers, since they accept a trailer only once every tile end ahead of it has finished its compare pass and then one every five cycles. Eleven trailers between two tile ends taken 80 cycles apart delay the second tile's record to 141 cycles after its beat (``make trailer-latency``).
 

@@ -208,7 +208,7 @@ This leaves 4 of the 96 cycles allowed. The total assumes that the reference til
 
 A tile end stays outstanding until its compare pass has made its last read, which is at most 8 + 3 + 4 + 2 + 3 + 64 = 84 cycles after its beat was taken at the port. A tile end taken 80 cycles after the previous one can therefore find that pass running for up to four more cycles. It waits for at most five cycles after its beat, which is less than the eleven issue cycles of the records ahead of it in the first two rows, so the total above still applies. A tile end taken sooner waits at the intake for the previous pass, and its bound counts from the end of that wait (see Interface, Performance). A stream in steady state stays well clear of this case, because each tile needs 128 reference beats.
 
-The credits do not always cover the trailers. Up to 11 records of empty fields, or three records of fields with shots, can wait in the queue behind the record of a tile end that is being compared. When the queue is full of them and the port then takes a tile end with up to 11 more trailers ahead of it, those trailers are accepted only as records leave, one a cycle after that tile's record, and the tile end's record leaves up to 105 cycles after its beat (run ``+test=trailer_latency``). A queue that never fills would need room for every trailer accepted during a compare pass, about 80, and the record slots that fields with shots need would not fit the frozen outline at its starting utilization. This case misses the 96-cycle rule and is listed in the README.
+The credits do not always cover the trailers. Up to 11 records of empty fields, or three records of fields with shots, can wait in the queue behind the record of a tile end that is being compared. When the queue is full and the port then takes a tile end behind more trailers, those trailers are accepted only as the records ahead leave, one a cycle after that tile's record. A trailer of a field with shots also waits for a record slot, which comes back about nine cycles after the trailer that held it is issued. The tile end's record then leaves up to 114 cycles after its beat (run ``+test=trailer_latency``: 105 cycles with the order slots full of empty fields, 104 with the record slots full, 114 with both). A queue that never fills must hold every tile end and trailer taken during a compare pass, about 96 records, and as many record slots, since a field with shots can close in every cycle. Such a queue meets the rule in every stream of the run but takes the starting utilization to 74.3%, and 96 order slots with four record slots take it to 49.3% and still miss the rule when the record slots fill (``make queue-attempts``), against 47 +- 1.5% in the frozen outline. This case misses the 96-cycle rule and is listed in the README.
 
 Throughput
 ----------
@@ -243,6 +243,8 @@ Reference words that are stalled because both reference buffers are full do not 
 Each gate closes 16 cycles after the last of its enable conditions ends.
 
 The tree is built of LVT BUFx12 from the root to the leaves, each leaf driving up to 20 registers within 40 um, and the leaves are sized down at global route (below). In run route-21, 704 of the 711 leaves came down: 520 to BUFx4f, 53 to BUFx5, 89 to BUFx6f, 34 to BUFx8 and 8 to BUFx10. The free registers follow delay chains that the tree builder makes to match the gated subtrees, and every chain stage but the last, which drives only the next stage, is a BUFx4. The tree has no dummy loads. The chains are first sized on placement parasitics and sized again at global route, where the free registers aim 20 ps before the mean of the gated ones, because extraction takes 17 to 22 ps less latency from the free registers than from the gated ones (runs route-13 and rvt-1). Leaves more than 15 ps before the median get one more stage, and branches more than 15 ps after it move up one stage. At global route, a leaf whose registers see more than 55 ps of clock slew at SS is split when its registers spread over more than 60 um, and otherwise its buffer moves to the centre of its registers when it lies more than 10 um from it and becomes a BUFx24.
+
+In route-21 the three leaf gates of the result queue's record slots take their clock from a buffer that a leaf buffer 80 um away drives. Placement parasitics rate that wire low, and once routed their 156 registers arrive 52 to 54 ps after the mean of the ``clk`` registers at SS, which takes the skew between the free clock and the gated subtrees to 65.6 ps against the 40 ps budget. This miss is listed in the README.
 
 Leaf sizes are chosen at global route, before the free chains are sized again there and before detailed placement, so that the smaller cells are legalized and the detailed router routes the leaves with every other net. Each BUFx12 leaf takes the smallest of BUFx10, BUFx8, BUFx6f, BUFx5 and BUFx4f that keeps every clock pin below it within 40.5 ps of slew at SS on the global route estimate. The limit stands for 44 ps on the extracted wires, the selection of run leaf-1: on route-15's global route and routed databases, leaf by leaf and size by size, the extracted slew was 0.87 to 0.94 of the estimate on average and at most 5.1 ps above it, and 40.5 ps is the largest limit with no chosen leaf over 44 ps once extracted (``make leaf-correlation``, ``runs/leaf_correlation_route15.txt``). The parasitics are estimated again after the swaps, since a swap leaves the nets around the leaf without their estimate, and the free chains are then balanced on the latencies of the new leaves.
 
@@ -448,9 +450,9 @@ The reference model ``model/pdv_model.py`` computes every result record from a s
      - capture on the first failing tile of a field, each failure reason alone, hold across later failing tiles and fields, field indices 0x5A, 0xA5 and past 256, writes that clear and that do not, a clearing write and a read swept across the cycle of a capture, core reset in mid-traffic and APB reset, ID and the error at 0x028
 
    * - ``+test=trailer_latency`` (revisions 2 and 3)
-     - tile ends behind runs of field trailers, each tile end held to the 96-cycle rule: eleven trailers between tile ends taken 80 and 84 cycles apart, 27 empty fields four to a beat, four empty fields in one beat, and in revision 3 the result queue filled with field records behind a tile record at five moments before the next tile end is taken
+     - tile ends behind runs of field trailers, each tile end held to the 96-cycle rule: eleven trailers between tile ends taken 80 and 84 cycles apart, 27 empty fields four to a beat, four empty fields in one beat, and in revision 3 the result queue filled behind a tile record before the next tile end is taken, its order slots with empty fields at three moments, its record slots with fields with shots at three, and both in one stream
 
-Revision 1's bench (``tb/pdv_tb.sv``, ``design.json``) runs the first ten. The benches of revisions 2 and 3 are patches (``eco/tb.patch``, ``rev3/tb.patch``) and run all twelve. ``trailer_latency`` fails on revision 2 (135 cycles) and on revision 3 in the queue-filling streams (105 cycles), and ``make trailer-latency`` runs revision 3's streams on all three revisions (see the README).
+Revision 1's bench (``tb/pdv_tb.sv``, ``design.json``) runs the first ten. The benches of revisions 2 and 3 are patches (``eco/tb.patch``, ``rev3/tb.patch``) and run all twelve. ``trailer_latency`` fails on revision 2 (135 cycles) and on revision 3 in the streams that fill its result queue (114 cycles at worst), and ``make trailer-latency`` runs revision 3's streams on all three revisions (see the README).
 
 The bench prints ``FIGURE sustained_shots_per_cycle``, ``FIGURE peak_shots_per_cycle`` and ``FIGURE result_latency_cycles`` (the worst tile with ``res_ready`` high). Scripts of the project cover a scan shift simulation through every chain, a four-state reset simulation in which no control output is unknown after reset, the idle-power ratio, the SLVT share, and the floorplan targets on the placed design.
 

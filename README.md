@@ -36,7 +36,7 @@ All figures are from run route-21 (release 1.5, revision 3). The RTL figures are
 |---|---|---|---|
 | Sustained throughput | at least 2.5 shots per cycle | 2.977 on the RTL and on the routed netlist | route-21, bench `+test=workload` |
 | Peak throughput | 4 shots per cycle | 4.000 on the RTL and on the routed netlist | route-21, bench `+test=peak` |
-| Result latency, `res_ready` high | at most 96 cycles | missed: 105 cycles in the three queue-filling streams of `+test=trailer_latency` (RTL and routed netlist); its other streams 94, 92, 92 and 86; the other runs 83 to 90 (90 in `+test=apb`), the same on the RTL and the routed netlist | route-21, bench and `gatesim`; `make trailer-latency` |
+| Result latency, `res_ready` high | at most 96 cycles | missed: 105 cycles in the three queue-filling streams of `+test=trailer_latency` (RTL and routed netlist); its other streams 94, 92, 92 and 86; the other runs 83 to 90 (90 in `+test=apb`), the same on the RTL and the routed netlist. The four streams added at `7888c0f`, which fill the result queue's record slots, give 104, 104, 104 and 114 cycles on the RTL (`make trailer-latency`, `make test`); the routed netlist was not simulated with them | route-21, bench and `gatesim`; `make trailer-latency` at `7888c0f` |
 | Setup at 1.0 GHz, SS, 5% OCV, 30 ps | no violation | +10.1 ps, the leakage recovery's 10 ps margin (+35.8 ps before it) (TT +177.8, FF +264.7) | route-21 sign-off, `6_pdv_final.rpt` |
 | Setup in `shift` at 200 MHz, SS | no violation | +110.2 ps (release 1.3: +271.5 ps) | route-21 sign-off |
 | Hold at SS, TT and FF, 8 ps | no violation | +26.9, +15.5, +6.8 ps, after the ECO stage's repair to 5 ps with extracted parasitics (697 buffers in two rounds) | route-21 sign-off, `6_eco.rpt` |
@@ -73,10 +73,12 @@ Closed with release 1.4: revision 2 as ECO 1 on release 1.3's database (patches 
 
 Closed with release 1.5: revision 3 as a new run of the flow on a patched copy (`rev3/`, `signoff/pdv_rev3.toml`), with the first-shot search kept across CTRL `enable` writes, field trailers accepted while a tile is compared and the result queue putting records back in stream order, the bench's CTRL `enable` segments in run `flags` and the latency streams in run `trailer_latency` (both fail on revision 2), `make trailer-latency` on all three revisions, the four-state check on revision 3's RTL, and `check_setup` on the `shift` constraints in the stage check.
 
+Added after release 1.5, with no new layout: the four streams of run `trailer_latency` that fill the result queue's record slots (`7888c0f`, 114 cycles at worst on the RTL), the third attempt at the latency rule as measured queue sizes (`make queue-attempts`, `rev3/attempts`), the reading of the late clock leaves behind the clock check's miss, and the ECO stage's clock step, which is off (runs eco-clock-1 and eco-clock-2). Release 1.5's flow, sign-off configuration and RTL are unchanged, and its figures stand.
+
 Open:
 
-- The 96-cycle latency rule. Revision 3 meets it behind runs of up to 27 trailers (94 cycles at worst), but not when its result queue is full: with 11 records of empty fields, or three of fields with shots, waiting behind a tile record that is still being compared, a tile end that the port then takes behind more trailers has its record leave 105 cycles after its beat (run `trailer_latency`, RTL and routed netlist). A queue that never fills needs room for about 80 records, which the frozen outline at its starting utilization cannot hold. Releases 1.3 and 1.4 miss the rule behind runs of field trailers, 141 cycles at worst (`make trailer-latency`), and are not signed off on it. The rows stand in `signoff/pending`, so no configuration can pass `signoff run --release`, which allows nothing open.
-- The skew between the gated subtrees and the free clock: 65.6 ps at SS and 56.1 ps at FF on route-21 against the 40 ps budget (release 1.3: 34.1 ps), though every path between the subtrees meets setup and hold. The free registers arrive up to 358.6 ps at SS against 320.8 ps on the front subtree. Which leaves of the free clock run late, and whether the result queue's registers are among them, was not read.
+- The 96-cycle latency rule. Revision 3 meets it behind runs of up to 27 trailers (94 cycles at worst), but not when its result queue is full behind a tile record that is still being compared: a tile end that the port then takes behind more trailers has its record leave up to 114 cycles after its beat (run `trailer_latency` on the RTL: 105 with the 12 order slots full of empty fields, 104 with the four record slots full of fields with shots, 114 with both; route-21's routed netlist was run without the last two kinds of stream and gave 105). Three attempts did not meet the rule in the frozen outline: 12 whole records (49.2% starting utilization), revision 3's order and record slots, and queues sized for the rule (`make queue-attempts`: 96 order and 96 record slots meet it at 74.3%, 96 order slots with four record slots reach 49.3% and still give 114 cycles), against 47 +- 1.5%. Releases 1.3 and 1.4 miss the rule behind runs of field trailers, 141 cycles at worst (`make trailer-latency`), and are not signed off on it. The rows stand in `signoff/pending`, so no configuration can pass `signoff run --release`, which allows nothing open.
+- The skew between the gated subtrees and the free clock: 65.6 ps at SS and 56.1 ps at FF on route-21 against the 40 ps budget (release 1.3: 34.1 ps), though every path between the subtrees meets setup and hold. The late registers are the 156 of the result queue's record slots, behind three leaf gates that take their clock over 80 um of wire from their leaf buffer, and arrive 52 to 54 ps after the mean of the `clk` registers at SS. The ECO stage's clock step moves those gates onto a clock net 14 um away and their registers 43 ps earlier, but in both runs with it ahead of the hold repair (eco-clock-1 and eco-clock-2) the hold round's routing stopped on a pin without an access point (`u_checksum/end_slot[0]/D`). The whole-block route that the stage then makes left 118 violations in eco-clock-1 and was stopped in eco-clock-2, so the step is off in release 1.5's flow.
 - Coverage and mutants of revision 3 (and of revision 2) are not judged, because both checks need every bench run to pass and `trailer_latency` fails. Revision 1's pass in CI on the locked bench (`make rev1-test`), and revision 3's lines and branches outside the failing run were not measured.
 
 - The ECO stage's routing: in run leaf-7 the whole block, routed again from its guides with every wire taken off, came back with the same 42 violations that routing the nets over the new cells later cleared (leaf-9), and why is not explained. The stage still falls back to that whole-block route should a round's routing stop, and stops if it fails too. `make route-violations` reads the cells at each violation of such a stop.
@@ -99,9 +101,9 @@ The test command, which CI runs from a clean checkout:
 
 It calls `make ci`, which writes revision 3's copy (`make rev3-source`) and then runs `make test` beside the flow through placement of revision 3: the testbench, coverage and mutants of revision 1 on the locked sources (`signoff run signoff/pdv.toml --only lock,design,bench,coverage,mutants`) and of revision 3 on its copy (the same on `signoff/pdv_rev3.toml`). It then runs `signoff run --early` on the placed database, the floorplan and scan target check with its bad-input demonstration, and `make stage-key-bad`. The goals need a whole run and are judged in `make signoff`. Revision 3's bench, coverage and mutants end OPEN in CI, on the rows of `signoff/pending`. On a clean clone of `a1ac941` with an empty HOME, `.ci/run` passed in 28.8 min, beside route-21's placement and routing on the same machine; it was not timed alone.
 
-The ECO stage works on the routed database with the parasitics extracted from its wires at both corners. It gives hold buffers to every endpoint under 5 ps, with only the new cells placed, and routes again their nets and every net whose M1 or M2 wires cross a new cell's outline widened by one site, and extracts and times again until none is left. Should that routing stop on a pin without access or leave violations, every signal net loses its wires and the whole block is routed again on its guides. It then swaps cells to SLVT on any path under 5 ps of setup slack, with hold checked after each swap, and last moves every cell with setup slack to spare to RVT in batches, undoing the swaps on any path that falls under 10 ps of setup, under 5 ps of hold at either corner or over a slew or capacitance limit (report `6_eco_power.rpt`). Before routing, hold is repaired to 5 ps only.
+The ECO stage works on the routed database with the parasitics extracted from its wires at both corners. It gives hold buffers to every endpoint under 5 ps, with only the new cells placed, and routes again their nets and every net whose M1 or M2 wires cross a new cell's outline widened by one site, and extracts and times again until none is left. Should that routing stop on a pin without access or leave violations, every signal net loses its wires and the whole block is routed again on its guides. It then swaps cells to SLVT on any path under 5 ps of setup slack, with hold checked after each swap, and last moves every cell with setup slack to spare to RVT in batches, undoing the swaps on any path that falls under 10 ps of setup, under 5 ps of hold at either corner or over a slew or capacitance limit (report `6_eco_power.rpt`). Before routing, hold is repaired to 5 ps only. A clock step (`flow/eco_clock.tcl`, off unless `PDV_ECO_CLOCK_STEP=1`) follows the hold repair when it is on: every leaf clock gate whose registers arrive more than 15 ps after the mean of the `clk` registers takes its clock from a net of its subtree within 30 um whose arrival makes up the lateness, the changed nets are routed again, and the hold repair runs once more. It is not part of release 1.5 (see Open).
 
-Revision 3 is built by the flow itself. `make rev3-source` copies `rtl/`, `tb/`, `model/`, `design.json`, `tests/cases/` and `tests/gen_cases.py` to `build/rev3/src`, applies `eco/*.patch` (revision 2) and then `rev3/*.patch` there, and replaces the copy only when its content changes. `flow/config.mk` synthesizes that copy. `make trailer-latency` runs revision 3's latency streams on the RTL of all three revisions and fails while any of them misses the 96-cycle rule, which they all do (see Open).
+Revision 3 is built by the flow itself. `make rev3-source` copies `rtl/`, `tb/`, `model/`, `design.json`, `tests/cases/` and `tests/gen_cases.py` to `build/rev3/src`, applies `eco/*.patch` (revision 2) and then `rev3/*.patch` there, and replaces the copy only when its content changes. `flow/config.mk` synthesizes that copy. `make trailer-latency` runs revision 3's latency streams on the RTL of all three revisions and fails while any of them misses the 96-cycle rule, which they all do (see Open). `make queue-attempts` applies the queue sizes of `rev3/attempts` to revision 3's RTL, runs `trailer_latency` on each and synthesizes each into the frozen outline, and fails while any misses the rule or the 47 +- 1.5% window, which both do.
 
 `make signoff` runs the flow to GDS, the ECO stage, the whole sign-off run of `signoff/pdv_rev3.toml` with `--record` and every own check on its final database. The own checks are: `check-floorplan`, `scan-check-final`, `xcheck-final`, `idle-power`, `power-breakdown`, `check-vt`, `check-clocks`, `cell-origin`, `scan-enable-timing` and `views-read`, which writes the hand-off views first.
 
