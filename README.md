@@ -73,7 +73,7 @@ Closed with release 1.4: revision 2 as ECO 1 on release 1.3's database (patches 
 
 Closed with release 1.5: revision 3 as a new run of the flow on a patched copy (`rev3/`, `signoff/pdv_rev3.toml`), with the first-shot search kept across CTRL `enable` writes, field trailers accepted while a tile is compared and the result queue putting records back in stream order, the bench's CTRL `enable` segments in run `flags` and the latency streams in run `trailer_latency` (both fail on revision 2), `make trailer-latency` on all three revisions, the four-state check on revision 3's RTL, and `check_setup` on the `shift` constraints in the stage check.
 
-Added after release 1.5, with no new layout: the four streams of run `trailer_latency` that fill the result queue's record slots (`7888c0f`, 114 cycles at worst on the RTL), the third attempt at the latency rule as measured queue sizes (`make queue-attempts`, `rev3/attempts`), the reading of the late clock leaves behind the clock check's miss, and the ECO stage's clock step, which is off (runs eco-clock-1 and eco-clock-2). Release 1.5's flow, sign-off configuration and RTL are unchanged, and its figures stand.
+Added after release 1.5, with no new layout: the four streams of run `trailer_latency` that fill the result queue's record slots (`7888c0f`, 114 cycles at worst on the RTL), the third attempt at the latency rule as measured queue sizes (`make queue-attempts`, `rev3/attempts`), the reading of the late clock leaves behind the clock check's miss, and the ECO stage's clock step, which is off (runs eco-clock-1 and eco-clock-2). Release 1.5's RTL and sign-off configuration are unchanged, the flow gives its layout with the clock step off, and its figures stand.
 
 Open:
 
