@@ -78,7 +78,7 @@ Added after release 1.5, with no new layout: the four streams of run `trailer_la
 Open:
 
 - The 96-cycle latency rule. Revision 3 meets it behind runs of up to 27 trailers (94 cycles at worst), but not when its result queue is full behind a tile record that is still being compared: a tile end that the port then takes behind more trailers has its record leave up to 114 cycles after its beat (run `trailer_latency` on the RTL: 105 with the 12 order slots full of empty fields, 104 with the four record slots full of fields with shots, 114 with both; route-21's routed netlist was run without the last two kinds of stream and gave 105). Three attempts did not meet the rule in the frozen outline: 12 whole records (49.2% starting utilization), revision 3's order and record slots, and queues sized for the rule (`make queue-attempts`: 96 order and 96 record slots meet it at 74.3%, 96 order slots with four record slots reach 49.3% and still give 114 cycles), against 47 +- 1.5%. Releases 1.3 and 1.4 miss the rule behind runs of field trailers, 141 cycles at worst (`make trailer-latency`), and are not signed off on it. The rows stand in `signoff/pending`, so no configuration can pass `signoff run --release`, which allows nothing open.
-- The skew between the gated subtrees and the free clock: 65.6 ps at SS and 56.1 ps at FF on route-21 against the 40 ps budget (release 1.3: 34.1 ps), though every path between the subtrees meets setup and hold. The late registers are the 156 of the result queue's record slots, behind three leaf gates that take their clock over 80 um of wire from their leaf buffer, and arrive 52 to 54 ps after the mean of the `clk` registers at SS. The ECO stage's clock step moves those gates onto a clock net 14 um away and their registers 43 ps earlier, but in both runs with it ahead of the hold repair (eco-clock-1 and eco-clock-2) the hold round's routing stopped on a pin without an access point (`u_checksum/end_slot[0]/D`). The whole-block route that the stage then makes left 118 violations in eco-clock-1 and was stopped in eco-clock-2, so the step is off in release 1.5's flow.
+- The skew between the gated subtrees and the free clock: 65.6 ps at SS and 56.1 ps at FF on route-21 against the 40 ps budget (release 1.3: 34.1 ps), though every path between the subtrees meets setup and hold. The late registers are the 156 of the result queue's record slots, behind three leaf gates that take their clock over 80 um of wire from their leaf buffer, and arrive 52 to 54 ps after the mean of the `clk` registers at SS. The ECO stage's clock step moves those gates onto a clock net 14 um away and their registers 43 ps earlier, but in both runs with it ahead of the hold repair (eco-clock-1 and eco-clock-2) the hold round's routing stopped on a pin without an access point (`u_checksum/end_slot[0]/D`). The whole-block route that the stage then makes left 118 violations in eco-clock-1 and was stopped in eco-clock-2. After the hold repair (eco-clock-3) the step's nets routed clean, but the fill after them placed no filler and the stage stopped. The step is off in release 1.5's flow, and no layout with it has been timed or checked.
 - Coverage and mutants of revision 3 (and of revision 2) are not judged, because both checks need every bench run to pass and `trailer_latency` fails. Revision 1's pass in CI on the locked bench (`make rev1-test`), and revision 3's lines and branches outside the failing run were not measured.
 
 - The ECO stage's routing: in run leaf-7 the whole block, routed again from its guides with every wire taken off, came back with the same 42 violations that routing the nets over the new cells later cleared (leaf-9), and why is not explained. The stage still falls back to that whole-block route should a round's routing stop, and stops if it fails too. `make route-violations` reads the cells at each violation of such a stop.
