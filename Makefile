@@ -1,4 +1,4 @@
-SIGNOFF_CONFIG = signoff/pdv_rev3.toml
+SIGNOFF_CONFIG = signoff/pdv_rev4.toml
 SIGNOFF_JOBS = 4
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
@@ -11,6 +11,7 @@ include flow/eco.mk
 include flow/views.mk
 include eco/eco1.mk
 include rev3/rev3.mk
+include rev4/rev4.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include tests/power/checks.mk
@@ -20,7 +21,7 @@ include tests/analysis/analysis.mk
 # and of revision 3 on the patched copy. The goals need a whole run and are judged in make signoff.
 REV1_SIGNOFF = signoff run signoff/pdv.toml -j $(SIGNOFF_JOBS)
 
-test: rev1-test rev3-test
+test: rev1-test rev4-test
 
 rev1-test:
 	$(REV1_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/test
@@ -36,7 +37,7 @@ CI_TESTS_LOG = build/ci_tests.log
 
 ci:
 	mkdir -p build
-	$(MAKE) --no-print-directory rev3-source
+	$(MAKE) --no-print-directory block-source
 	$(MAKE) --no-print-directory -j 2 test > $(CI_TESTS_LOG) 2>&1 & tests=$$!; \
 	$(MAKE) --no-print-directory -j 1 place; placed=$$?; \
 	wait $$tests; tested=$$?; cat $(CI_TESTS_LOG); \
@@ -57,7 +58,7 @@ SIGNOFF_FAILED = build/signoff/signoff.failed
 signoff: eco
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_FAILED)
-	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/pdv_rev3 || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) $(SIGNOFF_RECORD) --out build/signoff/pdv_rev4 || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k own-checks || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 

@@ -4,8 +4,8 @@ PDV_FLOW := $(PDV_ROOT)/flow
 export DESIGN_NAME = pdv
 export DESIGN_NICKNAME = pdv
 export PLATFORM = asap7
-# revision 3, the patched copy that make rev3-source writes
-export VERILOG_FILES = $(sort $(wildcard $(PDV_ROOT)/build/rev3/src/rtl/*.v))
+# revision 4, the patched copy that make rev4-source writes
+export VERILOG_FILES = $(sort $(wildcard $(PDV_ROOT)/build/rev4/src/rtl/*.v))
 export SDC_FILE = $(PDV_ROOT)/constraints/pdv_func.sdc
 
 # ORFS drops SDC_FILE after synthesis, and the stage checks and the clock tree step read the

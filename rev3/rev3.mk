@@ -15,31 +15,35 @@ REV3_SIGNOFF = signoff run signoff/pdv_rev3.toml -j $(SIGNOFF_JOBS)
 
 .PHONY: rev3-source rev3-test
 
-# The copy is made in a folder of its own and takes the place of the old one only when their
-# content differs. Unchanged files keep their dates, and a make running beside this one (make ci)
-# never reads a copy half written.
-# The testbench reads its cases from a folder named in it, which must be the copy's own, since
-# revision 2's testbench names build/eco1/src.
+# A revision's copy ($(1), in the work folder $(2), made from the locked sources and the patches $(3)
+# applied in order) is made in a folder of its own and takes the place of the old one only when
+# their content differs. Unchanged files keep their dates, and a make running beside this one
+# (make ci) never reads a copy half written. The testbench reads its cases from a folder named in it,
+# which must be the copy's own.
+define revision_source
+mkdir -p $(2)
+set -e; staged=$$(mktemp -d $(2)/staged.XXXXXX); trap 'rm -rf $$staged' EXIT; \
+chmod 755 $$staged; \
+mkdir -p $$staged/tests; \
+cp -r rtl tb model design.json $$staged/; \
+cp -r tests/cases tests/gen_cases.py $$staged/tests/; \
+for patch in $(3); do \
+	patch -d $$staged -p1 --no-backup-if-mismatch --forward --batch < $$patch; \
+done; \
+sed -i -e 's#"rtl/#"$(2)/src/rtl/#' -e 's#"tb/#"$(2)/src/tb/#' \
+	-e 's#"tests/cases"#"$(2)/src/tests/cases"#' -e 's#"model/#"$(2)/src/model/#' $$staged/design.json; \
+if grep -n '"\(rtl\|tb\|model\)/\|"tests/cases"' $$staged/design.json; then exit 1; fi; \
+grep -q '^ *localparam string CASE_DIR = "$(2)/src/tests/cases/";' $$staged/tb/pdv_tb.sv || \
+	{ echo "$(1)-source: the testbench does not read the cases of $(2)/src"; exit 1; }; \
+if diff -r -q $$staged $(2)/src > /dev/null 2>&1; then \
+	echo "$(1)-source: $(2)/src unchanged"; \
+else \
+	rm -rf $(2)/src; mv $$staged $(2)/src; echo "$(1)-source: $(2)/src written"; \
+fi
+endef
+
 rev3-source:
-	mkdir -p $(REV3_WORK)
-	set -e; staged=$$(mktemp -d $(REV3_WORK)/staged.XXXXXX); trap 'rm -rf $$staged' EXIT; \
-	chmod 755 $$staged; \
-	mkdir -p $$staged/tests; \
-	cp -r rtl tb model design.json $$staged/; \
-	cp -r tests/cases tests/gen_cases.py $$staged/tests/; \
-	for patch in $(REV3_PATCHES); do \
-		patch -d $$staged -p1 --no-backup-if-mismatch --forward --batch < $$patch; \
-	done; \
-	sed -i -e 's#"rtl/#"$(REV3_SRC)/rtl/#' -e 's#"tb/#"$(REV3_SRC)/tb/#' \
-		-e 's#"tests/cases"#"$(REV3_SRC)/tests/cases"#' -e 's#"model/#"$(REV3_SRC)/model/#' $$staged/design.json; \
-	if grep -n '"\(rtl\|tb\|model\)/\|"tests/cases"' $$staged/design.json; then exit 1; fi; \
-	grep -q '^ *localparam string CASE_DIR = "$(REV3_SRC)/tests/cases/";' $$staged/tb/pdv_tb.sv || \
-		{ echo "rev3-source: the testbench does not read the cases of $(REV3_SRC)"; exit 1; }; \
-	if diff -r -q $$staged $(REV3_SRC) > /dev/null 2>&1; then \
-		echo "rev3-source: $(REV3_SRC) unchanged"; \
-	else \
-		rm -rf $(REV3_SRC); mv $$staged $(REV3_SRC); echo "rev3-source: $(REV3_SRC) written"; \
-	fi
+	$(call revision_source,rev3,$(REV3_WORK),$(REV3_PATCHES))
 
 # landing checks of revision 3: lock, sources, bench, coverage and mutants on the patched copy
 rev3-test: rev3-source

@@ -93,7 +93,7 @@ PROBE_WORK = $(FLOW_WORK)/downsize_probe
 PROBE_RESULTS = $(PROBE_WORK)/results/asap7/pdv/probe
 PDV_PROBE_STEPS = 300 200 150 100 70 50 35 25 15
 
-downsize-probe: rev3-source
+downsize-probe: block-source
 	rm -rf $(PROBE_WORK)
 	mkdir -p $(PROBE_RESULTS) $(PROBE_WORK)/power $(ANALYSIS_WORK)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef $(PROBE_RESULTS)
@@ -112,7 +112,7 @@ downsize-probe: rev3-source
 # The probe's moved cells routed again on its database, extracted, timed and measured.
 .PHONY: downsize-route
 
-downsize-route: rev3-source
+downsize-route: block-source
 	test -s $(PROBE_RESULTS)/6_probe.odb
 	test -s $(PROBE_RESULTS)/moved.txt
 	mkdir -p $(PROBE_WORK)/routed_power

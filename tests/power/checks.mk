@@ -4,7 +4,7 @@ CHECK_WORK = $(CURDIR)/build/checks
 CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads 3
 
 # The netlist is revision 3's, so the activity comes from revision 3's testbench and cases.
-CHECK_POWER = POWER_BENCH=$(CURDIR)/$(REV3_SRC)/tb/pdv_tb.sv scripts/check_power.sh
+CHECK_POWER = POWER_BENCH=$(CURDIR)/$(BLOCK_SRC)/tb/pdv_tb.sv scripts/check_power.sh
 
 # Without a SPEF beside the database the checks estimate parasitics from placement, and say so.
 CHECK_PARASITICS = $(wildcard $(CHECK_SPEF))
@@ -12,7 +12,7 @@ CHECK_PARASITICS = $(wildcard $(CHECK_SPEF))
 .PHONY: idle-power idle-power-bad power-breakdown power-breakdown-bad check-vt check-vt-bad check-clocks \
 	check-clocks-bad
 
-idle-power: rev3-source
+idle-power: block-source
 	POWER_WORK=$(CHECK_WORK)/power $(CHECK_POWER) $(CHECK_DB) $(CHECK_PARASITICS)
 
 # The streaming window's activity is given for both windows, so the ratio is 1. The activity
@@ -21,7 +21,7 @@ idle-power: rev3-source
 POWER_GOOD = $(CHECK_WORK)/power
 POWER_BAD = $(CHECK_WORK)/power_bad
 
-idle-power-bad: rev3-source
+idle-power-bad: block-source
 	rm -rf $(POWER_BAD)
 	mkdir -p $(POWER_BAD)
 	if [ ! $(POWER_GOOD)/stream.saif -nt $(CHECK_DB) ]; then \
@@ -50,7 +50,7 @@ endef
 
 BREAKDOWN_RUN = PDV_CHECK_DB=$(CHECK_DB) PDV_CHECK_SPEF=$(CHECK_SPEF) $(CHECK_OPENROAD) scripts/power_breakdown.tcl
 
-power-breakdown: rev3-source
+power-breakdown: block-source
 	@for file in $(CHECK_DB) $(CHECK_SPEF); do \
 		[ -f $$file ] || { echo "power-breakdown: no file $$file"; echo "power-breakdown: FAIL"; exit 1; }; \
 	done
@@ -72,7 +72,7 @@ power-breakdown: rev3-source
 # The streaming activity is cut in half at a line end, so the SAIF ends inside the design's scope.
 BREAKDOWN_BAD = $(CHECK_WORK)/power_breakdown_bad
 
-power-breakdown-bad: rev3-source
+power-breakdown-bad: block-source
 	rm -rf $(BREAKDOWN_BAD)
 	mkdir -p $(BREAKDOWN_BAD)
 	$(power_activity)

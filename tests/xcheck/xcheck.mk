@@ -1,10 +1,10 @@
 XCHECK = scripts/xcheck.sh
 XCHECK_WORK = build/xcheck
-XCHECK_RTL = $(REV3_SRC)/rtl
+XCHECK_RTL = $(BLOCK_SRC)/rtl
 
 .PHONY: xcheck xcheck-netlist xcheck-bad
 
-xcheck: rev3-source
+xcheck: block-source
 	$(XCHECK) -o $(XCHECK_WORK)/rtl rtl $(XCHECK_RTL)
 
 xcheck-netlist:
@@ -16,7 +16,7 @@ xcheck-netlist:
 # does not count.
 XCHECK_BAD = $(XCHECK_WORK)/bad
 
-xcheck-bad: rev3-source
+xcheck-bad: block-source
 	rm -rf $(XCHECK_BAD)
 	mkdir -p $(XCHECK_BAD)/result/rtl $(XCHECK_BAD)/pready/rtl
 	cp $(XCHECK_RTL)/*.v $(XCHECK_BAD)/result/rtl/
