@@ -313,14 +313,16 @@ A tile fails when its ``fail_count`` or ``flag_count`` is nonzero or ``index_mis
 Stream order and flow control
 -----------------------------
 
-The block accepts a tile end only when no earlier tile end is still being compared, its reference tile is complete, and the result queue has room for its record. It accepts a field trailer whenever the result queue has room for its record, also while a tile end ahead of it is being compared, and the field record then waits in the queue behind that tile's record. Records behind a waiting tile end or trailer wait too, so the port holds ``shot_ready`` low while they cannot move. The port takes up to two beats behind a tile end or trailer that waits. Shots after the last tile end of a field and before its trailer belong to the next tile. Nothing is ever dropped for lack of room.
+The block accepts a tile end only when no earlier tile end is still being compared, its reference tile is complete, and the result queue has room for its record. It accepts a field trailer whenever the result queue has room for its record, also while a tile end ahead of it is being compared, and the field record then waits in the queue behind that tile's record. Shots after the last tile end of a field and before its trailer belong to the next tile. Nothing is ever dropped for lack of room.
 
-The result queue holds 12 records, of which at most four are tile records or records of fields with shots. The record of an empty field (no shot since the previous trailer or core reset) is one of the other eight. A record is counted against the queue from the acceptance of its tile end or trailer until it leaves at the port, so the pipeline never has to stall for ``res_ready``.
+The result queue holds 12 records, of which at most four are tile records or records of fields with shots. Records of empty fields (no shot since the previous trailer or core reset) can take all 12. A record is counted against the queue from the acceptance of its tile end or trailer until it leaves at the port, so the pipeline never has to stall for ``res_ready``.
+
+The port takes a beat only while the queue has room for the record of every tile end and trailer that the block holds and for the most that one more beat can ask ahead of and with its first tile end, which is four records, three of them tile records or records of fields with shots. Otherwise it holds ``shot_ready`` low. A tile end or trailer is therefore taken at the port only when it and every one ahead of it will find room, and its latency counts from the cycle in which it is taken. Only a tile end behind two more tile ends of its own beat can still wait for room, and it waits for their compare passes in any case. The count is made before the intake knows whether each field has shots, so a trailer that is the first of its beat, or follows a record of kind 0 in it, is counted as the trailer of a field with shots, and a beat can be held while the queue would still have room for it. Behind a tile end that waits for the compare pass ahead or for its reference tile, the port takes up to two more beats and then holds ``shot_ready`` low until the tile end moves.
 
 Performance
 -----------
 
-A beat is issued in one to four cycles. Its records are taken in order and a new cycle starts at the first record that would reach a coverage bank on another word than a record already in the same cycle. A shot reaches a bank when it overlaps one of that bank's pixels by a nonzero area and its dose is nonzero, even where the contribution rounds to zero. Null, flagged, tile-end and trailer records reach no bank. A beat whose four shots fit together is issued in one cycle, which is the peak rate of four shots per cycle. With three engines a new cycle also starts at the fourth shot of a beat that is neither null nor flagged. On the sustained workload, whose tiles are covered in raster order by abutting shots 300 to 1,000 nm wide and 400 to 1,000 nm high, the sustained rate is at least 2.5 shots per cycle, measured as shots accepted over the cycles from the first to the last shot beat of each streaming phase, with idle stretches left out.
+A beat is issued in one to four cycles. Its records are taken in order and a new cycle starts at the first record that would reach a coverage bank on another word than a record already in the same cycle. A shot reaches a bank when it overlaps one of that bank's pixels by a nonzero area and its dose is nonzero, even where the contribution rounds to zero. Null, flagged, tile-end and trailer records reach no bank. A beat whose four shots fit together is issued in one cycle, which is the peak rate of four shots per cycle. With three engines a cycle takes at most three shots that are neither null nor flagged. On the sustained workload, whose tiles are covered in raster order by abutting shots 300 to 1,000 nm wide and 400 to 1,000 nm high, the sustained rate is at least 2.5 shots per cycle, measured as shots accepted over the cycles from the first to the last shot beat of each streaming phase, with idle stretches left out.
 
 The result record of a tile leaves within 96 cycles of the cycle in which the beat carrying its tile end is accepted at the port, with ``res_ready`` high. This bound holds when that tile end is accepted at least 80 cycles after the previous one and its reference tile is complete by then, that is, its last reference beat has been accepted no later than the tile end's beat. A closer tile end waits for the compare pass of the one ahead, and its record leaves within 96 cycles of the end of that wait. The wait ends at least 7 cycles before the record of the tile end ahead leaves (``res_ready`` high). A stream in steady state always meets the rule, because each reference tile takes 128 beats.
 
@@ -390,23 +392,24 @@ Registers are 32 bits wide at word addresses. A write sets only the bytes whose 
      - ID
      - [31:0]
      - RO
-     - 0x50445601 (revision 1), 0x50445602 (revision 2), 0x50445603 (revision 3)
+     - 0x50445601 (revision 1), 0x50445602 (revision 2), 0x50445603 (revision 3), 0x50445604 (revision 4)
      - block identifier and revision
    * - 0x024
      - FIRST_FAIL
      - [2:0] ``tile_column``, [5:3] ``tile_row``, [6] ``fail``, [7] ``flagged``, [8] ``index_mismatch``, [23:16] ``field``, [31] ``valid``
-     - RO, revisions 2 and 3
+     - RO, revisions 2 to 4
      - 0
      - the first failing tile record queued since FIRST_FAIL was last cleared, see below
 
-This document describes revision 3 of the block (release 1.5). Revision 1 (releases 1.0 to 1.3) has the registers from 0x000 to 0x020, and an access to 0x024 completes with ``apb_pslverr`` high. Revision 2 (release 1.4) adds FIRST_FAIL at 0x024 and reads 0x50445602 from ID. Revision 3 reads 0x50445603 from ID and differs from revision 2 in stream handling only:
+This document describes revision 4 of the block. Revision 1 (releases 1.0 to 1.3) has the registers from 0x000 to 0x020, and an access to 0x024 completes with ``apb_pslverr`` high. Revision 2 (release 1.4) adds FIRST_FAIL at 0x024 and reads 0x50445602 from ID. Revision 3 (release 1.5) reads 0x50445603 from ID, and revision 4 reads 0x50445604. They differ from revision 2 in stream handling only:
 
 - In revisions 1 and 2, setting ``enable`` restarts the search for the first shot in the cycle after the write when no beat moves in that cycle, so a beat taken before the write and still held in the block can start a new tile.
 - In revisions 1 and 2, the result queue holds four records of any kind, and a field trailer is accepted only once every tile end ahead of it has finished its compare pass, with one trailer every five cycles at most. Behind a run of field trailers a tile record can therefore leave up to 141 cycles after its tile end's beat.
+- In revision 3, the port takes a beat whenever the skid buffer has room, also when the result queue has no room for the tile ends and trailers in it. A tile end taken behind trailers that wait for room can have its record leave up to 114 cycles after its beat.
 
-Ports, record formats, the other registers and the throughput are the same in all three revisions. In each, an access at 0x028 and above completes with ``apb_pslverr`` high.
+Ports, record formats, the other registers and the throughput are the same in all four revisions. In each, an access at 0x028 and above completes with ``apb_pslverr`` high.
 
-FIRST_FAIL (revisions 2 and 3) keeps the first failing tile record, that is the first tile record that sets STATUS ``tile_fail``, queued while its ``valid`` bit [31] is 0. It captures the record's ``tile_column`` in [2:0] and ``tile_row`` in [5:3]; [6] is set when the record's ``fail_count`` is nonzero, [7] when its ``flag_count`` is nonzero, and [8] when its ``index_mismatch`` is set. [23:16] is the field index, FIELD_COUNT[7:0] as it reads when the record is queued: the number of field records queued before it since the core reset, modulo 256. [31] ``valid`` is set by the capture. Other bits read 0. While ``valid`` is 1 the register holds, whatever later tiles or fields fail. A write of 1 to STATUS bit [0], the write that clears ``tile_fail``, clears every bit of FIRST_FAIL. A core reset clears it; an APB reset alone leaves it.
+FIRST_FAIL (revisions 2 to 4) keeps the first failing tile record, that is the first tile record that sets STATUS ``tile_fail``, queued while its ``valid`` bit [31] is 0. It captures the record's ``tile_column`` in [2:0] and ``tile_row`` in [5:3]; [6] is set when the record's ``fail_count`` is nonzero, [7] when its ``flag_count`` is nonzero, and [8] when its ``index_mismatch`` is set. [23:16] is the field index, FIELD_COUNT[7:0] as it reads when the record is queued: the number of field records queued before it since the core reset, modulo 256. [31] ``valid`` is set by the capture. Other bits read 0. While ``valid`` is 1 the register holds, whatever later tiles or fields fail. A write of 1 to STATUS bit [0], the write that clears ``tile_fail``, clears every bit of FIRST_FAIL. A core reset clears it; an APB reset alone leaves it.
 
 ``enable`` takes effect at the next beat. Clearing it stops both input ports at a beat boundary. Records and reference words already inside finish normally. THRESHOLD can be written at any time, and a pass already running keeps the value it sampled.
 
@@ -447,12 +450,12 @@ Where requests meet
    * - two tile ends in one beat, or a tile end behind another
      - the second waits at the intake for the first's compare pass, see Stream order and flow control
    * - a tile end or field trailer with the result queue full
-     - it waits at the intake until a record leaves
+     - the port holds its beat until records have left and the queue has room, see Stream order and flow control
    * - a STATUS bit set and cleared by APB in one cycle
      - stays set
-   * - a failing tile record queued in the cycle of a write of 1 to STATUS bit [0] (revisions 2 and 3)
+   * - a failing tile record queued in the cycle of a write of 1 to STATUS bit [0] (revisions 2 to 4)
      - FIRST_FAIL is cleared and captures that record in the same cycle: it reads the record with ``valid`` 1, as the event wins for STATUS ``tile_fail``
-   * - a read of FIRST_FAIL performed in the cycle in which a failing tile record is queued (revisions 2 and 3)
+   * - a read of FIRST_FAIL performed in the cycle in which a failing tile record is queued (revisions 2 to 4)
      - reads the value from before the capture; the capture shows from the next access
    * - THRESHOLD written during a compare pass
      - applies from the next pass

@@ -171,6 +171,8 @@ Coverage buffers and reference buffers both ping-pong. A tile accumulates in one
 
 A tile end is accepted at the intake only when no earlier tile end is outstanding, its reference tile is complete and a result credit of each kind is free. A tile end is outstanding from its acceptance until its compare pass has issued its last read and clear, so the buffer that the following tile will use has always been cleared. A field trailer needs only free credits. Credits count records from the acceptance of their tile end or trailer until they leave at the port, so the pipeline never stalls for ``res_ready``.
 
+The port register takes a beat only while the free credits cover every tile end and trailer held in the skid buffer, in the port register and in the beat on its way in, with four order credits and three record credits to spare for the beat that ``shot_ready`` lets in next. A tile end or trailer held at the intake thus never waits for a credit, and one of the next beat waits only behind two other tile ends of that beat, for which the beat can ask a fourth record credit. The records of the skid buffer's head beat are counted as they will be taken. In each other beat held, the first trailer is counted as closing a field with shots, and in the beat on its way in also every trailer behind a record of kind 0. The decision is registered in ``shot_ready``, and the beat on its way in is decoded from the port, since it is taken in the same cycle.
+
 The result queue has 12 order slots and four record slots. Every tile end and trailer takes the next order slot when it is accepted, and a tile end or the trailer of a field with shots also takes the next record slot, so there are 12 credits of the first kind and four of the second. An order slot holds whether its record is ready and whether it lies in a record slot. The record of an empty field is all zero but for its kind and two mismatch bits, which the order slot holds itself. The intake knows a field has shots from the counted records it has taken since the previous trailer, those ahead of the trailer in its own beat included. Both slot numbers travel with a trailer through the checksum pipeline and with a tile end to its compare pass. The trailer's expected sum and count are written into its record slot one cycle after its acceptance, and the queue compares them with the field's totals when these arrive five cycles after the trailer, and writes the field record over them. A tile record is written at the end of its compare pass. Records are queued in order-slot order, so a field record that is ready before the tile record ahead of it waits. The registers count a record, and FIRST_FAIL captures it, when it is queued, so FIELD_COUNT as FIRST_FAIL reads it is the number of field records ahead of the tile record in the stream. The queued record moves to the output register in the same cycle when that register is free or its record leaves.
 
 Shots are checked against the index of the first shot of their tile. The index of each tile end is compared with the same first-shot index, and a difference sets ``index_mismatch`` in the tile record. Without this check a tile whose every shot carries the same wrong index would pass.
@@ -204,11 +206,11 @@ Latency is counted from the cycle in which the beat carrying the tile end is tak
    * - total
      - 92
 
-This leaves 4 of the 96 cycles allowed. The total assumes that the reference tile is complete, that no earlier tile end is outstanding when the tile end reaches the intake, and that the result queue has a free credit for every tile end and trailer ahead of it. A field trailer takes one issue cycle, as does every shot cycle, so trailers ahead of the tile end are covered by the first two rows.
+This leaves 4 of the 96 cycles allowed. The total assumes that the reference tile is complete and that no earlier tile end is outstanding when the tile end reaches the intake. The result queue has a free credit for every tile end and trailer ahead of it, because the port takes the beat only then (Tile sequencing). A field trailer takes one issue cycle, as does every shot cycle, so trailers ahead of the tile end are covered by the first two rows.
 
 A tile end stays outstanding until its compare pass has made its last read, which is at most 8 + 3 + 4 + 2 + 3 + 64 = 84 cycles after its beat was taken at the port. A tile end taken 80 cycles after the previous one can therefore find that pass running for up to four more cycles. It waits for at most five cycles after its beat, which is less than the eleven issue cycles of the records ahead of it in the first two rows, so the total above still applies. A tile end taken sooner waits at the intake for the previous pass, and its bound counts from the end of that wait (see Interface, Performance). A stream in steady state stays well clear of this case, because each tile needs 128 reference beats.
 
-The credits do not always cover the trailers. Up to 11 records of empty fields, or three records of fields with shots, can wait in the queue behind the record of a tile end that is being compared. When the queue is full and the port then takes a tile end behind more trailers, those trailers are accepted only as the records ahead leave, one a cycle after that tile's record. A trailer of a field with shots also waits for a record slot, which comes back about nine cycles after the trailer that held it is issued. The tile end's record then leaves up to 114 cycles after its beat (run ``+test=trailer_latency``: 105 cycles with the order slots full of empty fields, 104 with the record slots full, 114 with both). A queue that never fills must hold every tile end and trailer taken during a compare pass, about 96 records, and as many record slots, since a field with shots can close in every cycle. Such a queue meets the rule in every stream of the run but takes the starting utilization to 74.3%, and 96 order slots with four record slots take it to 49.3% and still miss the rule when the record slots fill (``make queue-attempts``), against 47 +- 1.5% in the frozen outline. This case misses the 96-cycle rule and is listed in the README.
+In revision 3 the port took beats whenever the skid buffer had room. When the queue was full of field records behind a tile record still being compared, a tile end taken behind more trailers waited for those trailers to be accepted, one a cycle after that tile's record left, and its record left up to 114 cycles after its beat (run ``+test=trailer_latency``). Queues sized so that they never fill meet the rule but do not fit the frozen outline (``make queue-attempts``: 74.3% starting utilization with 96 order and 96 record slots, 49.3% with 96 order and four record slots, against 47 +- 1.5%). Revision 4 holds such a tile end at the port instead, so that its count starts once the queue has room, with the queue sizes of revision 3.
 
 Throughput
 ----------
@@ -484,3 +486,5 @@ Revision 3 (release 1.5) is revision 2 with two mends, and reads 0x50445603 from
 - ``make rev3-source`` writes the patched copy to ``build/rev3/src``, and the flow synthesizes it. ``rtl/``, ``tb/``, ``tests/cases/``, ``model/`` and ``design.json`` stay those of revision 1, whose landing checks still run on them (``signoff/pdv.toml``). The sign-off configuration of revision 3 is ``signoff/pdv_rev3.toml``.
 - Synthesis of revision 3 gives 7,683 flops, 193 more than revision 2, and a starting utilization of 47.9% in the frozen outline. A result queue of 12 whole records gave 8,291 flops and 49.2%, outside the floorplan target, so the records of empty fields are kept as two bits in their order slots.
 - ECO 1's stage (``flow/eco1.tcl``, ``eco/first_fail_*``, the stage targets of ``eco/eco1.mk``) works on release 1.3's database, which the flow no longer builds. It stays in the tree and runs at commit ``66baa9d``.
+
+Revision 4 is revision 3 with the port admission of Tile sequencing, and reads 0x50445604 from ID. ``rev4/rtl.patch``, applied after revision 3's patches, changes ``pdv_intake.v`` (the credits counted for the beats held and the next one, and ``shot_ready`` held low without them) and ``pdv_regs.v`` (ID). The queue sizes, the record formats and every other unit are those of revision 3. The testbench and cases of revision 4 are ``rev4/tb.patch`` and ``rev4/cases.patch`` on top of revision 3's. ``make rev4-source`` writes the copy to ``build/rev4/src``, which the flow synthesizes, and its sign-off configuration is ``signoff/pdv_rev4.toml``. It is laid out by a new run of the flow from synthesis, in the frozen outline and with the pin plan, floorplan scripts and constraints of revision 3.
