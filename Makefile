@@ -18,7 +18,7 @@ include tests/power/checks.mk
 include tests/analysis/analysis.mk
 
 # Landing checks (lock, sources, testbench, coverage, mutants) of revision 1 on the locked sources
-# and of revision 3 on the patched copy. The goals need a whole run and are judged in make signoff.
+# and of revision 4 on the patched copy. The goals need a whole run and are judged in make signoff.
 REV1_SIGNOFF = signoff run signoff/pdv.toml -j $(SIGNOFF_JOBS)
 
 test: rev1-test rev4-test
@@ -30,8 +30,8 @@ rev1-test:
 early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-# The landing checks of revisions 1 and 3 run beside placement. The flow runs in a make of its own
-# without jobs, since ORFS's steps fail when a parallel make hands them its job slots. Revision 3's
+# The landing checks of revisions 1 and 4 run beside placement. The flow runs in a make of its own
+# without jobs, since ORFS's steps fail when a parallel make hands them its job slots. Revision 4's
 # copy is written first, so that the two makes find it in place and leave it alone.
 CI_TESTS_LOG = build/ci_tests.log
 
@@ -47,7 +47,7 @@ ci:
 cases:
 	python3 tests/gen_cases.py
 
-# The whole sign-off run of revision 3 and every own check on its final database. The run writes
+# The whole sign-off run of revision 4 and every own check on its final database. The run writes
 # its figures to runs/signoff.csv (SIGNOFF_RECORD empty to leave the file alone).
 # The sign-off run has a line of its own without $(MAKE), since make -n runs every line that
 # names it. A failure is kept in a file, so that the own checks still run.

@@ -24,3 +24,29 @@ block-source: rev4-source
 # landing checks of revision 4: lock, sources, bench, coverage and mutants on the patched copy
 rev4-test: rev4-source
 	$(REV4_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/rev4-test
+
+# Revision 4's latency streams (run trailer_latency) on the RTL of each revision, with revision 4's
+# testbench. Revisions 1 and 2 miss the 96-cycle rule behind runs of trailers, and revision 3 when
+# its result queue is full of field records behind a tile record. The target fails while any
+# revision misses, and prints each tile record's latency.
+TRAILER_WORK = $(REV4_WORK)/trailer_latency
+TRAILER_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module pdv_tb -o pdv_tb \
+	sim/ICGx2_ASAP7_75t_L.v sim/fakeregfile_64x64.v sim/fakeram7_64x256.v
+
+.PHONY: trailer-latency
+
+trailer-latency: rev4-source rev3-source eco1-source
+	rm -rf $(TRAILER_WORK)
+	mkdir -p $(TRAILER_WORK)
+	$(TRAILER_BUILD) --Mdir $(TRAILER_WORK)/revision1 rtl/*.v $(REV4_SRC)/tb/pdv_tb.sv > $(TRAILER_WORK)/revision1.log
+	$(TRAILER_BUILD) --Mdir $(TRAILER_WORK)/revision2 $(ECO1_SRC)/rtl/*.v $(REV4_SRC)/tb/pdv_tb.sv > $(TRAILER_WORK)/revision2.log
+	$(TRAILER_BUILD) --Mdir $(TRAILER_WORK)/revision3 $(REV3_SRC)/rtl/*.v $(REV4_SRC)/tb/pdv_tb.sv > $(TRAILER_WORK)/revision3.log
+	$(TRAILER_BUILD) --Mdir $(TRAILER_WORK)/revision4 $(REV4_SRC)/rtl/*.v $(REV4_SRC)/tb/pdv_tb.sv > $(TRAILER_WORK)/revision4.log
+	status=0; \
+	for revision in revision1 revision2 revision3 revision4; do \
+		$(TRAILER_WORK)/$$revision/pdv_tb +test=trailer_latency +period_ns=1 > $(TRAILER_WORK)/$$revision.run 2>&1; \
+		grep "record .* cycles after the beat\|BENCH" $(TRAILER_WORK)/$$revision.run | sed "s/^/$$revision: /"; \
+		grep -qx "BENCH PASS" $(TRAILER_WORK)/$$revision.run || status=1; \
+	done; \
+	exit $$status

@@ -1,7 +1,8 @@
-# Sign-off settings shared by the configurations of the block: pdv_rev3.toml (revision 3, the
-# flow's run), pdv.toml (revision 1 on the locked sources, for the landing checks only) and
-# pdv_eco1.toml (revision 2, made by ECO 1 on release 1.3's database at the commit of release 1.4).
-# Each names its own design, and pdv_rev3.toml and pdv_eco1.toml their netlist, database and GDS.
+# Sign-off settings shared by the configurations of the block: pdv_rev4.toml (revision 4, the
+# flow's run), pdv_rev3.toml (revision 3, whose layout the flow built at the commit of release 1.5),
+# pdv.toml (revision 1 on the locked sources, for the landing checks only) and pdv_eco1.toml
+# (revision 2, made by ECO 1 on release 1.3's database at the commit of release 1.4). Each names its
+# own design, and all but pdv.toml their netlist, database and GDS.
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -3,7 +3,7 @@ CHECK_SPEF ?= $(basename $(CHECK_DB)).spef
 CHECK_WORK = $(CURDIR)/build/checks
 CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads 3
 
-# The netlist is revision 3's, so the activity comes from revision 3's testbench and cases.
+# The netlist is the block revision's, so the activity comes from that revision's testbench and cases.
 CHECK_POWER = POWER_BENCH=$(CURDIR)/$(BLOCK_SRC)/tb/pdv_tb.sv scripts/check_power.sh
 
 # Without a SPEF beside the database the checks estimate parasitics from placement, and say so.
