@@ -280,8 +280,8 @@ Revision 3 (release 1.5) mends two faults of revisions 1 and 2 that streams at t
    * - F3
      - The queue holds 12 records, and at most four tile records or records of fields with shots. When it is full of field records behind a tile record still being compared and the port then takes a tile end behind more trailers, those trailers wait for records to leave, and for record slots, and the tile's record leaves up to 114 cycles after its beat.
      - medium
-     - Not fixed. A queue that never fills needs about 96 order and 96 record slots, which meet the rule but take the starting utilization to 74.3% (``make queue-attempts``). Listed in ``signoff/pending`` with its figure, 114 cycles.
-     - ``+test=trailer_latency`` streams that fill the order slots, the record slots and both (fail)
+     - Not fixed in revision 3. A queue that never fills needs about 96 order and 96 record slots, which meet the rule but take the starting utilization to 74.3% (``make queue-attempts``). Revision 4 mends it at the port (G1).
+     - ``+test=trailer_latency`` streams that fill the order slots, the record slots and both (fail on revision 3)
    * - F4
      - A queue of 12 whole records took synthesis to 8,291 flops and the starting utilization to 49.2%, outside the floorplan target of 47 +- 1.5% in the frozen outline.
      - medium
@@ -297,3 +297,33 @@ Revision 3 (release 1.5) mends two faults of revisions 1 and 2 that streams at t
      - medium
      - Not fixed. The late registers are the 156 of the result queue's record slots, behind three leaf gates fed over 80 um of wire. The ECO stage's clock step moves them 43 ps earlier, but with it ahead of the hold repair the hold round's routing stopped on a pin without an access point (eco-clock-1, eco-clock-2), and after the hold repair the fill that follows it placed nothing (eco-clock-3), so it is off. Listed in ``signoff/pending``.
      - ``make check-clocks`` (fails)
+
+Findings for revision 4
+-----------------------
+
+Revision 4 mends the latency miss of revision 3 (F3) at the port, with the queue sizes of revision 3, and is laid out by a new run of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The port took up to two beats behind a tile end or trailer that waited for room in the result queue, and a tile end's count started at its beat, so a tile end taken behind trailers without room waited for records that leave only after the tile record ahead (F3).
+     - high
+     - The port takes a beat only while the queue has room for every tile end and trailer held and for the most that the next beat can ask, four records of which three tile records or records of fields with shots (Interface, Stream order and flow control). The latency streams give 83 to 91 cycles.
+     - ``+test=trailer_latency``, every stream (four of them fail on revision 3)
+   * - G2
+     - The first form of the admission summed the demand of the beat on its way in with that of the beats held, 16 levels from ``shot_data`` to ``shot_ready`` and 48.6 ps short at placement.
+     - medium
+     - The sums of the beats held are compared in advance for each possible demand of the beat on its way in, which only selects the result. The two forms are proved equal (Yosys ``equiv_induct``). The path is 14 levels and 28.5 ps short at placement with ideal clocks, and the repair after the clock tree takes it to +9.7 ps.
+     - the flow's timing reports
+   * - G3
+     - The mutant run on revision 4 left a survivor in the intake (an empty field's trailer counted as closing a field with shots when the shot ahead of it was issued in an earlier cycle), which takes a record slot and shows only in when the port takes beats.
+     - low
+     - A segment of ``+test=backpressure`` offers a beat behind an issued beat [shot, trailer, null, trailer] with ``res_ready`` low, which must be taken within four cycles.
+     - ``+test=backpressure`` (fails with the mutant)

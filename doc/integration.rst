@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Mazama-PDV is delivered as one hard macro, level ``pdv``, which the data-path ASIC places twice, one instance for each write channel. Each instance takes the shot and reference streams of its channel from the data-path splitter on its west edge, and has its result stream, interrupt and APB4 slave on its east edge. Ports, records, registers and resets are specified in Interface. Release 1.5 is revision 3 of the block (ID 0x50445603), which keeps the first-shot search across CTRL ``enable`` writes and accepts field trailers while a tile is being compared (Interface, Registers). Release 1.4 is revision 2 (ID 0x50445602), which added the read-only register FIRST_FAIL at 0x024, and releases 1.0 to 1.3 are revision 1 (ID 0x50445601, an error at 0x024). All three have the same outline, pins and clocks, and software tells them apart by ID.
+Mazama-PDV is delivered as one hard macro, level ``pdv``, which the data-path ASIC places twice, one instance for each write channel. Each instance takes the shot and reference streams of its channel from the data-path splitter on its west edge, and has its result stream, interrupt and APB4 slave on its east edge. Ports, records, registers and resets are specified in Interface. Release 1.6 is revision 4 of the block (ID 0x50445604), which holds a tile end at the port until the result queue has room for its record and those ahead of it (Interface, Stream order and flow control). Release 1.5 is revision 3 (ID 0x50445603), which keeps the first-shot search across CTRL ``enable`` writes and accepts field trailers while a tile is being compared (Interface, Registers). Release 1.4 is revision 2 (ID 0x50445602), which added the read-only register FIRST_FAIL at 0x024, and releases 1.0 to 1.3 are revision 1 (ID 0x50445601, an error at 0x024). All four have the same outline, pins and clocks, and software tells them apart by ID.
 
 Views
 -----
@@ -201,7 +201,9 @@ Reference tiles must arrive in the order of the tile ends, 128 beats a tile, wit
 
 The 96-cycle latency bound holds for tile ends taken at the port at least 80 cycles apart (see Interface, Performance). A stream in steady state meets this rule, because each tile needs 128 reference beats. A closer tile end waits for the compare pass of the one ahead.
 
-In revision 3 the bound also holds behind field trailers as long as the result queue has room for them: up to 11 records of empty fields, or three of fields with shots, behind a tile record that is still being compared. A tile end that the port takes when the queue is already full of such records, with more trailers ahead of it, has its record leave up to 114 cycles after its beat (Specification, Latency). The queue fills in this way only when more than 11 trailers, or more than three that close fields with shots, follow a tile end before its record leaves.
+In revision 4 the bound also holds behind field trailers. The port takes a beat only while the result queue has room for every tile end and trailer that the block holds and for the next beat's (Interface, Stream order and flow control), so a tile end's count starts once room is assured. Behind a tile record that is still being compared, the queue takes up to 11 records of empty fields, or three of fields with shots. Further trailers and tile ends then wait at the port with ``shot_ready`` low until that record leaves, up to about 90 cycles after the tile end ahead was taken. The sustained workload, with one trailer per field of several tiles, never meets this case.
+
+In revision 3 (release 1.5) the port took such a tile end at once, and its record could leave up to 114 cycles after its beat.
 
 Revisions 1 and 2 (releases 1.3 and 1.4) miss the bound behind a run of field trailers, since they accept a trailer only once every tile end ahead of it has finished its compare pass and then one every five cycles. Eleven trailers between two tile ends taken 80 cycles apart delay the second tile's record to 141 cycles after its beat (``make trailer-latency``).
 

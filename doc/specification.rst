@@ -210,7 +210,7 @@ This leaves 4 of the 96 cycles allowed. The total assumes that the reference til
 
 A tile end stays outstanding until its compare pass has made its last read, which is at most 8 + 3 + 4 + 2 + 3 + 64 = 84 cycles after its beat was taken at the port. A tile end taken 80 cycles after the previous one can therefore find that pass running for up to four more cycles. It waits for at most five cycles after its beat, which is less than the eleven issue cycles of the records ahead of it in the first two rows, so the total above still applies. A tile end taken sooner waits at the intake for the previous pass, and its bound counts from the end of that wait (see Interface, Performance). A stream in steady state stays well clear of this case, because each tile needs 128 reference beats.
 
-In revision 3 the port took beats whenever the skid buffer had room. When the queue was full of field records behind a tile record still being compared, a tile end taken behind more trailers waited for those trailers to be accepted, one a cycle after that tile's record left, and its record left up to 114 cycles after its beat (run ``+test=trailer_latency``). Queues sized so that they never fill meet the rule but do not fit the frozen outline (``make queue-attempts``: 74.3% starting utilization with 96 order and 96 record slots, 49.3% with 96 order and four record slots, against 47 +- 1.5%). Revision 4 holds such a tile end at the port instead, so that its count starts once the queue has room, with the queue sizes of revision 3.
+In revision 3 the port took beats whenever the skid buffer had room. When the queue was full of field records behind a tile record still being compared, a tile end taken behind more trailers waited for those trailers to be accepted, one a cycle after that tile's record left, and its record left up to 114 cycles after its beat (run ``+test=trailer_latency``). Queues sized so that they never fill meet the rule but do not fit the frozen outline (``make queue-attempts``: 74.3% starting utilization with 96 order and 96 record slots, 49.3% with 96 order and four record slots, against 47 +- 1.5%). Revision 4 holds such a tile end at the port instead, so that its count starts once the queue has room, with the queue sizes of revision 3. In every stream of that run its tile records leave 83 to 91 cycles after their beats, and a tile end offered 14 cycles after the one ahead behind 19 trailers is taken after that tile's record has left and gives 86 cycles. The port holds ``shot_ready`` low for up to about 90 cycles behind such runs of trailers. The sustained workload and the peak stream are unchanged (2.977 and 4.000 shots per cycle), and so is the worst latency of the runs without trailers (90 cycles).
 
 Throughput
 ----------
@@ -435,13 +435,13 @@ The reference model ``model/pdv_model.py`` computes every result record from a s
    * - ``+test=conflicts``
      - beats split over two to four issue cycles, including the non-transitive case above
    * - ``+test=flags``
-     - reserved records, footprints past row or column 31, wrong tile indices including a tile whose every shot carries the same wrong index. In revision 3 also CTRL ``enable`` cleared and set while beats are held in the skid buffer and the input register, with a tile end waiting for its reference or for a result credit, and at random moments in a stream of full beats, with FLAG_COUNT, TILE_FAIL_COUNT, STATUS and FIRST_FAIL read after each segment
+     - reserved records, footprints past row or column 31, wrong tile indices including a tile whose every shot carries the same wrong index. In revision 3 also CTRL ``enable`` cleared and set while beats are held in the skid buffer and the input register, with a tile end waiting for its reference or for a result credit (in revision 4 its beat waits at the port with the result queue full), and at random moments in a stream of full beats, with FLAG_COUNT, TILE_FAIL_COUNT, STATUS and FIRST_FAIL read after each segment
    * - ``+test=checksum``
      - CRC sum and count, null records in every slot position, missing and duplicated shots
    * - ``+test=compare``
      - thresholds, differences equal to the threshold, ties for the worst difference
    * - ``+test=backpressure``
-     - ``res_ready`` low for long stretches while tiles and trailers continue, records held in the skid buffer past the gate close delay
+     - ``res_ready`` low for long stretches while tiles and trailers continue, records held in the skid buffer past the gate close delay. In revision 4 also a beat offered with ``res_ready`` low behind an issued beat [shot, trailer, null, trailer], which the port must take within four cycles, because the empty field leaves three record slots free
    * - ``+test=sequencing``
      - empty and one-shot tiles after a long tile, two tile ends in one beat, tile ends closer than 80 cycles
    * - ``+test=core_reset``
@@ -451,10 +451,10 @@ The reference model ``model/pdv_model.py`` computes every result record from a s
    * - ``+test=first_fail`` (revision 2)
      - capture on the first failing tile of a field, each failure reason alone, hold across later failing tiles and fields, field indices 0x5A, 0xA5 and past 256, writes that clear and that do not, a clearing write and a read swept across the cycle of a capture, core reset in mid-traffic and APB reset, ID and the error at 0x028
 
-   * - ``+test=trailer_latency`` (revisions 2 and 3)
-     - tile ends behind runs of field trailers, each tile end held to the 96-cycle rule: eleven trailers between tile ends taken 80 and 84 cycles apart, 27 empty fields four to a beat, four empty fields in one beat, and in revision 3 the result queue filled behind a tile record before the next tile end is taken, its order slots with empty fields at three moments, its record slots with fields with shots at three, and both in one stream
+   * - ``+test=trailer_latency`` (revisions 2 to 4)
+     - tile ends behind runs of field trailers, each tile end held to the 96-cycle rule: eleven trailers between tile ends offered 80 and 84 cycles apart, 27 empty fields four to a beat, four empty fields in one beat, and from revision 3 on the result queue filled behind a tile record before the next tile end is offered, its order slots with empty fields at three moments, its record slots with fields with shots at three, and both in one stream. Revision 4 adds two more streams of that kind, A's field and two fields with shots, and A's field, two fields and eight empty fields, and a tile end offered 14 cycles after A behind 19 trailers, which is held to the bound of a closer tile end when the port takes it less than 80 cycles after A. Beats are checked to be taken no earlier than offered
 
-Revision 1's bench (``tb/pdv_tb.sv``, ``design.json``) runs the first ten. The benches of revisions 2 and 3 are patches (``eco/tb.patch``, ``rev3/tb.patch``) and run all twelve. ``trailer_latency`` fails on revision 2 (135 cycles) and on revision 3 in the streams that fill its result queue (114 cycles at worst), and ``make trailer-latency`` runs revision 3's streams on all three revisions (see the README).
+Revision 1's bench (``tb/pdv_tb.sv``, ``design.json``) runs the first ten. The benches of revisions 2 to 4 are patches (``eco/tb.patch``, ``rev3/tb.patch``, ``rev4/tb.patch``) and run all twelve. ``make trailer-latency`` runs revision 4's streams on all four revisions. They fail on revisions 1 and 2 behind runs of trailers and on revision 3 in the streams that fill its result queue, and revision 4 meets the rule in every one (see the README).
 
 The bench prints ``FIGURE sustained_shots_per_cycle``, ``FIGURE peak_shots_per_cycle`` and ``FIGURE result_latency_cycles`` (the worst tile with ``res_ready`` high). Scripts of the project cover a scan shift simulation through every chain, a four-state reset simulation in which no control output is unknown after reset, the idle-power ratio, the SLVT share, and the floorplan targets on the placed design.
 
