@@ -150,6 +150,19 @@ proc eco_nets_over {insts} {
     return $found
 }
 
+# the cell of a pin that the router names as inst/pin, with the escapes of its messages
+proc eco_pin_cell {pin} {
+    set block [ord::get_db_block]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    error "eco: the router names pin $pin, whose cell is not in the database"
+}
+
 # The nets lose their wires and are routed again whole, inside an incremental global route that
 # the caller has started. The fill goes back and the block is extracted and read again.
 proc eco_reroute {nets label} {
@@ -174,6 +187,10 @@ proc eco_reroute {nets label} {
     # routed again, the router left 42 violations, most of them shorts on M2 at new hold buffers
     # against nets that crossed their sites, and the whole-block route of leaf-7 left the same
     # 42; with the nets over the new cells routed again too (leaf-9), the round routed clean.
+    # A pin without an access point is first given one more incremental route, with every net of
+    # its cell and the nets over that cell routed again (route-23's round 1 stopped so on a scan
+    # input whose neighbours had not moved, and its whole-block route then kept 80 violations).
+    set local_retry 1
     for {set attempt 1} {$attempt <= 2} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1} message]
@@ -183,6 +200,28 @@ proc eco_reroute {nets label} {
                 error "eco: detailed routing stopped: $message"
             }
             set reason "stopped on $name without an access point"
+            if {$local_retry && $attempt == 1} {
+                set local_retry 0
+                set cell [eco_pin_cell $name]
+                set local [eco_nets_over [list $cell]]
+                foreach iterm [$cell getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        lappend local $net
+                    }
+                }
+                foreach net [lsort -unique $local] {
+                    set wire [$net getWire]
+                    if {$wire ne "NULL"} {
+                        odb::dbWire_destroy $wire
+                    }
+                }
+                puts "eco: detailed routing $reason; [llength [lsort -unique $local]] nets of [$cell getName] and over it are routed again"
+                puts $::report "eco route $label: $reason; [llength [lsort -unique $local]] nets at that cell routed again"
+                flush $::report
+                incr attempt -1
+                continue
+            }
         } else {
             set violations [eco_violation_nets $drc]
             if {![llength $violations]} {
