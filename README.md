@@ -22,7 +22,9 @@ Run route-21 (`make signoff` on a clean checkout of the commit of release 1.5, s
 | navy outline | SRAM macros: coverage buffers 0 and 1 of banks 0 to 3, and reference buffers 0 and 1 |
 | light grey | signal and clock routing |
 
-**Release 1.5, commit `a1ac941` (run route-21), is revision 3 of the block and is not signed off: one `make signoff` on a clean checkout gave SIGNOFF FAIL on `signoff/pdv_rev3.toml`, only because two rows of `signoff/pending` named the items of `gatesim` wrongly (`run/` where that check names them `synth/` and `final/`); the rows are corrected in this commit, and `signoff run --only gatesim` with them on the same build gave `gatesim` OPEN, its only failures the two items of `trailer_latency` under those rows. Every failing item is the latency miss behind a full result queue and the checks that it stops.** Every other check of the sign-off run passed, and so did every own check on its final database but `make check-clocks`, whose skew between the gated subtrees and the free clock is over its 40 ps budget (65.6 ps at SS, every path between the subtrees met), also listed in `signoff/pending`. Revision 3 keeps the search for a tile's first shot across CTRL `enable` writes, accepts field trailers while a tile is being compared, and reads 0x50445603 from ID (Interface, Registers). It is a new run of the flow from synthesis, in the frozen outline with the same pins (`flow/pins.tcl` places them from the port names and the die alone) and clocks. Integration should take release 1.5.
+**Revision 4 of the block (ID 0x50445604) is in the tree as RTL, testbench and cases, and has no finished layout.** It holds a tile end's beat at the port until the result queue has room for its record and those ahead of it, so that the 96-cycle latency rule holds with the result queue full (Interface, Stream order and flow control). Its twelve bench runs, coverage and mutants pass on its RTL (`make rev4-test`), and `make trailer-latency` gives 83 to 91 cycles in every latency stream, where revision 3 gives up to 114. Its first run of the flow, route-23, reached the final stage with 0 routing violations, and its ECO stage stopped in the routing of the first hold round (see Open). `make signoff` builds revision 4.
+
+**Release 1.5, commit `a1ac941` (run route-21), is revision 3 of the block and is not signed off: one `make signoff` on a clean checkout gave SIGNOFF FAIL on `signoff/pdv_rev3.toml`, only because two rows of `signoff/pending` named the items of `gatesim` wrongly (`run/` where that check names them `synth/` and `final/`); the rows are corrected in this commit, and `signoff run --only gatesim` with them on the same build gave `gatesim` OPEN, its only failures the two items of `trailer_latency` under those rows. Every failing item is the latency miss behind a full result queue and the checks that it stops.** Every other check of the sign-off run passed, and so did every own check on its final database but `make check-clocks`, whose skew between the gated subtrees and the free clock is over its 40 ps budget (65.6 ps at SS, every path between the subtrees met), also listed in `signoff/pending`. Revision 3 keeps the search for a tile's first shot across CTRL `enable` writes, accepts field trailers while a tile is being compared, and reads 0x50445603 from ID (Interface, Registers). It is a new run of the flow from synthesis, in the frozen outline with the same pins (`flow/pins.tcl` places them from the port names and the die alone) and clocks. Until revision 4 is laid out and signed off, integration should take release 1.5.
 
 Releases 1.3 and 1.4 miss the 96-cycle latency rule behind runs of field trailers (141 cycles behind eleven trailers between tile ends taken 80 cycles apart, `make trailer-latency`), and are not signed off on it: their sign-off benches held no stream that reaches the case, and their `SIGNOFF PASS` and release bars stand for the other checks only. Release 1.4, commit `66baa9d` (run route-20), is revision 2, which added FIRST_FAIL as ECO 1 on release 1.3's routed database. Release 1.3, commit `512df4b` (run route-19), is revision 1 (ID 0x50445601). Release 1.2 is commit `7ac4818`, run route-15, and is not signed off: its sign-off run gave SIGNOFF OPEN on the standard-cell power goal (21.50 mW against at most 20.65 mW). Release 1.1 is commit `b5fabe6` (run route-13) and release 1.0 commit `2d4c44d` (run route-11). Each stays buildable from its commit, and all share the outline, pins and clocks.
 
@@ -36,7 +38,7 @@ All figures are from run route-21 (release 1.5, revision 3). The RTL figures are
 |---|---|---|---|
 | Sustained throughput | at least 2.5 shots per cycle | 2.977 on the RTL and on the routed netlist | route-21, bench `+test=workload` |
 | Peak throughput | 4 shots per cycle | 4.000 on the RTL and on the routed netlist | route-21, bench `+test=peak` |
-| Result latency, `res_ready` high | at most 96 cycles | missed: 105 cycles in the three queue-filling streams of `+test=trailer_latency` (RTL and routed netlist); its other streams 94, 92, 92 and 86; the other runs 83 to 90 (90 in `+test=apb`), the same on the RTL and the routed netlist. The four streams added at `7888c0f`, which fill the result queue's record slots, give 104, 104, 104 and 114 cycles on the RTL (`make trailer-latency`, `make test`); the routed netlist was not simulated with them | route-21, bench and `gatesim`; `make trailer-latency` at `7888c0f` |
+| Result latency, `res_ready` high | at most 96 cycles | release 1.5 misses it: 105 cycles in the three queue-filling streams of `+test=trailer_latency` (RTL and routed netlist), 104 to 114 on the RTL in the streams added after it (`make trailer-latency`); the other runs 83 to 90, the same on the RTL and the routed netlist. Revision 4 meets it on its RTL in every stream, 83 to 91 cycles, and 83 to 90 in the other runs; it has no routed netlist | route-21, bench and `gatesim`; `make trailer-latency` and `make rev4-test` at `4b7c17e` and `2a7d92c` |
 | Setup at 1.0 GHz, SS, 5% OCV, 30 ps | no violation | +10.1 ps, the leakage recovery's 10 ps margin (+35.8 ps before it) (TT +177.8, FF +264.7) | route-21 sign-off, `6_pdv_final.rpt` |
 | Setup in `shift` at 200 MHz, SS | no violation | +110.2 ps (release 1.3: +271.5 ps) | route-21 sign-off |
 | Hold at SS, TT and FF, 8 ps | no violation | +26.9, +15.5, +6.8 ps, after the ECO stage's repair to 5 ps with extracted parasitics (697 buffers in two rounds) | route-21 sign-off, `6_eco.rpt` |
@@ -63,7 +65,7 @@ The locked limits give a planned size of 100,000 cells, twice the requirements' 
 
 ## RTL freeze
 
-Revision 1's RTL is frozen as of commit `b853992`, the last commit that changed `rtl/`, and the freeze holds: no file under `rtl/` has changed since. Revisions 2 and 3 leave `rtl/` as it is. Their changes are `eco/rtl.patch` and `rev3/rtl.patch`, applied to a copy, and the routed netlist of release 1.5 is proved equal to revision 3's copy (Specification, Revisions).
+Revision 1's RTL is frozen as of commit `b853992`, the last commit that changed `rtl/`, and the freeze holds: no file under `rtl/` has changed since. Revisions 2 to 4 leave `rtl/` as it is. Their changes are `eco/rtl.patch`, `rev3/rtl.patch` and `rev4/rtl.patch`, applied to a copy, and the routed netlist of release 1.5 is proved equal to revision 3's copy (Specification, Revisions).
 
 ## What is closed and what is open
 
@@ -73,13 +75,14 @@ Closed with release 1.4: revision 2 as ECO 1 on release 1.3's database (patches 
 
 Closed with release 1.5: revision 3 as a new run of the flow on a patched copy (`rev3/`, `signoff/pdv_rev3.toml`), with the first-shot search kept across CTRL `enable` writes, field trailers accepted while a tile is compared and the result queue putting records back in stream order, the bench's CTRL `enable` segments in run `flags` and the latency streams in run `trailer_latency` (both fail on revision 2), `make trailer-latency` on all three revisions, the four-state check on revision 3's RTL, and `check_setup` on the `shift` constraints in the stage check.
 
-Added after release 1.5, with no new layout: the four streams of run `trailer_latency` that fill the result queue's record slots (`7888c0f`, 114 cycles at worst on the RTL), the third attempt at the latency rule as measured queue sizes (`make queue-attempts`, `rev3/attempts`), the reading of the late clock leaves behind the clock check's miss, and the ECO stage's clock step, which is off (runs eco-clock-1 and eco-clock-2). Release 1.5's RTL and sign-off configuration are unchanged, the flow gives its layout with the clock step off, and its figures stand.
+Added after release 1.5: the four streams of run `trailer_latency` that fill the result queue's record slots (`7888c0f`, 114 cycles at worst on the RTL), the third attempt at the latency rule as measured queue sizes (`make queue-attempts`, `rev3/attempts`), the reading of the late clock leaves behind the clock check's miss, and the ECO stage's clock step, which is off (runs eco-clock-1 to eco-clock-4). Then revision 4 (`rev4/`, `signoff/pdv_rev4.toml`): the port admission that mends the latency miss, with the queue sizes of revision 3, its streams in run `trailer_latency` (four of them fail on revision 3), run `flags` expecting the tile end's beat to wait at the port, a segment of run `backpressure` that kills the intake's mutant survivor, `make trailer-latency` on all four revisions, and bench, coverage and mutants passing on its RTL. The flow now builds revision 4, and release 1.5 stays buildable from its commit with its figures.
 
 Open:
 
-- The 96-cycle latency rule. Revision 3 meets it behind runs of up to 27 trailers (94 cycles at worst), but not when its result queue is full behind a tile record that is still being compared: a tile end that the port then takes behind more trailers has its record leave up to 114 cycles after its beat (run `trailer_latency` on the RTL: 105 with the 12 order slots full of empty fields, 104 with the four record slots full of fields with shots, 114 with both; route-21's routed netlist was run without the last two kinds of stream and gave 105). Three attempts did not meet the rule in the frozen outline: 12 whole records (49.2% starting utilization), revision 3's order and record slots, and queues sized for the rule (`make queue-attempts`: 96 order and 96 record slots meet it at 74.3%, 96 order slots with four record slots reach 49.3% and still give 114 cycles), against 47 +- 1.5%. Releases 1.3 and 1.4 miss the rule behind runs of field trailers, 141 cycles at worst (`make trailer-latency`), and are not signed off on it. The rows stand in `signoff/pending`, so no configuration can pass `signoff run --release`, which allows nothing open.
+- A layout of revision 4. Route-23 ran the flow from synthesis to the final stage (58,670 cells at synthesis, 48.2% starting utilization, no overflow, 0 routing violations; setup at SS -18.9 ps on the intake's issue clock gate and hold at FF -35.0 ps before the ECO stage). The ECO stage's first hold round stopped when the router found no access point on a scan flop's input that no new cell touches, and the whole-block route after it kept 80 violations. A second run of the stage with one more local route at such a pin was still running when this commit was made. No sign-off run or own check has been made on revision 4's layout, so its gate-level runs, power, timing and clock figures are not known.
+- The 96-cycle latency rule on release 1.5 (revision 3): its tile records leave up to 114 cycles after the beat when the result queue is full behind a tile record that is still being compared (run `trailer_latency` on the RTL; route-21's routed netlist was run without the record-slot streams and gave 105). Releases 1.3 and 1.4 miss the rule behind runs of field trailers, 141 cycles at worst (`make trailer-latency`), and are not signed off on it. Revision 4 mends it on the RTL. The rows stand in `signoff/pending`, so no configuration can pass `signoff run --release`, which allows nothing open.
 - The skew between the gated subtrees and the free clock: 65.6 ps at SS and 56.1 ps at FF on route-21 against the 40 ps budget (release 1.3: 34.1 ps), though every path between the subtrees meets setup and hold. The late registers are the 156 of the result queue's record slots, behind three leaf gates that take their clock over 80 um of wire from their leaf buffer, and arrive 52 to 54 ps after the mean of the `clk` registers at SS. The ECO stage's clock step moves those gates onto a clock net 14 um away and their registers 43 ps earlier, but in both runs with it ahead of the hold repair (eco-clock-1 and eco-clock-2) the hold round's routing stopped on a pin without an access point (`u_checksum/end_slot[0]/D`). The whole-block route that the stage then makes left 118 violations in eco-clock-1 and was stopped in eco-clock-2. After the hold repair (eco-clock-3) the step's nets routed clean, but the fill after them placed no filler and the stage stopped. The step is off in release 1.5's flow, and no layout with it has been timed or checked.
-- Coverage and mutants of revision 3 (and of revision 2) are not judged, because both checks need every bench run to pass and `trailer_latency` fails. Revision 1's pass in CI on the locked bench (`make rev1-test`), and revision 3's lines and branches outside the failing run were not measured.
+- Coverage and mutants of revision 3 (and of revision 2) are not judged, because both checks need every bench run to pass and `trailer_latency` fails. Revision 1's and revision 4's pass in CI (`make rev1-test`, `make rev4-test`).
 
 - The ECO stage's routing: in run leaf-7 the whole block, routed again from its guides with every wire taken off, came back with the same 42 violations that routing the nets over the new cells later cleared (leaf-9), and why is not explained. The stage still falls back to that whole-block route should a round's routing stop, and stops if it fails too. `make route-violations` reads the cells at each violation of such a stop.
 - Setup at SS is +10.1 ps, the margin that the leakage recovery keeps, where route-13 had +21.4 ps, and `shift` setup +110.2 ps against release 1.3's +271.5 ps. Hold at FF is +6.8 ps, close to the ECO stage's 5 ps target, so the block keeps only that much for the parent's timing. Hold inside a block can read a few ps worse in a parent's flat timing.
@@ -99,17 +102,17 @@ The test command, which CI runs from a clean checkout:
 
     .ci/run
 
-It calls `make ci`, which writes revision 3's copy (`make rev3-source`) and then runs `make test` beside the flow through placement of revision 3: the testbench, coverage and mutants of revision 1 on the locked sources (`signoff run signoff/pdv.toml --only lock,design,bench,coverage,mutants`) and of revision 3 on its copy (the same on `signoff/pdv_rev3.toml`). It then runs `signoff run --early` on the placed database, the floorplan and scan target check with its bad-input demonstration, and `make stage-key-bad`. The goals need a whole run and are judged in `make signoff`. Revision 3's bench, coverage and mutants end OPEN in CI, on the rows of `signoff/pending`. On a clean clone of `a1ac941` with an empty HOME, `.ci/run` passed in 28.8 min, beside route-21's placement and routing on the same machine; it was not timed alone.
+It calls `make ci`, which writes revision 4's copy (`make rev4-source`) and then runs `make test` beside the flow through placement of revision 4: the testbench, coverage and mutants of revision 1 on the locked sources (`signoff run signoff/pdv.toml --only lock,design,bench,coverage,mutants`) and of revision 4 on its copy (the same on `signoff/pdv_rev4.toml`). It then runs `signoff run --early` on the placed database, the floorplan and scan target check with its bad-input demonstration, and `make stage-key-bad`. The goals need a whole run and are judged in `make signoff`. Revision 4's bench, coverage and mutants pass in `make rev4-test`.
 
-The ECO stage works on the routed database with the parasitics extracted from its wires at both corners. It gives hold buffers to every endpoint under 5 ps, with only the new cells placed, and routes again their nets and every net whose M1 or M2 wires cross a new cell's outline widened by one site, and extracts and times again until none is left. Should that routing stop on a pin without access or leave violations, every signal net loses its wires and the whole block is routed again on its guides. It then swaps cells to SLVT on any path under 5 ps of setup slack, with hold checked after each swap, and last moves every cell with setup slack to spare to RVT in batches, undoing the swaps on any path that falls under 10 ps of setup, under 5 ps of hold at either corner or over a slew or capacitance limit (report `6_eco_power.rpt`). Before routing, hold is repaired to 5 ps only. A clock step (`flow/eco_clock.tcl`, off unless `PDV_ECO_CLOCK_STEP=1`) follows the hold repair when it is on: every leaf clock gate whose registers arrive more than 15 ps after the mean of the `clk` registers takes its clock from a net of its subtree within 30 um whose arrival makes up the lateness, the changed nets are routed again, and the hold repair runs once more. It is not part of release 1.5 (see Open).
+The ECO stage works on the routed database with the parasitics extracted from its wires at both corners. It gives hold buffers to every endpoint under 5 ps, with only the new cells placed, and routes again their nets and every net whose M1 or M2 wires cross a new cell's outline widened by one site, and extracts and times again until none is left. Should that routing stop on a pin without an access point, the nets of that pin's cell and those over it are routed again once more. Should it still stop, or leave violations, every signal net loses its wires and the whole block is routed again on its guides. It then swaps cells to SLVT on any path under 5 ps of setup slack, with hold checked after each swap, and last moves every cell with setup slack to spare to RVT in batches, undoing the swaps on any path that falls under 10 ps of setup, under 5 ps of hold at either corner or over a slew or capacitance limit (report `6_eco_power.rpt`). Before routing, hold is repaired to 5 ps only. A clock step (`flow/eco_clock.tcl`, off unless `PDV_ECO_CLOCK_STEP=1`) follows the hold repair when it is on: every leaf clock gate whose registers arrive more than 15 ps after the mean of the `clk` registers takes its clock from a net of its subtree within 30 um whose arrival makes up the lateness, the changed nets are routed again, and the hold repair runs once more. It is not part of release 1.5 and is off in the flow (see Open).
 
-Revision 3 is built by the flow itself. `make rev3-source` copies `rtl/`, `tb/`, `model/`, `design.json`, `tests/cases/` and `tests/gen_cases.py` to `build/rev3/src`, applies `eco/*.patch` (revision 2) and then `rev3/*.patch` there, and replaces the copy only when its content changes. `flow/config.mk` synthesizes that copy. `make trailer-latency` runs revision 3's latency streams on the RTL of all three revisions and fails while any of them misses the 96-cycle rule, which they all do (see Open). `make queue-attempts` applies the queue sizes of `rev3/attempts` to revision 3's RTL, runs `trailer_latency` on each and synthesizes each into the frozen outline, and fails while any misses the rule or the 47 +- 1.5% window, which both do.
+Revision 4 is built by the flow itself. `make rev4-source` copies `rtl/`, `tb/`, `model/`, `design.json`, `tests/cases/` and `tests/gen_cases.py` to `build/rev4/src`, applies `eco/*.patch` (revision 2), `rev3/*.patch` (revision 3) and then `rev4/*.patch` there, and replaces the copy only when its content changes. `flow/config.mk` synthesizes that copy. `make rev3-source` writes revision 3's copy in the same way to `build/rev3/src`. `make trailer-latency` runs revision 4's latency streams on the RTL of all four revisions and fails while any of them misses the 96-cycle rule: revisions 1 to 3 miss it, and revision 4 meets it in every stream (see Open). `make queue-attempts` applies the queue sizes of `rev3/attempts` to revision 3's RTL, runs `trailer_latency` on each and synthesizes each into the frozen outline, and fails while any misses the rule or the 47 +- 1.5% window, which both do.
 
-`make signoff` runs the flow to GDS, the ECO stage, the whole sign-off run of `signoff/pdv_rev3.toml` with `--record` and every own check on its final database. The own checks are: `check-floorplan`, `scan-check-final`, `xcheck-final`, `idle-power`, `power-breakdown`, `check-vt`, `check-clocks`, `cell-origin`, `scan-enable-timing` and `views-read`, which writes the hand-off views first.
+`make signoff` runs the flow to GDS, the ECO stage, the whole sign-off run of `signoff/pdv_rev4.toml` with `--record` and every own check on its final database. The own checks are: `check-floorplan`, `scan-check-final`, `xcheck-final`, `idle-power`, `power-breakdown`, `check-vt`, `check-clocks`, `cell-origin`, `scan-enable-timing` and `views-read`, which writes the hand-off views first.
 
 Revision 2 (release 1.4) was made as ECO 1 on release 1.3's routed database. Its scripts stay in the tree (`eco/eco1.mk`, `flow/eco1.tcl`, `eco/first_fail_logic.v`, `eco/first_fail_logic.tcl`, `eco/first_fail_cells.py`) and run at commit `66baa9d`, where the flow still builds release 1.3. At this commit `make eco1-source`, `eco1-test` and `eco1-synth` run, and the stage targets refuse with that message.
 
-Other targets: `make rev3-source`, `make rev1-test` and `make rev3-test` (the two halves of `make test`), `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `make views` (hand-off views in `build/views/`), `make picture` (the README picture), `make timing-correlation` (timing by path group from placement to the routed block), `make leaf-correlation` (each leaf clock buffer's clock pin slew at each size on the global route estimate and on the extracted wires, and the selection limit that follows; `ANALYSIS_RESULTS` names the stage databases, its output for route-15 is `runs/leaf_correlation_route15.txt`), `make route-violations` (the cells and pin shapes at each violation that an ECO round's routing left, read from the database and instance list that the stage writes when it stops), `make downsize-probe` and `make downsize-route` (how far the final database can move down in drive strength, fractional drives included, and the same routed again, with the power of each; analyses that give figures and no verdict), `make xcheck` (four-state reset check on the RTL), `make xcheck-netlist NETLIST=...`, `make scan-check`, `make cases` (regenerates `tests/cases/` from `tests/gen_cases.py`). Each own check is shown failing on a bad input by its `-bad` target: `check-floorplan-bad`, `xcheck-bad`, `scan-check-bad`, `idle-power-bad`, `check-vt-bad`, `check-clocks-bad`, `cell-origin-bad`, `timing-correlation-bad`, `leaf-correlation-bad`, `route-violations-bad`, `scan-enable-timing-bad`, `views-read-bad`, `power-breakdown-bad`, `eco-hold-bad`, `eco-power-bad` and `stage-key-bad`. Build products go to `build/`.
+Other targets: `make rev4-source`, `make rev3-source`, `make rev1-test` and `make rev4-test` (the two halves of `make test`), `make rev3-test` (the same on revision 3's copy), `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `make views` (hand-off views in `build/views/`), `make picture` (the README picture), `make timing-correlation` (timing by path group from placement to the routed block), `make leaf-correlation` (each leaf clock buffer's clock pin slew at each size on the global route estimate and on the extracted wires, and the selection limit that follows; `ANALYSIS_RESULTS` names the stage databases, its output for route-15 is `runs/leaf_correlation_route15.txt`), `make route-violations` (the cells and pin shapes at each violation that an ECO round's routing left, read from the database and instance list that the stage writes when it stops), `make downsize-probe` and `make downsize-route` (how far the final database can move down in drive strength, fractional drives included, and the same routed again, with the power of each; analyses that give figures and no verdict), `make xcheck` (four-state reset check on the RTL), `make xcheck-netlist NETLIST=...`, `make scan-check`, `make cases` (regenerates `tests/cases/` from `tests/gen_cases.py`). Each own check is shown failing on a bad input by its `-bad` target: `check-floorplan-bad`, `xcheck-bad`, `scan-check-bad`, `idle-power-bad`, `check-vt-bad`, `check-clocks-bad`, `cell-origin-bad`, `timing-correlation-bad`, `leaf-correlation-bad`, `route-violations-bad`, `scan-enable-timing-bad`, `views-read-bad`, `power-breakdown-bad`, `eco-hold-bad`, `eco-power-bad` and `stage-key-bad`. Build products go to `build/`.
 
 ## Tools
 
@@ -127,8 +130,9 @@ The project needs the installed `signoff` command (version 1.6d), which is its s
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | flow settings, the project's hook scripts, the ECO stages, the stage keys and the hand-off views |
 | `scripts/` | the project's own checks and the layout pictures |
-| `signoff/` | the sign-off configurations (`pdv_rev3.toml` for revision 3, `pdv.toml` for revision 1's landing checks, `pdv_eco1.toml` for revision 2 at its commit) and their shared settings, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations (`pdv_rev4.toml` for revision 4, `pdv_rev3.toml` for revision 3 at the commit of release 1.5, `pdv.toml` for revision 1's landing checks, `pdv_eco1.toml` for revision 2 at its commit) and their shared settings, the locked limits and the pending list |
 | `eco/` | revision 2: the patches to revision 1's RTL, testbench, cases, model and `design.json`, the ECO's gates and the make targets of ECO 1 |
-| `rev3/` | revision 3: the patches on top of revision 2's, and the make targets of its copy, its landing checks and the latency streams |
+| `rev3/` | revision 3: the patches on top of revision 2's, the make targets of its copy and landing checks, and the queue sizes tried for the latency rule |
+| `rev4/` | revision 4: the patches on top of revision 3's, and the make targets of its copy, its landing checks and the latency streams |
 | `doc/` | specification, interface, integration notes, hand-off note, design review |
 | `runs/` | the table of runs, their records and `signoff.csv` |
