@@ -93,7 +93,7 @@ Power is given for the standard cells at TT over the streaming window of the wor
 Revisions
 ---------
 
-Release 1.5 is revision 3, a new run of the flow on revision 2's RTL with ``rev3/rtl.patch``, in the same outline and with the same pins (``flow/pins.tcl`` places them from the port names and the die alone). Its sign-off configuration is ``signoff/pdv_rev3.toml``, and ``make signoff`` builds and checks it alone. Against release 1.3 it has 61,040 cells (8,392.9 um2) against 58,742, 7,683 scan flops against 7,472, chains of 504 or 505 flops against 490 or 491, and ``shift`` setup of +110.2 ps against +271.5 ps. Release 1.4 was made from release 1.3 as follows, and its figures are those of route-20.
+Revision 4 (ID 0x50445604) holds a tile end at the port until the result queue has room for its record and those ahead of it, which mends release 1.5's latency miss on the RTL. It has no finished layout yet, so this note describes release 1.5. Release 1.5 is revision 3, a new run of the flow on revision 2's RTL with ``rev3/rtl.patch``, in the same outline and with the same pins (``flow/pins.tcl`` places them from the port names and the die alone). Its sign-off configuration is ``signoff/pdv_rev3.toml``, and ``make signoff`` builds and checks it alone. Against release 1.3 it has 61,040 cells (8,392.9 um2) against 58,742, 7,683 scan flops against 7,472, chains of 504 or 505 flops against 490 or 491, and ``shift`` setup of +110.2 ps against +271.5 ps. Release 1.4 was made from release 1.3 as follows, and its figures are those of route-20.
 
 Release 1.4 is release 1.3's routed database with ECO 1 (``make eco1``): 18 FIRST_FAIL registers as scan flops on leaves of the free clock of ``u_regs``, 111 gates of ``eco/first_fail_logic.v`` and 19 buffers of the resizer, 148 cells in all. No cell of release 1.3 was removed or moved, and the clock tree kept its buffers and places (``frozen``). The sign-off configuration of revision 2 is ``signoff/pdv_eco1.toml``, and its views are written and read back as release 1.3's are (``make eco1-own-checks``, into ``build/eco1/views/``). The figures that change, from route-20:
 
@@ -140,7 +140,7 @@ Known weaknesses
 
 The skew between the gated subtrees and the free clock is 65.6 ps at SS and 56.1 ps at FF against the 40 ps budget, from the 156 registers of the result queue's record slots, which arrive 52 to 54 ps after the mean at SS. Every path between the subtrees meets setup and hold in the block, but a parent's flat timing that reads the clock a few ps differently has less room on those paths than the budget assumes.
 
-Revision 3 meets the 96-cycle latency rule behind runs of up to 27 field trailers (94 cycles at worst), but not when its result queue is already full as the port takes a tile end behind more trailers. The queue holds 12 records, of which at most four are tile records or records of fields with shots, and its field records wait behind a tile record until that tile's compare pass ends. Eight empty fields and three fields with shots behind a tile end that is still being compared, followed by a tile end behind six trailers of fields with shots, gave 114 cycles (run ``trailer_latency`` on the RTL, whose streams on route-21's routed netlist gave 105 before this one was added). The queue fills in this way only when more than 11 trailers, or more than three that close fields with shots, follow a tile end before its record leaves. A queue that never fills would need about 96 records and does not fit the frozen outline (``make queue-attempts``). Releases 1.3 and 1.4 miss the rule behind any run of trailers, 141 cycles at worst (``make trailer-latency``).
+Revision 3 meets the 96-cycle latency rule behind runs of up to 27 field trailers (94 cycles at worst), but not when its result queue is already full as the port takes a tile end behind more trailers. The queue holds 12 records, of which at most four are tile records or records of fields with shots, and its field records wait behind a tile record until that tile's compare pass ends. Eight empty fields and three fields with shots behind a tile end that is still being compared, followed by a tile end behind six trailers of fields with shots, gave 114 cycles (run ``trailer_latency`` on the RTL, whose streams on route-21's routed netlist gave 105 before this one was added). The queue fills in this way only when more than 11 trailers, or more than three that close fields with shots, follow a tile end before its record leaves. A queue that never fills would need about 96 records and does not fit the frozen outline (``make queue-attempts``). Releases 1.3 and 1.4 miss the rule behind any run of trailers, 141 cycles at worst (``make trailer-latency``). Revision 4 meets it in every stream of the run on its RTL, 83 to 91 cycles.
 
 Coverage and mutants of revision 3 were not judged by the sign-off run, because both need every bench run to pass. The four survivors below were found with revision 1's bench (run mutants-2).
 
