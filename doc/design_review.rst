@@ -295,7 +295,7 @@ Revision 3 (release 1.5) mends two faults of revisions 1 and 2 that streams at t
    * - F6
      - In route-21 the skew between the gated subtrees and the free clock reaches 65.6 ps at SS and 56.1 ps at FF, over the 40 ps budget (release 1.3: 34.1 ps). Every path between the subtrees meets setup and hold, with 12.6 ps of setup slack at worst.
      - medium
-     - Not fixed. The late registers are the 156 of the result queue's record slots, behind three leaf gates fed over 80 um of wire. The ECO stage's clock step moves them 43 ps earlier, but with it ahead of the hold repair the hold round's routing stopped on a pin without an access point (eco-clock-1, eco-clock-2), and after the hold repair the fill that follows it placed nothing (eco-clock-3), so it is off. Listed in ``signoff/pending``.
+     - Not fixed. The late registers are the 156 of the result queue's record slots, behind three leaf gates fed over 80 um of wire. The ECO stage's clock step moves them 43 ps earlier, but with it ahead of the hold repair the hold round's routing stopped on a pin without an access point (eco-clock-1, eco-clock-2), and after the hold repair the fill that follows it placed nothing (eco-clock-3). With the rows read again before the fill it fills (eco-clock-4), but the hold pass after it stopped on a pin without an access point, so it is off. Listed in ``signoff/pending``.
      - ``make check-clocks`` (fails)
 
 Findings for revision 4

@@ -117,6 +117,23 @@ if {[llength $moves]} {
             dict set changed [$old getName] $old
         }
     }
+
+    # filler_placement reuses the cells of the placer's last read of the block, which the fill
+    # check of the hold round made with the fill in, so it saw every site taken and placed none
+    # (eco-clock-3). A detailed placement with every cell locked reads the block again, without
+    # the fill and without the buffers taken out above.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
     eco_reroute [dict values $changed] clock
 
     foreach move $moves {

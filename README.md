@@ -79,12 +79,12 @@ Added after release 1.5: the four streams of run `trailer_latency` that fill the
 
 Open:
 
-- A layout of revision 4. Route-23 ran the flow from synthesis to the final stage (58,670 cells at synthesis, 48.2% starting utilization, no overflow, 0 routing violations; setup at SS -18.9 ps on the intake's issue clock gate and hold at FF -35.0 ps before the ECO stage). The ECO stage's first hold round stopped when the router found no access point on a scan flop's input that no new cell touches, and the whole-block route after it kept 80 violations. A second run of the stage with one more local route at such a pin was still running when this commit was made. No sign-off run or own check has been made on revision 4's layout, so its gate-level runs, power, timing and clock figures are not known.
+- A layout of revision 4. Route-23 ran the flow from synthesis to the final stage (58,670 cells at synthesis, 48.2% starting utilization, no overflow, 0 routing violations; setup at SS -18.9 ps on the intake's issue clock gate and hold at FF -35.0 ps before the ECO stage). The ECO stage's first hold round stopped when the router found no access point on a scan flop's input that no new cell touches, and the whole-block route after it kept 80 violations. A second run of the stage, with one more local route at such a pin (`51a88e4`), left the same 80 violations at the same places, so their cause lies in what the hold round changes before routing, and it was not found. No sign-off run or own check has been made on revision 4's layout, so its gate-level runs, power, timing and clock figures are not known.
 - The 96-cycle latency rule on release 1.5 (revision 3): its tile records leave up to 114 cycles after the beat when the result queue is full behind a tile record that is still being compared (run `trailer_latency` on the RTL; route-21's routed netlist was run without the record-slot streams and gave 105). Releases 1.3 and 1.4 miss the rule behind runs of field trailers, 141 cycles at worst (`make trailer-latency`), and are not signed off on it. Revision 4 mends it on the RTL. The rows stand in `signoff/pending`, so no configuration can pass `signoff run --release`, which allows nothing open.
-- The skew between the gated subtrees and the free clock: 65.6 ps at SS and 56.1 ps at FF on route-21 against the 40 ps budget (release 1.3: 34.1 ps), though every path between the subtrees meets setup and hold. The late registers are the 156 of the result queue's record slots, behind three leaf gates that take their clock over 80 um of wire from their leaf buffer, and arrive 52 to 54 ps after the mean of the `clk` registers at SS. The ECO stage's clock step moves those gates onto a clock net 14 um away and their registers 43 ps earlier, but in both runs with it ahead of the hold repair (eco-clock-1 and eco-clock-2) the hold round's routing stopped on a pin without an access point (`u_checksum/end_slot[0]/D`). The whole-block route that the stage then makes left 118 violations in eco-clock-1 and was stopped in eco-clock-2. After the hold repair (eco-clock-3) the step's nets routed clean, but the fill after them placed no filler and the stage stopped. The step is off in release 1.5's flow, and no layout with it has been timed or checked.
+- The skew between the gated subtrees and the free clock: 65.6 ps at SS and 56.1 ps at FF on route-21 against the 40 ps budget (release 1.3: 34.1 ps), though every path between the subtrees meets setup and hold. The late registers are the 156 of the result queue's record slots, behind three leaf gates that take their clock over 80 um of wire from their leaf buffer, and arrive 52 to 54 ps after the mean of the `clk` registers at SS. The ECO stage's clock step moves those gates onto a clock net 14 um away and their registers 43 ps earlier. With the placer's view of the rows read again before its fill (eco-clock-4) the step now routes and fills, but the hold pass after it stopped on a pin without an access point, as the hold rounds of eco-clock-1 and eco-clock-2 and route-23 did. The step is off, and no layout with it has been timed or checked.
 - Coverage and mutants of revision 3 (and of revision 2) are not judged, because both checks need every bench run to pass and `trailer_latency` fails. Revision 1's and revision 4's pass in CI (`make rev1-test`, `make rev4-test`).
 
-- The ECO stage's routing: in run leaf-7 the whole block, routed again from its guides with every wire taken off, came back with the same 42 violations that routing the nets over the new cells later cleared (leaf-9), and why is not explained. The stage still falls back to that whole-block route should a round's routing stop, and stops if it fails too. `make route-violations` reads the cells at each violation of such a stop.
+- The ECO stage's routing: a hold round's routing can stop on a pin without an access point or leave violations that a whole-block route from the guides keeps (leaf-7: 42, eco-clock-1: 118, route-23: 80, the same 80 after a local route too). Route-21's rounds routed clean, and the cause of the others was not found. `make route-violations` reads the cells at each violation of such a stop.
 - Setup at SS is +10.1 ps, the margin that the leakage recovery keeps, where route-13 had +21.4 ps, and `shift` setup +110.2 ps against release 1.3's +271.5 ps. Hold at FF is +6.8 ps, close to the ECO stage's 5 ps target, so the block keeps only that much for the parent's timing. Hold inside a block can read a few ps worse in a parent's flat timing.
 - Fractional-drive cells (`*xp*`) stay out of the flow, as the platform's list of cells not to use has it. The paths allow them on 12,964 cells of route-15 and the router placed them with no violation in 21 minutes, but the new wires took setup at SS to -4.9 ps, and the gain (0.68 mW on route-15) was not needed once the leaf buffers were sized (run downsize-1, `make downsize-probe` and `make downsize-route`).
 - Unchecked in the views: a parent router's access to the M9 straps. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, which the parent must replace with the memories' layouts.
