@@ -81,7 +81,7 @@ Open:
 
 - A layout of revision 4. Route-23 ran the flow from synthesis to the final stage (58,670 cells at synthesis, 48.2% starting utilization, no overflow, 0 routing violations; setup at SS -18.9 ps on the intake's issue clock gate and hold at FF -35.0 ps before the ECO stage). The ECO stage's first hold round stopped when the router found no access point on a scan flop's input that no new cell touches, and the whole-block route after it kept 80 violations. A second run of the stage, with one more local route at such a pin (`51a88e4`), left the same 80 violations at the same places, so their cause lies in what the hold round changes before routing, and it was not found. No sign-off run or own check has been made on revision 4's layout, so its gate-level runs, power, timing and clock figures are not known.
 - The 96-cycle latency rule on release 1.5 (revision 3): its tile records leave up to 114 cycles after the beat when the result queue is full behind a tile record that is still being compared (run `trailer_latency` on the RTL; route-21's routed netlist was run without the record-slot streams and gave 105). Releases 1.3 and 1.4 miss the rule behind runs of field trailers, 141 cycles at worst (`make trailer-latency`), and are not signed off on it. Revision 4 mends it on the RTL. The rows stand in `signoff/pending`, so no configuration can pass `signoff run --release`, which allows nothing open.
-- The skew between the gated subtrees and the free clock: 65.6 ps at SS and 56.1 ps at FF on route-21 against the 40 ps budget (release 1.3: 34.1 ps), though every path between the subtrees meets setup and hold. The late registers are the 156 of the result queue's record slots, behind three leaf gates that take their clock over 80 um of wire from their leaf buffer, and arrive 52 to 54 ps after the mean of the `clk` registers at SS. The ECO stage's clock step moves those gates onto a clock net 14 um away and their registers 43 ps earlier. With the placer's view of the rows read again before its fill (eco-clock-4) the step now routes and fills, but the hold pass after it stopped on a pin without an access point, as the hold rounds of eco-clock-1 and eco-clock-2 and route-23 did. The step is off, and no layout with it has been timed or checked.
+- The skew between the gated subtrees and the free clock: 65.6 ps at SS and 56.1 ps at FF on route-21 against the 40 ps budget (release 1.3: 34.1 ps), though every path between the subtrees meets setup and hold. The late registers are the 156 of the result queue's record slots, behind three leaf gates that take their clock over 80 um of wire from their leaf buffer, and arrive 52 to 54 ps after the mean of the `clk` registers at SS. The ECO stage's clock step moves those gates onto a clock net 14 um away and their registers 43 ps earlier. With the placer's view of the rows read again before its fill (eco-clock-4) the step now routes and fills, but the hold pass after it stopped on a pin without an access point, as the hold rounds of eco-clock-1 and eco-clock-2 and route-23 did, and on placement estimates the step alone leaves 54.0 ps at SS and 45.1 ps at FF, still over the budget. The step is off, and no layout with it has been timed or checked.
 - Coverage and mutants of revision 3 (and of revision 2) are not judged, because both checks need every bench run to pass and `trailer_latency` fails. Revision 1's and revision 4's pass in CI (`make rev1-test`, `make rev4-test`).
 
 - The ECO stage's routing: a hold round's routing can stop on a pin without an access point or leave violations that a whole-block route from the guides keeps (leaf-7: 42, eco-clock-1: 118, route-23: 80, the same 80 after a local route too). Route-21's rounds routed clean, and the cause of the others was not found. `make route-violations` reads the cells at each violation of such a stop.
