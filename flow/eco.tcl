@@ -1,12 +1,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] stage_report.tcl]
 
-# routed database with the flow's constraints, and its extracted parasitics at both corners
-load_design 6_0_routed.odb 6_1_fill.sdc
-set_propagated_clock [all_clocks]
+# A hold round whose route failed goes on in a new session of this script (eco_resume in
+# eco_route.tcl), which reads the database as it was before that route.
+set ::eco_resume_script [info script]
+if {[info exists ::env(PDV_ECO_RESUME)]} {
+    set ::eco_resume [dict create {*}$::env(PDV_ECO_RESUME)]
+    unset ::env(PDV_ECO_RESUME)
+    load_design [dict get $::eco_resume db] 6_1_fill.sdc
+    set_propagated_clock [all_clocks]
+} else {
+    # routed database with the flow's constraints, and its extracted parasitics at both corners
+    load_design 6_0_routed.odb 6_1_fill.sdc
+    set_propagated_clock [all_clocks]
 
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+    }
 }
 
 set block [ord::get_db_block]
@@ -57,19 +67,32 @@ proc same_footprint {old new} {
     return 1
 }
 
-set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
-puts "eco: timing the routed database"
-
 source [file join [file dirname [info script]] eco_route.tcl]
 
+if {[info exists ::eco_resume]} {
+    set report [open $::env(REPORTS_DIR)/6_eco.rpt a]
+    set ::eco_round [dict get $::eco_resume round]
+    eco_route_whole [dict get $::eco_resume label]
+} else {
+    set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
+    puts "eco: timing the routed database"
+}
+
 # hold first, on the flow's constraints with scan_en free
-source [file join [file dirname [info script]] eco_hold.tcl]
+set ::eco_step hold
+if {![info exists ::eco_resume] || [dict get $::eco_resume step] eq $::eco_step} {
+    source [file join [file dirname [info script]] eco_hold.tcl]
+}
 
 # Leaf gates that routing left late, off by default. Run ahead of the hold repair (eco-clock-1 and
 # eco-clock-2), the hold round's routing stopped on a pin without an access point both times, so
 # the step now follows the repair and is followed by another pass of it.
 if {$::env(PDV_ECO_CLOCK_STEP)} {
-    source [file join [file dirname [info script]] eco_clock.tcl]
+    if {![info exists ::eco_resume]} {
+        set ::eco_step clock
+        source [file join [file dirname [info script]] eco_clock.tcl]
+    }
+    set ::eco_step hold2
     source [file join [file dirname [info script]] eco_hold.tcl]
 }
 

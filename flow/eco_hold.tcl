@@ -150,38 +150,53 @@ proc eco_hold_round {target repair report} {
     foreach net [eco_nets_over $added] {
         dict set nets [$net getName] $net
     }
-    eco_reroute [dict values $nets] $::eco_round
     puts $report [format "round %d: %d cells added (%d by the resizer, %d mended), %d nets routed again (%d of new cells, %d over them), logic cells %d -> %d, logic cell area %.1f -> %.1f um2" \
         $::eco_round [llength $added] [expr {[llength $added] - $mended}] $mended [dict size $nets] \
         $new_nets [expr {[dict size $nets] - $new_nets}] \
         $cells_before [logic_cells] $area_before [cell_area_um2]]
     flush $report
-    return [llength $added]
+    incr ::eco_hold_added [llength $added]
+    eco_reroute [dict values $nets] $::eco_round
 }
 
-# a second pass, after the clock step, goes on numbering the rounds
-if {![info exists ::eco_round]} {
-    set ::eco_round 0
-}
-set first_round $::eco_round
-set short [hold_short $hold_target]
-puts $report [format "hold before: WNS %.1f ps (all corners, scan_en free), %d endpoints under the %.1f ps target, %d logic cells, logic cell area %.1f um2" \
-    [worst_of min] [dict size $short] $hold_target [logic_cells] [cell_area_um2]]
-flush $report
-set hold_added 0
-while {[dict size $short]} {
-    if {$::eco_round - $first_round == $hold_rounds} {
-        error "eco hold: [dict size $short] endpoints still under $hold_target ps after $hold_rounds rounds"
-    }
-    incr ::eco_round
-    incr hold_added [eco_hold_round $hold_target $hold_repair $report]
-    set short [hold_short $hold_target]
+# endpoints left after a round, reported
+proc eco_hold_after {target report} {
+    set short [hold_short $target]
     puts $report [format "round %d: hold WNS %.1f ps, %d endpoints under the target" $::eco_round [worst_of min] [dict size $short]]
     dict for {name item} $short {
         puts $report [format "  %-60s %6.1f ps" $name [lindex $item 1]]
     }
     flush $report
+    return $short
+}
+
+# A second pass, after the clock step, goes on numbering the rounds. A session that resumes a
+# round whose route failed (eco_resume in eco_route.tcl) has routed it again already and goes on
+# from its result.
+if {![info exists ::eco_round]} {
+    set ::eco_round 0
+}
+if {[info exists ::eco_resume] && [dict get $::eco_resume step] eq $::eco_step} {
+    set ::eco_first_round [dict get $::eco_resume first]
+    set ::eco_hold_added [dict get $::eco_resume added]
+    unset ::eco_resume
+    set short [eco_hold_after $hold_target $report]
+} else {
+    set ::eco_first_round $::eco_round
+    set ::eco_hold_added 0
+    set short [hold_short $hold_target]
+    puts $report [format "hold before: WNS %.1f ps (all corners, scan_en free), %d endpoints under the %.1f ps target, %d logic cells, logic cell area %.1f um2" \
+        [worst_of min] [dict size $short] $hold_target [logic_cells] [cell_area_um2]]
+    flush $report
+}
+while {[dict size $short]} {
+    if {$::eco_round - $::eco_first_round == $hold_rounds} {
+        error "eco hold: [dict size $short] endpoints still under $hold_target ps after $hold_rounds rounds"
+    }
+    incr ::eco_round
+    eco_hold_round $hold_target $hold_repair $report
+    set short [eco_hold_after $hold_target $report]
 }
 puts $report [format "hold after: WNS %.1f ps, %d hold cells added in %d rounds, %d logic cells, logic cell area %.1f um2" \
-    [worst_of min] $hold_added $::eco_round [logic_cells] [cell_area_um2]]
+    [worst_of min] $::eco_hold_added $::eco_round [logic_cells] [cell_area_um2]]
 flush $report

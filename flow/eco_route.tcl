@@ -150,17 +150,86 @@ proc eco_nets_over {insts} {
     return $found
 }
 
-# the cell of a pin that the router names as inst/pin, with the escapes of its messages
-proc eco_pin_cell {pin} {
-    set block [ord::get_db_block]
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    foreach candidate [list $name [string map {\\ {}} $name]] {
-        set inst [$block findInst $candidate]
-        if {$inst ne "NULL"} {
-            return $inst
+# One detailed route of the block as it stands. Returns an empty string if the router ends with
+# no violation, else the reason: a pin without an access point (DRT-1231) or violations left.
+proc eco_detailed_route {label} {
+    set drc $::env(REPORTS_DIR)/6_eco_drc_$label.rpt
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> name]} {
+            error "eco: detailed routing stopped: $message"
+        }
+        return "stopped on $name without an access point"
+    }
+    set violations [eco_violation_nets $drc]
+    if {[llength $violations]} {
+        return "left violations on [llength [lsort -unique $violations]] nets ($drc)"
+    }
+    return ""
+}
+
+# The fill goes back and the block is extracted and read again.
+proc eco_route_finish {label} {
+    filler_placement $::env(FILL_CELLS)
+    # the fill stage's own check: a legal placement with every row full
+    source $::eco_flow_dir/fill_checks.tcl
+    global_connect
+
+    eco_extract $::env(RESULTS_DIR)/6_0_eco_$label.spef
+}
+
+# A round whose route failed goes on in a new session. The router keeps what it holds of the
+# block from one call to the next in a session, and a call that fails leaves it stale: in
+# route-23's first ECO stage the whole-block route after a stop on a pin without an access point
+# began its first iteration with the 80 violations that the stopped route had reached and ended
+# with the same 80, and a second stage that routed the stopped pin's nets again in the same
+# session ended so too. The new session reads the database as it was before the failed route,
+# takes the wires off every signal net and routes the whole block on the guides that the
+# database keeps for every net, as in the route stage; eco.tcl then goes on from the step that
+# the failed round belonged to. This session ends once the new one has.
+proc eco_resume {label reason} {
+    set state [list db 6_eco_preroute_$label.odb label $label step $::eco_step \
+        round $::eco_round first $::eco_first_round added $::eco_hold_added]
+    puts "eco: detailed routing $reason; the stage goes on in a new session, which routes the whole block again"
+    puts $::report "eco route $label: $reason; the stage goes on in a new session, which routes the whole block again"
+    flush $::report
+    set ::env(PDV_ECO_RESUME) $state
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::eco_resume_script >@ stdout 2>@ stderr
+    exit 0
+}
+
+# The resumed session's route: every signal net loses its wires and the whole block is routed
+# again on its guides. Any violation left stops the stage.
+proc eco_route_whole {label} {
+    set destroyed 0
+    set unguided 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+            incr unguided
         }
     }
-    error "eco: the router names pin $pin, whose cell is not in the database"
+    if {$unguided} {
+        error "eco: $unguided nets of the database before round $label's route have no routing guides"
+    }
+    puts "eco: $destroyed nets lose their wires and the whole block is routed again"
+    set reason [eco_detailed_route $label]
+    if {$reason ne ""} {
+        write_db $::env(RESULTS_DIR)/6_eco_failed_$label.odb
+        error "eco: detailed routing of the whole block $reason"
+    }
+    puts $::report "eco route $label: the whole block routed again ($destroyed nets) with no violation"
+    flush $::report
+    eco_route_finish $label
 }
 
 # The nets lose their wires and are routed again whole, inside an incremental global route that
@@ -177,82 +246,29 @@ proc eco_reroute {nets label} {
     # the guides anyway, and its own check stops the stage on any violation left.
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_$label.rpt
-    set drc $::env(REPORTS_DIR)/6_eco_drc_$label.rpt
 
     # The caller names, besides the nets of its new cells, the nets whose wires lie over them
-    # (eco_nets_over). Should the router still stop on a pin without an access point (DRT-1231)
-    # or leave violations, every signal net loses its wires and the block is routed again whole,
-    # as in the route stage, on the guides that the database keeps for every net, and the stage
-    # stops if that leaves a violation too. In leaf-5 and leaf-7, with only the new cells' nets
-    # routed again, the router left 42 violations, most of them shorts on M2 at new hold buffers
-    # against nets that crossed their sites, and the whole-block route of leaf-7 left the same
-    # 42; with the nets over the new cells routed again too (leaf-9), the round routed clean.
-    # A pin without an access point is first given one more incremental route, with every net of
-    # its cell and the nets over that cell routed again (route-23's round 1 stopped so on a scan
-    # input whose neighbours had not moved, and its whole-block route then kept 80 violations).
-    set local_retry 1
-    for {set attempt 1} {$attempt <= 2} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {$failed} {
-            if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> name]} {
-                error "eco: detailed routing stopped: $message"
-            }
-            set reason "stopped on $name without an access point"
-            if {$local_retry && $attempt == 1} {
-                set local_retry 0
-                set cell [eco_pin_cell $name]
-                set local [eco_nets_over [list $cell]]
-                foreach iterm [$cell getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                        lappend local $net
-                    }
-                }
-                foreach net [lsort -unique $local] {
-                    set wire [$net getWire]
-                    if {$wire ne "NULL"} {
-                        odb::dbWire_destroy $wire
-                    }
-                }
-                puts "eco: detailed routing $reason; [llength [lsort -unique $local]] nets of [$cell getName] and over it are routed again"
-                puts $::report "eco route $label: $reason; [llength [lsort -unique $local]] nets at that cell routed again"
-                flush $::report
-                incr attempt -1
-                continue
-            }
-        } else {
-            set violations [eco_violation_nets $drc]
-            if {![llength $violations]} {
-                break
-            }
-            set reason "left violations on [llength [lsort -unique $violations]] nets ($drc)"
-        }
-        if {$attempt == 2 || !$::eco_whole_route} {
-            # for make route-violations, with the instance list that the caller wrote
-            write_db $::env(RESULTS_DIR)/6_eco_failed_$label.odb
-            error "eco: detailed routing [expr {$attempt == 2 ? {of the whole block} : "round $label"}] $reason"
-        }
-        set destroyed 0
-        foreach net [[ord::get_db_block] getNets] {
-            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr destroyed
-            }
-        }
-        puts "eco: detailed routing $reason; $destroyed nets lose their wires and the whole block is routed again"
-        puts $::report "eco route $label: $reason; the whole block routed again ($destroyed nets)"
-        flush $::report
+    # (eco_nets_over). In leaf-5 and leaf-7, with only the new cells' nets routed again, the
+    # router left 42 violations, most of them shorts on M2 at new hold buffers against nets that
+    # crossed their sites; with the nets over the new cells routed again too (leaf-9), the round
+    # routed clean. Should the router still stop on a pin without an access point (DRT-1231), on
+    # nets that were not touched, or leave violations, a hold round goes on in a new session
+    # (eco_resume), and any other step stops the stage.
+    set resumable [expr {$::eco_whole_route && [info exists ::eco_resume_script] && $::eco_step in {hold hold2}}]
+    if {$resumable} {
+        write_db $::env(RESULTS_DIR)/6_eco_preroute_$label.odb
     }
-    filler_placement $::env(FILL_CELLS)
-    # the fill stage's own check: a legal placement with every row full
-    source $::eco_flow_dir/fill_checks.tcl
-    global_connect
-
-    eco_extract $::env(RESULTS_DIR)/6_0_eco_$label.spef
+    set reason [eco_detailed_route $label]
+    if {$reason ne ""} {
+        if {$resumable} {
+            eco_resume $label $reason
+        }
+        # for make route-violations, with the instance list that the caller wrote
+        write_db $::env(RESULTS_DIR)/6_eco_failed_$label.odb
+        error "eco: detailed routing round $label $reason"
+    }
+    if {$resumable} {
+        file delete $::env(RESULTS_DIR)/6_eco_preroute_$label.odb
+    }
+    eco_route_finish $label
 }
