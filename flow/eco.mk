@@ -18,7 +18,9 @@ PDV_ECO_SETUP_MARGIN = 5
 PDV_ECO_HOLD_MARGIN = 3
 PDV_ECO_HOLD_TARGET = 5
 PDV_ECO_HOLD_REPAIR = 7
-PDV_ECO_HOLD_ROUNDS = 3
+# Each round's routing moves nets over its new cells, which can take a few ps from endpoints
+# near them: route-23's third round mended two macro inputs and left a third at 4.7 ps.
+PDV_ECO_HOLD_ROUNDS = 5
 # The clock step (flow/eco_clock.tcl) is off, so that the stage gives release 1.5's layout. With
 # it on, a late leaf gate takes its clock from a net whose driver lies within PDV_ECO_CLOCK_REACH
 # um of it, so that the new wire adds little delay of its own.

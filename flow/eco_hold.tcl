@@ -191,6 +191,7 @@ if {[info exists ::eco_resume] && [dict get $::eco_resume step] eq $::eco_step} 
 }
 while {[dict size $short]} {
     if {$::eco_round - $::eco_first_round == $hold_rounds} {
+        write_db $::env(RESULTS_DIR)/6_eco_failed_hold.odb
         error "eco hold: [dict size $short] endpoints still under $hold_target ps after $hold_rounds rounds"
     }
     incr ::eco_round
