@@ -200,7 +200,7 @@ A reading of release 1.1 (run route-13) and its power gave six more findings, P1
    * - P10
      - The ECO stage's detailed routing can stop on a pin without access (DRT-1231) on a net it did not touch, and leave shorts on M2 at new hold buffers that routing the named nets again does not clear (leaf-5: 42 violations, twice).
      - medium
-     - The cause (leaf-9, ``make route-violations``): the new buffers stand on sites over which nets that the round did not touch already ran wires, on the M2 tracks that the new pins need, and the router kept those wires. A round now also routes again every net whose M1 or M2 wires cross a new cell's outline widened by one site (728 nets in route-19), and its 393 buffers then routed with 0 violations. Should a round's routing still fail, every signal net loses its wires and the whole block is routed again, and the stage stops if that fails too. Not explained: why leaf-7's whole-block route came back with the same 42 violations.
+     - The cause (leaf-9, ``make route-violations``): the new buffers stand on sites over which nets that the round did not touch already ran wires, on the M2 tracks that the new pins need, and the router kept those wires. A round now also routes again every net whose M1 or M2 wires cross a new cell's outline widened by one site (728 nets in route-19), and its 393 buffers then routed with 0 violations. Should a round's routing still fail, the stage goes on in a new session, which routes the whole block again (G4), and stops if that fails too. Leaf-7's whole-block route came back with the same 42 violations because it ran in the session of the failed route (G4).
      - leaf-7 and leaf-8 (both stopped), leaf-9 and route-19, the ECO stage's report ``6_eco.rpt``; ``make route-violations-bad``
 
 Findings from ECO 1
@@ -295,7 +295,7 @@ Revision 3 (release 1.5) mends two faults of revisions 1 and 2 that streams at t
    * - F6
      - In route-21 the skew between the gated subtrees and the free clock reaches 65.6 ps at SS and 56.1 ps at FF, over the 40 ps budget (release 1.3: 34.1 ps). Every path between the subtrees meets setup and hold, with 12.6 ps of setup slack at worst.
      - medium
-     - Not fixed. The late registers are the 156 of the result queue's record slots, behind three leaf gates fed over 80 um of wire. The ECO stage's clock step moves them 43 ps earlier, but with it ahead of the hold repair the hold round's routing stopped on a pin without an access point (eco-clock-1, eco-clock-2), and after the hold repair the fill that follows it placed nothing (eco-clock-3). With the rows read again before the fill it fills (eco-clock-4), but the hold pass after it stopped on a pin without an access point, so it is off. Listed in ``signoff/pending``.
+     - Not fixed. The late registers are the 156 of the result queue's record slots, behind three leaf gates fed over 80 um of wire. The ECO stage's clock step moves them 43 ps earlier, but with it ahead of the hold repair the hold round's routing stopped on a pin without an access point (eco-clock-1, eco-clock-2), and after the hold repair the fill that follows it placed nothing (eco-clock-3). With the rows read again before the fill it fills (eco-clock-4), but the hold pass after it stopped on a pin without an access point, so it is off. Revision 4's layout (route-23) has 91.5 ps at SS and 71.9 ps at FF, its latest registers again the result queue's, two of whose port registers lie 54.5 ps from the port mean at SS against the 50 ps bar of sign-off. Both are listed in ``signoff/pending``.
      - ``make check-clocks`` (fails)
 
 Findings for revision 4
@@ -327,3 +327,8 @@ Revision 4 mends the latency miss of revision 3 (F3) at the port, with the queue
      - low
      - A segment of ``+test=backpressure`` offers a beat behind an issued beat [shot, trailer, null, trailer] with ``res_ready`` low, which must be taken within four cycles.
      - ``+test=backpressure`` (fails with the mutant)
+   * - G4
+     - Route-23's ECO stage stopped in hold round 1's routing on a scan input without an access point (DRT-1231) that no new cell touches, and the whole-block route after it kept 80 violations on 70 nets. A second stage that first routed that cell's nets again ended with the same 80 at the same places. The router keeps its view of the block from one call to the next in a session: the whole-block route began its first iteration with the 80 violations that the stopped route had reached.
+     - high
+     - A hold round writes the database before it routes, and a round whose routing stops or leaves violations goes on in a new session of the stage, which reads that database, takes the wires off every signal net and routes the whole block on the guides that the database keeps. Route-23's round 1 then routed with no violation left, and its later rounds routed clean in that session. A round's routing moves nets over its new cells, which took one macro input under the 5 ps hold target after round 3, so the stage allows up to five rounds.
+     - route-23's ECO stage (``6_eco.rpt``)

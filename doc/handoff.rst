@@ -93,7 +93,7 @@ Power is given for the standard cells at TT over the streaming window of the wor
 Revisions
 ---------
 
-Revision 4 (ID 0x50445604) holds a tile end at the port until the result queue has room for its record and those ahead of it, which mends release 1.5's latency miss on the RTL. It has no finished layout yet, so this note describes release 1.5. Release 1.5 is revision 3, a new run of the flow on revision 2's RTL with ``rev3/rtl.patch``, in the same outline and with the same pins (``flow/pins.tcl`` places them from the port names and the die alone). Its sign-off configuration is ``signoff/pdv_rev3.toml``, and ``make signoff`` builds and checks it alone. Against release 1.3 it has 61,040 cells (8,392.9 um2) against 58,742, 7,683 scan flops against 7,472, chains of 504 or 505 flops against 490 or 491, and ``shift`` setup of +110.2 ps against +271.5 ps. Release 1.4 was made from release 1.3 as follows, and its figures are those of route-20.
+Revision 4 (ID 0x50445604) holds a tile end at the port until the result queue has room for its record and those ahead of it, which mends release 1.5's latency miss, on its RTL and on its routed netlist. Its layout, run route-23, is not signed off: two port registers of ``clk`` lie 54.5 ps from the mean at SS against the 50 ps bar, and the skew between the gated subtrees and the free clock is 91.5 ps against 40 ps (README, Targets and results). No release of it exists, so this note describes release 1.5. Release 1.5 is revision 3, a new run of the flow on revision 2's RTL with ``rev3/rtl.patch``, in the same outline and with the same pins (``flow/pins.tcl`` places them from the port names and the die alone). Its sign-off configuration is ``signoff/pdv_rev3.toml``, and ``make signoff`` at its commit builds and checks it alone. Against release 1.3 it has 61,040 cells (8,392.9 um2) against 58,742, 7,683 scan flops against 7,472, chains of 504 or 505 flops against 490 or 491, and ``shift`` setup of +110.2 ps against +271.5 ps. Release 1.4 was made from release 1.3 as follows, and its figures are those of route-20.
 
 Release 1.4 is release 1.3's routed database with ECO 1 (``make eco1``): 18 FIRST_FAIL registers as scan flops on leaves of the free clock of ``u_regs``, 111 gates of ``eco/first_fail_logic.v`` and 19 buffers of the resizer, 148 cells in all. No cell of release 1.3 was removed or moved, and the clock tree kept its buffers and places (``frozen``). The sign-off configuration of revision 2 is ``signoff/pdv_eco1.toml``, and its views are written and read back as release 1.3's are (``make eco1-own-checks``, into ``build/eco1/views/``). The figures that change, from route-20:
 
