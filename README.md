@@ -22,7 +22,7 @@ Run route-23 (revision 4, see below), 206.44 x 139.05 um die, drawn from the fin
 | navy outline | SRAM macros: coverage buffers 0 and 1 of banks 0 to 3, and reference buffers 0 and 1 |
 | light grey | signal and clock routing |
 
-**Revision 4 of the block (ID 0x50445604) is laid out (run route-23) and is not signed off: its sign-off run on `signoff/pdv_rev4.toml` gave SIGNOFF FAIL on one item, the port skew of `clk` at SS, where two port registers of the result queue lie 54.5 ps from the mean of the 501 port registers against the 50 ps bar. The item is now listed in `signoff/pending`.** Every other check of that run passed: timing at every corner in `func` and `shift`, the bench, coverage and mutants on revision 4's RTL, every bench run on the synthesized and routed netlists (`gatesim`), equivalence of the routed netlist with revision 4's copy, power, IR drop, DRC and LVS. With the row, `signoff run --only clocks` on the same build gives `clocks` OPEN (SIGNOFF PARTIAL, its one failing item the one under that row). It holds a tile end's beat at the port until the result queue has room for its record and those ahead of it, so that the 96-cycle latency rule holds with the result queue full (Interface, Stream order and flow control): run `trailer_latency` passes on its RTL and on route-23's synthesized and routed netlists, and `make trailer-latency` gives 83 to 91 cycles in every latency stream on its RTL, where revision 3 gives up to 114. The own checks on route-23's final database pass but `make check-clocks`, whose skew between the gated subtrees and the free clock is 91.5 ps at SS against its 40 ps budget (route-21: 65.6 ps), with every path between the subtrees met. Route-23 is the flow from synthesis at `6100b9e` and the ECO stage at `17a6edd`, resumed by hand after a stop of its hold rounds (`runs/README.rst`, route-23). The figures below are route-23's.
+**Revision 4 of the block (ID 0x50445604) is laid out (run route-23) and is not signed off: its sign-off run on `signoff/pdv_rev4.toml` gave SIGNOFF FAIL on one item, the port skew of `clk` at SS, where two port registers of the result queue lie 54.5 ps from the mean of the 501 port registers against the 50 ps bar. The item is now listed in `signoff/pending`.** Every other check of that run passed: timing at every corner in `func` and `shift`, the bench, coverage and mutants on revision 4's RTL, every bench run on the synthesized and routed netlists (`gatesim`), equivalence of the routed netlist with revision 4's copy, power, IR drop, DRC and LVS. With the row, `signoff run --only clocks` on the same build gives `clocks` OPEN (SIGNOFF PARTIAL, its one failing item the one under that row). Revision 4 holds a tile end's beat at the port until the result queue has room for its record and those ahead of it, so that the 96-cycle latency rule holds with the result queue full (Interface, Stream order and flow control): run `trailer_latency` passes on its RTL and on route-23's synthesized and routed netlists, and `make trailer-latency` gives 83 to 91 cycles in every latency stream on its RTL, where revision 3 gives up to 114. The own checks on route-23's final database pass but `make check-clocks`, whose skew between the gated subtrees and the free clock is 91.5 ps at SS against its 40 ps budget (route-21: 65.6 ps), with every path between the subtrees met. Route-23 is the flow from synthesis at `6100b9e` and the ECO stage at `17a6edd`, whose new session after round 1's stopped route was started by hand from the database that an earlier stage had written (`runs/README.rst`, route-23). The figures below are route-23's.
 
 **Release 1.5, commit `a1ac941` (run route-21), is revision 3 of the block and is not signed off: one `make signoff` on a clean checkout gave SIGNOFF FAIL on `signoff/pdv_rev3.toml`, only because two rows of `signoff/pending` named the items of `gatesim` wrongly, and with the rows corrected `gatesim` is OPEN, its only failures the latency miss of `trailer_latency` behind a full result queue.** Every other check of its sign-off run passed, and so did every own check on its final database but `make check-clocks` (65.6 ps at SS against 40 ps). Revision 3 keeps the search for a tile's first shot across CTRL `enable` writes, accepts field trailers while a tile is being compared, and reads 0x50445603 from ID (Interface, Registers). Revision 4 and release 1.5 are new runs of the flow from synthesis, in the frozen outline with the same pins (`flow/pins.tcl` places them from the port names and the die alone) and clocks. Neither is signed off: release 1.5 misses the latency rule, and revision 4's layout misses the port-skew bar by 4.5 ps on two registers. No release has been made of revision 4, so release 1.5 stays the release that the hand-off note describes.
 
