@@ -1,4 +1,4 @@
-.PHONY: eco eco-hold-bad eco-power-bad
+.PHONY: eco eco-clock-pass eco-hold-bad eco-power-bad
 
 # ECO stage on the routed database. It reads the final database and its extracted parasitics,
 # swaps Vt on the paths under the setup margin with hold checked after each swap, moves the cells
@@ -21,10 +21,11 @@ PDV_ECO_HOLD_REPAIR = 7
 # Each round's routing moves nets over its new cells, which can take a few ps from endpoints
 # near them: route-23's third round mended two macro inputs and left a third at 4.7 ps.
 PDV_ECO_HOLD_ROUNDS = 5
-# The clock step (flow/eco_clock.tcl) is off, so that the stage gives release 1.5's layout. With
-# it on, a late leaf gate takes its clock from a net whose driver lies within PDV_ECO_CLOCK_REACH
-# um of it, so that the new wire adds little delay of its own.
-PDV_ECO_CLOCK_STEP = 0
+# The clock pass (flow/eco_clock.tcl) follows the first pass in a session of its own: a late leaf
+# gate or split buffer takes its clock from a net whose driver lies within PDV_ECO_CLOCK_REACH um
+# of it, so that the new wire adds little delay of its own. Release 1.5's layout is the first pass
+# alone (PDV_ECO_CLOCK_STEP=0).
+PDV_ECO_CLOCK_STEP = 1
 PDV_ECO_CLOCK_REACH = 30
 # Setup slack in ps that a cell must have, at each step of the leakage recovery in turn, to go to
 # RVT. The steps are coarse where whole paths have room for RVT and fine near the margin, where
@@ -34,6 +35,14 @@ PDV_ECO_POWER_STEPS = 400 250 150 100 70 50 35 25 15
 # SETUP_SLACK_MARGIN, so that the swaps leave the block the headroom it was closed with.
 PDV_ECO_POWER_MARGIN = 10
 
+# The clock pass reads the first pass's database, kept as 6_1_eco_repair.odb, and writes the
+# stage's 6_1_fill.odb.
+define eco_clock_pass
+	mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_eco_repair.odb
+	$(ECO_ORFS) PDV_ECO_PASS=clock run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_clock
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+endef
+
 # The stage is short and runs again whenever it is asked for, so it never rests on file dates.
 eco: final
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/pdv/eco $(FLOW_WORK)/reports/asap7/pdv/eco $(FLOW_WORK)/objects/asap7/pdv/eco
@@ -42,8 +51,20 @@ eco: final
 	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_ORFS) PDV_ECO_PASS=repair run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(ECO_RESULTS)/6_1_fill.odb
+ifeq ($(PDV_ECO_CLOCK_STEP),1)
+	$(eco_clock_pass)
+endif
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	test -s $(ECO_RESULTS)/6_final.gds
+
+# The clock pass alone, on a stage whose first pass has run with PDV_ECO_CLOCK_STEP=0: its
+# 6_1_fill.odb is the first pass's database.
+eco-clock-pass:
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	test ! -e $(ECO_RESULTS)/6_1_eco_repair.odb
+	$(eco_clock_pass)
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 	test -s $(ECO_RESULTS)/6_final.gds
 

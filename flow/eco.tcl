@@ -4,10 +4,22 @@ source [file join [file dirname [info script]] stage_report.tcl]
 # A hold round whose route failed goes on in a new session of this script (eco_resume in
 # eco_route.tcl), which reads the database as it was before that route.
 set ::eco_resume_script [info script]
+# The stage runs in two passes, each a session of this script (flow/eco.mk). The first repairs
+# hold on the routed database, then setup and leakage. The second, the clock pass, runs when
+# PDV_ECO_CLOCK_STEP is 1: it reads the first pass's database, moves late clock branches
+# (eco_clock.tcl), repairs hold once more, and then setup and leakage again.
+set ::eco_pass [expr {[info exists ::env(PDV_ECO_PASS)] ? $::env(PDV_ECO_PASS) : "repair"}]
+if {$::eco_pass ni {repair clock}} {
+    error "eco: unknown pass $::eco_pass, give repair or clock"
+}
 if {[info exists ::env(PDV_ECO_RESUME)]} {
     set ::eco_resume [dict create {*}$::env(PDV_ECO_RESUME)]
     unset ::env(PDV_ECO_RESUME)
     load_design [dict get $::eco_resume db] 6_1_fill.sdc
+    set_propagated_clock [all_clocks]
+} elseif {$::eco_pass eq "clock"} {
+    # the first pass's database, extracted again below once the procedures are read
+    load_design 6_1_eco_repair.odb 6_1_fill.sdc
     set_propagated_clock [all_clocks]
 } else {
     # routed database with the flow's constraints, and its extracted parasitics at both corners
@@ -73,22 +85,32 @@ if {[info exists ::eco_resume]} {
     set report [open $::env(REPORTS_DIR)/6_eco.rpt a]
     set ::eco_round [dict get $::eco_resume round]
     eco_route_whole [dict get $::eco_resume label]
+} elseif {$::eco_pass eq "clock"} {
+    set report [open $::env(REPORTS_DIR)/6_eco.rpt a]
+    puts $report "clock pass on the first pass's database"
+    puts "eco: extracting and timing the first pass's database"
+    eco_extract $::env(RESULTS_DIR)/6_0_eco_clock_start.spef
 } else {
     set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
     puts "eco: timing the routed database"
 }
 
-# hold first, on the flow's constraints with scan_en free
-set ::eco_step hold
-if {![info exists ::eco_resume] || [dict get $::eco_resume step] eq $::eco_step} {
-    source [file join [file dirname [info script]] eco_hold.tcl]
-}
-
-# Leaf gates that routing left late, off by default. Run ahead of the hold repair (eco-clock-1 and
-# eco-clock-2), the hold round's routing stopped on a pin without an access point both times, so
-# the step now follows the repair and is followed by another pass of it.
-if {$::env(PDV_ECO_CLOCK_STEP)} {
+if {$::eco_pass eq "repair"} {
+    # hold first, on the flow's constraints with scan_en free
+    set ::eco_step hold
+    if {![info exists ::eco_resume] || [dict get $::eco_resume step] eq $::eco_step} {
+        source [file join [file dirname [info script]] eco_hold.tcl]
+    }
+} else {
+    # Clock branches that routing left late. Run ahead of the hold repair in one session
+    # (eco-clock-1 and eco-clock-2), the hold round's routing stopped on a pin without an access
+    # point both times, so the step follows the whole first pass and is followed by another hold
+    # repair. A step whose route fails goes on in a new session as a hold round's does, and that
+    # session goes on with the hold repair.
     if {![info exists ::eco_resume]} {
+        set ::eco_round 0
+        set ::eco_first_round 0
+        set ::eco_hold_added 0
         set ::eco_step clock
         source [file join [file dirname [info script]] eco_clock.tcl]
     }

@@ -1,13 +1,19 @@
-# Late leaf gates on the routed database, sourced by eco.tcl with the extracted parasitics read.
+# Late clock branches on the routed database, sourced by eco.tcl in its clock pass with the
+# extracted parasitics read.
 #
 # The clock tree stage trims leaves and late branches on placement estimates, which rate long
-# clock wires low. In route-21 the three leaf gates of the result queue's record slots hung from
-# a buffer that a leaf buffer 80 um away drove. Their registers came 51 ps after the mean of
-# every clk register at SS once routed, against the specification's 40 ps budget between
-# subtrees. Each leaf gate whose registers are more than PDV_LEAF_BAND ps after that mean moves
-# to the clock net of the same subtree whose driver lies within PDV_ECO_CLOCK_REACH um and whose
-# arrival comes closest to taking the lateness away. A buffer left without a load goes. The
-# nets that changed are routed again and the block is extracted again.
+# clock wires low. Two kinds of branch come out late once routed. In route-21 the three leaf gates
+# of the result queue's record slots hung from a buffer that a leaf buffer 80 um away drove, and
+# their registers came 51 ps after the mean of every clk register at SS, against the
+# specification's 40 ps budget between subtrees. The route stage gives the registers of a leaf
+# that spread too far a buffer of their own at their centre (route_checks.tcl), fed from the leaf
+# over that distance: in route-23 the split buffer of two of the result queue's port registers sat
+# 78 um from its leaf, and they came 54.5 ps from the mean of the port registers against the 50 ps
+# bar of sign-off. Each leaf gate or split buffer whose registers are more than PDV_LEAF_BAND ps
+# after the mean of the clk registers moves to the clock net of the same subtree whose driver
+# lies within PDV_ECO_CLOCK_REACH um and whose arrival comes closest to taking the lateness away.
+# A buffer left without a load goes. The nets that changed are routed again and the block is
+# extracted again.
 source [file join $::eco_flow_dir clock_lib.tcl]
 
 set band $::env(PDV_LEAF_BAND)
@@ -32,14 +38,19 @@ proc drives_macro {net} {
     return 0
 }
 
-proc gated_branches {} {
+# the clock pins of leaf gates and split buffers, each with the registers behind it
+proc movable_branches {} {
     set groups [register_groups [ord::get_db_block]]
     set pins [concat {*}[dict values $groups]]
     set reference [mean [lmap pin $pins {clock_arrival $pin}]]
     set branches [dict create]
     foreach pin $pins {
         set root [branch_root $pin]
-        if {$root ne "" && [string match ICG* [[[$root getInst] getMaster] getName]]} {
+        if {$root eq ""} {
+            continue
+        }
+        set inst [$root getInst]
+        if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_split_* [$inst getName]]} {
             dict lappend branches $root $pin
         }
     }
@@ -48,8 +59,8 @@ proc gated_branches {} {
 
 # arrivals are read as pin properties, which need the timing graph built first
 worst_of max
-lassign [gated_branches] reference branches
-puts $report [format "clock: %d leaf gates, mean clk register arrival %.1f ps, band %.1f ps" \
+lassign [movable_branches] reference branches
+puts $report [format "clock: %d leaf gates and split buffers, mean clk register arrival %.1f ps, band %.1f ps" \
     [dict size $branches] $reference $band]
 
 set moves {}
@@ -90,8 +101,11 @@ dict for {root members} $branches {
             [$gate getName] [llength $members] $late]
         continue
     }
+    puts $report [format "clock: %-32s %3d registers %5.1f ps late, to %s (driver %.1f ps)" \
+        [$gate getName] [llength $members] $late [$best getName] $best_arrival]
     lappend moves [list $root $best $members $arrival $gate_arrival $best_arrival]
 }
+flush $report
 
 if {[llength $moves]} {
     remove_fillers
@@ -142,10 +156,10 @@ if {[llength $moves]} {
             [[$root getInst] getName] [llength $members] $arrival [mean [lmap pin $members {clock_arrival $pin}]] \
             $gate_arrival [clock_arrival $root] [$net getName] $tap_arrival]
     }
-    lassign [gated_branches] reference branches
-    puts $report [format "clock: %d leaf gates moved, %d nets routed again, mean clk register arrival %.1f ps" \
+    lassign [movable_branches] reference branches
+    puts $report [format "clock: %d branches moved, %d nets routed again, mean clk register arrival %.1f ps" \
         [llength $moves] [dict size $changed] $reference]
 } else {
-    puts $report "clock: no leaf gate beyond the band"
+    puts $report "clock: no branch beyond the band"
 }
 flush $report

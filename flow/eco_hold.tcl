@@ -64,6 +64,12 @@ proc logic_cells {} {
     return $count
 }
 
+# The rounds of the clock pass are numbered from 1 again, and their files and cells are named
+# clock_N, so that they keep the first pass's apart.
+proc eco_round_label {} {
+    return [expr {[info exists ::eco_pass] && $::eco_pass eq "clock" ? "clock_$::eco_round" : $::eco_round}]
+}
+
 # Endpoints that the resizer leaves short (RSZ-0064) get BUFx2 cells of their own ahead of the
 # pin, one per 9 ps that they lack, where setup allows it.
 proc eco_mend {target} {
@@ -79,7 +85,7 @@ proc eco_mend {target} {
         for {set index 0} {$index < $buffers} {incr index} {
             incr mended
             insert_buffer -buffer_cell $::env(PDV_HOLD_BUFFER) -load_pins $pin \
-                -buffer_name hold_eco_mend_$::eco_round\_$mended -net_name hold_eco_mend_net_$::eco_round\_$mended
+                -buffer_name hold_eco_mend_[eco_round_label]_$mended -net_name hold_eco_mend_net_[eco_round_label]_$mended
         }
     }
     return $mended
@@ -143,26 +149,26 @@ proc eco_hold_round {target repair report} {
         error "eco hold: round $::eco_round added no buffer, since setup allows none on the endpoints left"
     }
     # the instances before the round, for make route-violations should the routing fail
-    set names [open $::env(REPORTS_DIR)/6_eco_before_$::eco_round.txt w]
+    set names [open $::env(REPORTS_DIR)/6_eco_before_[eco_round_label].txt w]
     puts $names [join [dict keys $before] \n]
     close $names
     set new_nets [dict size $nets]
     foreach net [eco_nets_over $added] {
         dict set nets [$net getName] $net
     }
-    puts $report [format "round %d: %d cells added (%d by the resizer, %d mended), %d nets routed again (%d of new cells, %d over them), logic cells %d -> %d, logic cell area %.1f -> %.1f um2" \
-        $::eco_round [llength $added] [expr {[llength $added] - $mended}] $mended [dict size $nets] \
+    puts $report [format "round %s: %d cells added (%d by the resizer, %d mended), %d nets routed again (%d of new cells, %d over them), logic cells %d -> %d, logic cell area %.1f -> %.1f um2" \
+        [eco_round_label] [llength $added] [expr {[llength $added] - $mended}] $mended [dict size $nets] \
         $new_nets [expr {[dict size $nets] - $new_nets}] \
         $cells_before [logic_cells] $area_before [cell_area_um2]]
     flush $report
     incr ::eco_hold_added [llength $added]
-    eco_reroute [dict values $nets] $::eco_round
+    eco_reroute [dict values $nets] [eco_round_label]
 }
 
 # endpoints left after a round, reported
 proc eco_hold_after {target report} {
     set short [hold_short $target]
-    puts $report [format "round %d: hold WNS %.1f ps, %d endpoints under the target" $::eco_round [worst_of min] [dict size $short]]
+    puts $report [format "round %s: hold WNS %.1f ps, %d endpoints under the target" [eco_round_label] [worst_of min] [dict size $short]]
     dict for {name item} $short {
         puts $report [format "  %-60s %6.1f ps" $name [lindex $item 1]]
     }
@@ -170,8 +176,7 @@ proc eco_hold_after {target report} {
     return $short
 }
 
-# A second pass, after the clock step, goes on numbering the rounds. A session that resumes a
-# round whose route failed (eco_resume in eco_route.tcl) has routed it again already and goes on
+# A session that resumes a round whose route failed (eco_resume in eco_route.tcl) has routed it again already and goes on
 # from its result.
 if {![info exists ::eco_round]} {
     set ::eco_round 0

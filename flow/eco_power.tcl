@@ -338,7 +338,8 @@ if {![dict size $power_original]} {
 }
 
 # before, in both modes: eco.tcl leaves scan_en held at 0
-set power_report [open $::env(REPORTS_DIR)/6_eco_power.rpt w]
+# each pass of the stage has its report
+set power_report [open $::env(REPORTS_DIR)/[expr {$::eco_pass eq "clock" ? "6_eco_power_clock.rpt" : "6_eco_power.rpt"}] w]
 set leakage_before [dict create]
 foreach corner $::env(CORNERS) {
     dict set leakage_before $corner [cell_leakage $corner]

@@ -188,7 +188,8 @@ proc eco_route_finish {label} {
 # session ended so too. The new session reads the database as it was before the failed route,
 # takes the wires off every signal net and routes the whole block on the guides that the
 # database keeps for every net, as in the route stage; eco.tcl then goes on from the step that
-# the failed round belonged to. This session ends once the new one has.
+# the failed round belonged to, or after the clock step with the hold repair that follows it. This
+# session ends once the new one has.
 proc eco_resume {label reason} {
     set state [list db 6_eco_preroute_$label.odb label $label step $::eco_step \
         round $::eco_round first $::eco_first_round added $::eco_hold_added]
@@ -252,9 +253,9 @@ proc eco_reroute {nets label} {
     # router left 42 violations, most of them shorts on M2 at new hold buffers against nets that
     # crossed their sites; with the nets over the new cells routed again too (leaf-9), the round
     # routed clean. Should the router still stop on a pin without an access point (DRT-1231), on
-    # nets that were not touched, or leave violations, a hold round goes on in a new session
-    # (eco_resume), and any other step stops the stage.
-    set resumable [expr {$::eco_whole_route && [info exists ::eco_resume_script] && $::eco_step in {hold hold2}}]
+    # nets that were not touched, or leave violations, a hold round or the clock step goes on in a
+    # new session (eco_resume), and any other step stops the stage.
+    set resumable [expr {$::eco_whole_route && [info exists ::eco_resume_script] && $::eco_step in {hold clock hold2}}]
     if {$resumable} {
         write_db $::env(RESULTS_DIR)/6_eco_preroute_$label.odb
     }
