@@ -201,7 +201,7 @@ Reference tiles must arrive in the order of the tile ends, 128 beats a tile, wit
 
 The 96-cycle latency bound holds for tile ends taken at the port at least 80 cycles apart (see Interface, Performance). A stream in steady state meets this rule, because each tile needs 128 reference beats. A closer tile end waits for the compare pass of the one ahead.
 
-In revision 4 the bound also holds behind field trailers. The port takes a beat only while the result queue has room for every tile end and trailer that the block holds and for the next beat's (Interface, Stream order and flow control), so a tile end's count starts once room is assured. Behind a tile record that is still being compared, the queue takes up to 11 records of empty fields, or three of fields with shots. Further trailers and tile ends then wait at the port with ``shot_ready`` low until that record leaves, up to about 90 cycles after the tile end ahead was taken. The sustained workload, with one trailer per field of several tiles, never meets this case.
+In revision 4 the bound also holds behind field trailers. The port takes a beat only while the result queue has room for every tile end and trailer that the block holds and for the next beat's (Interface, Stream order and flow control), so a tile end's count starts once room is assured. Once a tile record and one more tile end or trailer of a field with shots are counted, the port holds ``shot_ready`` low, whatever the next beat holds, until a record leaves, about 90 cycles after that tile end was taken. A field's trailer right behind its last tile end does this at every field end.
 
 In revision 3 (release 1.5) the port took such a tile end at once, and its record could leave up to 114 cycles after its beat.
 

@@ -317,7 +317,7 @@ The block accepts a tile end only when no earlier tile end is still being compar
 
 The result queue holds 12 records, of which at most four are tile records or records of fields with shots. Records of empty fields (no shot since the previous trailer or core reset) can take all 12. A record is counted against the queue from the acceptance of its tile end or trailer until it leaves at the port, so the pipeline never has to stall for ``res_ready``.
 
-The port takes a beat only while the queue has room for the record of every tile end and trailer that the block holds and for the most that one more beat can ask ahead of and with its first tile end, which is four records, three of them tile records or records of fields with shots. Otherwise it holds ``shot_ready`` low, and it takes the beat whenever it has that room and space in its skid buffer. A tile end or trailer is therefore taken at the port only when it and every one ahead of it will find room, and its latency counts from the cycle in which it is taken. Only a tile end behind two more tile ends of its own beat can still wait for room, and it waits for their compare passes in any case. The count is made before the intake knows whether each field has shots, so a trailer that is the first of its beat, or follows a record of kind 0 in it, is counted as the trailer of a field with shots, and a beat can be held while the queue would still have room for it. Behind a tile end that waits for the compare pass ahead or for its reference tile, the port takes up to two more beats and then holds ``shot_ready`` low until the tile end moves.
+The port takes a beat only while the queue has room for the record of every tile end and trailer that the block holds and for the most that one more beat can ask ahead of and with its first tile end, which is four records, three of them tile records or records of fields with shots. Otherwise it holds ``shot_ready`` low, and it takes the beat whenever it has that room and space in its skid buffer. A tile end or trailer is therefore taken at the port only when it and every one ahead of it will find room, and its latency counts from the cycle in which it is taken. Only a tile end or trailer behind two more tile ends of its own beat can still wait for room, and it waits for their compare passes in any case. The count is made before the intake knows whether each field has shots, so a trailer that is the first of its beat, or follows a record of kind 0 in it, is counted as the trailer of a field with shots, and a beat can be held while the queue would still have room for it. Behind a tile end that waits for the compare pass ahead or for its reference tile, the port takes up to two more beats and then holds ``shot_ready`` low until the tile end moves.
 
 Performance
 -----------

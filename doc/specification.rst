@@ -210,7 +210,7 @@ This leaves 4 of the 96 cycles allowed. The total assumes that the reference til
 
 A tile end stays outstanding until its compare pass has made its last read, which is at most 8 + 3 + 4 + 2 + 3 + 64 = 84 cycles after its beat was taken at the port. A tile end taken 80 cycles after the previous one can therefore find that pass running for up to four more cycles. It waits for at most five cycles after its beat, which is less than the eleven issue cycles of the records ahead of it in the first two rows, so the total above still applies. A tile end taken sooner waits at the intake for the previous pass, and its bound counts from the end of that wait (see Interface, Performance). A stream in steady state stays well clear of this case, because each tile needs 128 reference beats.
 
-In revision 3 the port took beats whenever the skid buffer had room. When the queue was full of field records behind a tile record still being compared, a tile end taken behind more trailers waited for those trailers to be accepted, one a cycle after that tile's record left, and its record left up to 114 cycles after its beat (run ``+test=trailer_latency``). Queues sized so that they never fill meet the rule but do not fit the frozen outline (``make queue-attempts``: 74.3% starting utilization with 96 order and 96 record slots, 49.3% with 96 order and four record slots, against 47 +- 1.5%). Revision 4 holds such a tile end at the port instead, so that its count starts once the queue has room, with the queue sizes of revision 3. In every stream of that run its tile records leave 83 to 91 cycles after their beats, and a tile end offered 14 cycles after the one ahead behind 19 trailers is taken after that tile's record has left and gives 86 cycles. The port holds ``shot_ready`` low for up to about 90 cycles behind such runs of trailers. The sustained workload and the peak stream are unchanged (2.977 and 4.000 shots per cycle), and so is the worst latency of the runs without trailers (90 cycles).
+In revision 3 the port took beats whenever the skid buffer had room. When the queue was full of field records behind a tile record still being compared, a tile end taken behind more trailers waited for those trailers to be accepted, one a cycle after that tile's record left, and its record left up to 114 cycles after its beat (run ``+test=trailer_latency``). Queues sized so that they never fill meet the rule but do not fit the frozen outline (``make queue-attempts``: 74.3% starting utilization with 96 order and 96 record slots, 49.3% with 96 order and four record slots, against 47 +- 1.5%). Revision 4 holds such a tile end at the port instead, so that its count starts once the queue has room, with the queue sizes of revision 3. In every stream of that run its tile records leave 83 to 91 cycles after their beats, and a tile end offered 14 cycles after the one ahead behind 19 trailers is taken after that tile's record has left and gives 86 cycles. The port holds ``shot_ready`` low for up to about 90 cycles once a tile end and one more tile end or trailer of a field with shots are counted, as at each field end. The sustained workload and the peak stream are unchanged (2.977 and 4.000 shots per cycle), and so is the worst latency of the runs without trailers (90 cycles).
 
 Throughput
 ----------
