@@ -295,7 +295,7 @@ Revision 3 (release 1.5) mends two faults of revisions 1 and 2 that streams at t
    * - F6
      - In route-21 the skew between the gated subtrees and the free clock reaches 65.6 ps at SS and 56.1 ps at FF, over the 40 ps budget (release 1.3: 34.1 ps). Every path between the subtrees meets setup and hold, with 12.6 ps of setup slack at worst.
      - medium
-     - Not fixed. The late registers are the 156 of the result queue's record slots, behind three leaf gates fed over 80 um of wire. The ECO stage's clock step moves them 43 ps earlier, but with it ahead of the hold repair the hold round's routing stopped on a pin without an access point (eco-clock-1, eco-clock-2), and after the hold repair the fill that follows it placed nothing (eco-clock-3). With the rows read again before the fill it fills (eco-clock-4), but the hold pass after it stopped on a pin without an access point, so it is off. Revision 4's layout (route-23) has 91.5 ps at SS and 71.9 ps at FF, its latest registers again the result queue's, two of whose port registers lie 54.5 ps from the port mean at SS against the 50 ps bar of sign-off. Both are listed in ``signoff/pending``.
+     - Not fixed. The late registers are the 156 of the result queue's record slots, behind three leaf gates fed over 80 um of wire. The ECO stage's clock step moves them 43 ps earlier, but with it ahead of the hold repair the hold round's routing stopped on a pin without an access point (eco-clock-1, eco-clock-2), and after the hold repair the fill that follows it placed nothing (eco-clock-3). With the rows read again before the fill it fills (eco-clock-4), but the hold pass after it stopped on a pin without an access point, so it is off. Revision 4's first layout (route-23) has 91.5 ps at SS and 71.9 ps at FF, its latest registers again the result queue's, and two of their port registers lie 54.5 ps from the port mean at SS against the 50 ps bar of sign-off. The clock step is now a pass of the ECO stage in a session of its own, after the first pass's repair, and moves split leaf buffers as well as leaf gates (G5). In route-24 it took the port registers to 36.3 ps and the subtree skew to 64.7 ps at SS and 54.7 ps at FF, still over the budget. The moved gates of the record slots came 29 ps earlier against the 70 ps they lacked, and two of their gates found no clock net within reach. The miss is listed in ``signoff/pending``.
      - ``make check-clocks`` (fails)
 
 Findings for revision 4
@@ -332,3 +332,8 @@ Revision 4 mends the latency miss of revision 3 (F3) at the port, with the queue
      - high
      - A hold round writes the database before it routes, and a round whose routing stops or leaves violations goes on in a new session of the stage, which reads that database, takes the wires off every signal net and routes the whole block on the guides that the database keeps. Route-23's round 1 then routed with no violation left, and its later rounds routed clean in that session. A round's routing moves nets over its new cells, which took one macro input under the 5 ps hold target after round 3, so the stage allows up to five rounds.
      - route-23's ECO stage (``6_eco.rpt``)
+   * - G5
+     - Route-23's sign-off failed on two port registers of the result queue, 54.5 ps from the port mean at SS. The route stage had given them a split buffer of their own at their centre, fed from their leaf 78 um away, and the ECO stage's clock step, which took leaf gates only, was off.
+     - high
+     - The clock step is the ECO stage's second pass, in a session of its own after the first pass's hold repair, setup swaps and leakage recovery. It moves split buffers as well as leaf gates onto a nearer clock net of the same subtree, and repairs hold, setup and leakage again. A clock route that fails goes on in a new session as a hold round's does. Route-24's port registers lie 36.3 ps from the mean at SS. The pass moved one engine's leaf gate 33 ps earlier for 16 ps of lateness, which leaves +1.7 ps of setup at SS on a path into its registers; its setup swaps take only LVT cells, and that path's cells are RVT after the first pass's recovery.
+     - route-24's sign-off run (``clocks``), ``make check-clocks``

@@ -1,7 +1,7 @@
 Hand-off note
 =============
 
-Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. The release to integrate is release 1.5 (commit ``a1ac941``, run route-21), revision 3 of the block. It is not signed off, because it misses the 96-cycle latency rule when its result queue is full of field records (Known weaknesses), and that miss stands in ``signoff/pending``. Revision 3 keeps the first-shot search across CTRL ``enable`` writes and accepts field trailers while a tile is being compared (see Revisions below). It is a new layout in the frozen outline, with the pins and clocks of releases 1.0 to 1.4. The figures here come from route-21. The Specification, Interface and Integration notes hold the full rules.
+Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. The layout to integrate is revision 4 of the block on run route-24, whose sign-off run gave SIGNOFF PASS on ``signoff/pdv_rev4.toml``. Revision 4 holds a tile end at the port until the result queue has room for its record and those ahead of it, so that it meets the 96-cycle latency rule with the result queue full (see Revisions below). It is a layout in the frozen outline, with the pins and clocks of releases 1.0 to 1.5. Route-24 is not a release: it was built in steps, and ``make signoff`` on a clean checkout has not been run on it (Status). The last release, release 1.5 (commit ``a1ac941``, run route-21), is revision 3 and is not signed off, because it misses the latency rule when its result queue is full of field records. The figures here come from route-24. The Specification, Interface and Integration notes hold the full rules.
 
 Outline and pins
 ----------------
@@ -27,7 +27,7 @@ The block is 206.442 x 139.050 um (28,706 um2), with a core of 202.122 x 134.730
 Views
 -----
 
-``make views`` writes the GDS, the abstract LEF, Liberty timing models of ``func`` at SS, TT and FF and of ``shift`` at SS and FF, the final netlist with its scan chains, one SPEF and the SDC of ``func`` and ``shift`` into ``build/views/``, and ``make views-read`` loads the LEF and each model in a one-instance parent as chip integration will, reads the GDS with KLayout and reads each mode's SDC on the netlist (run route-21, see Integration notes, Views). The ``shift`` models time the scan ports, and the ``func`` models every other port. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, and the parent merges the memories' own layouts in their place. The timing models are nominal. They carry neither the 5% OCV derate nor the 10% derate of the SRAM macros, whose own views are typical only, so the parent applies both. The models must be timed with propagated clocks, because they carry the block's clock insertion in every arc.
+``make views`` writes the GDS, the abstract LEF, Liberty timing models of ``func`` at SS, TT and FF and of ``shift`` at SS and FF, the final netlist with its scan chains, one SPEF and the SDC of ``func`` and ``shift`` into ``build/views/``, and ``make views-read`` loads the LEF and each model in a one-instance parent as chip integration will, reads the GDS with KLayout and reads each mode's SDC on the netlist (run route-24, see Integration notes, Views). The ``shift`` models time the scan ports, and the ``func`` models every other port. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, and the parent merges the memories' own layouts in their place. The timing models are nominal. They carry neither the 5% OCV derate nor the 10% derate of the SRAM macros, whose own views are typical only, so the parent applies both. The models must be timed with propagated clocks, because they carry the block's clock insertion in every arc.
 
 Clocks
 ------
@@ -41,23 +41,23 @@ Clocks
      - SS
      - FF
    * - ``clk``
-     - 302 ps
-     - 172 ps
+     - 311 ps
+     - 178 ps
    * - ``pclk``
-     - 126 ps
+     - 127 ps
      - 74 ps
 
-The port registers of ``clk`` lie within 34 ps of that mean at SS and 23 ps at FF (``make check-clocks``). The parent balances its own registers that meet the block's ports against these figures.
+The port registers of ``clk`` lie within 36.3 ps of that mean at SS and 26.2 ps at FF (``make check-clocks``). The parent balances its own registers that meet the block's ports against these figures.
 
 Scan
 ----
 
-Sixteen chains shift on ``scan_en`` high, 15 on ``clk`` (504 or 505 flops) and one on ``pclk`` (110 flops), at the tester's 200 MHz. Each scan flop shifts the inverse of its scan input. All clock gates pass the clock while ``scan_en`` is high, and ``scan_out`` is low while it is low. ``scan_en`` reaches its 7,785 scan enables and clock gate test enables through a planned tree, 3,035 ps after the tester's clock edge at SS at the latest, with its 2 ns input budget, so the tester must hold ``scan_en`` steady for one tester period (5 ns) after each change before the next shift or capture edge. ``make scan-check-final`` shifts a pattern through every chain of the final netlist.
+Sixteen chains shift on ``scan_en`` high, 15 on ``clk`` (504 or 505 flops) and one on ``pclk`` (110 flops), at the tester's 200 MHz. Each scan flop shifts the inverse of its scan input. All clock gates pass the clock while ``scan_en`` is high, and ``scan_out`` is low while it is low. ``scan_en`` reaches its 7,785 scan enables and clock gate test enables through a planned tree, 3,045 ps after the tester's clock edge at SS at the latest, with its 2 ns input budget, so the tester must hold ``scan_en`` steady for one tester period (5 ns) after each change before the next shift or capture edge. ``make scan-check-final`` shifts a pattern through every chain of the final netlist.
 
 Power and Vt
 ------------
 
-Power is given for the standard cells at TT over the streaming window of the workload, computed on the final netlist (``make power-breakdown``). The sign-off power of the whole block, 87.7 mW, adds the macros with the estimates of the sign-off limits, and the IR drop is computed at it.
+Power is given for the standard cells at TT over the streaming window of the workload, computed on the final netlist (``make power-breakdown``). The sign-off power of the whole block, 88.1 mW, adds the macros with the estimates of the sign-off limits, and the IR drop is computed at it.
 
 .. list-table::
    :header-rows: 1
@@ -66,34 +66,34 @@ Power is given for the standard cells at TT over the streaming window of the wor
      - Value
      - Run
    * - standard-cell power at TT, streaming window of the workload
-     - 19.91 mW (flops 7.66, clock tree 4.63, logic 5.47, other buffers 1.76, hold buffers 0.26, clock gates 0.14 mW)
-     - route-21, ``make power-breakdown``
+     - 20.21 mW (flops 7.65, clock tree 4.87, logic 5.48, other buffers 1.75, hold buffers 0.32, clock gates 0.14 mW)
+     - route-24, ``make power-breakdown``
    * - the same over the idle stretch (both reference buffers full, next word waiting)
-     - 1.11 mW, 5.6% of streaming, against at most 15%
-     - route-21, ``make idle-power``
+     - 1.10 mW, 5.5% of streaming, against at most 15%
+     - route-24, ``make idle-power``
    * - standard-cell leakage at TT and at SS
-     - 0.016 mW and 0.183 mW
-     - route-21, ``make power-breakdown``
+     - 0.014 mW and 0.164 mW
+     - route-24, ``make power-breakdown``
    * - macro power and leakage at TT (the kit's Liberty, no estimate)
      - 49.71 mW and 1.29 mW
-     - route-21, ``make power-breakdown``
+     - route-24, ``make power-breakdown``
    * - static IR drop, ``VDD`` and ``VSS``
-     - 1.32% and 1.22% of the supply, against at most 2%
-     - route-21, sign-off run
+     - 1.32% and 1.21% of the supply, against at most 2%
+     - route-24, sign-off run
    * - RVT
-     - 55,666 cells (91.2%), 7,552.9 um2 (90.0%)
-     - route-21, ``make check-vt``
+     - 59,229 cells (94.9%), 8,005.9 um2 (94.0%)
+     - route-24, ``make check-vt``
    * - LVT
-     - 5,374 cells (8.8%), 840.1 um2 (10.0%): the clock tree, the clock gates, and the cells on paths without slack for RVT
-     - route-21, ``make check-vt``
+     - 3,176 cells (5.1%), 505.7 um2 (5.9%): the clock tree, the clock gates, and the cells on paths without slack for RVT
+     - route-24, ``make check-vt``
    * - SLVT
-     - none
-     - route-21, ``make check-vt``
+     - 20 cells (0.03%), 2.7 um2
+     - route-24, ``make check-vt``
 
 Revisions
 ---------
 
-Revision 4 (ID 0x50445604) holds a tile end at the port until the result queue has room for its record and those ahead of it, which mends release 1.5's latency miss, on its RTL and on its routed netlist. Its layout, run route-23, is not signed off: two port registers of ``clk`` lie 54.5 ps from the mean at SS against the 50 ps bar, and the skew between the gated subtrees and the free clock is 91.5 ps against 40 ps (README, Targets and results). No release of it exists, so this note describes release 1.5. Release 1.5 is revision 3, a new run of the flow on revision 2's RTL with ``rev3/rtl.patch``, in the same outline and with the same pins (``flow/pins.tcl`` places them from the port names and the die alone). Its sign-off configuration is ``signoff/pdv_rev3.toml``, and ``make signoff`` at its commit builds and checks it alone. Against release 1.3 it has 61,040 cells (8,392.9 um2) against 58,742, 7,683 scan flops against 7,472, chains of 504 or 505 flops against 490 or 491, and ``shift`` setup of +110.2 ps against +271.5 ps. Release 1.4 was made from release 1.3 as follows, and its figures are those of route-20.
+Revision 4 (ID 0x50445604) holds a tile end at the port until the result queue has room for its record and those ahead of it, which mends release 1.5's latency miss, on its RTL and on its routed netlist. It is a new run of the flow from synthesis on revision 3's RTL with ``rev4/rtl.patch`` (run route-23), whose ECO stage's clock pass moved seven late clock branches onto nearer clock nets (run route-24). Against release 1.5 it has 62,425 cells (8,514.4 um2) against 61,040 (8,392.9 um2), the same 7,683 scan flops and chains, and ``shift`` setup of +106.6 ps against +110.2 ps. Release 1.5 is revision 3, a new run of the flow on revision 2's RTL with ``rev3/rtl.patch``, in the same outline and with the same pins (``flow/pins.tcl`` places them from the port names and the die alone). Its sign-off configuration is ``signoff/pdv_rev3.toml``, and ``make signoff`` at its commit builds and checks it alone. Against release 1.3 it has 61,040 cells (8,392.9 um2) against 58,742, 7,683 scan flops against 7,472, chains of 504 or 505 flops against 490 or 491, and ``shift`` setup of +110.2 ps against +271.5 ps. Release 1.4 was made from release 1.3 as follows, and its figures are those of route-20.
 
 Release 1.4 is release 1.3's routed database with ECO 1 (``make eco1``): 18 FIRST_FAIL registers as scan flops on leaves of the free clock of ``u_regs``, 111 gates of ``eco/first_fail_logic.v`` and 19 buffers of the resizer, 148 cells in all. No cell of release 1.3 was removed or moved, and the clock tree kept its buffers and places (``frozen``). The sign-off configuration of revision 2 is ``signoff/pdv_eco1.toml``, and its views are written and read back as release 1.3's are (``make eco1-own-checks``, into ``build/eco1/views/``). The figures that change, from route-20:
 
@@ -133,19 +133,23 @@ Release 1.4 is release 1.3's routed database with ECO 1 (``make eco1``): 18 FIRS
 Status
 ------
 
-Route-21 is one ``make signoff`` on a clean checkout of release 1.5. Its sign-off run gave SIGNOFF FAIL only because two rows of ``signoff/pending`` named the items of ``gatesim`` wrongly, which are corrected, and ``signoff run --only gatesim`` with the corrected rows gave ``gatesim`` OPEN, failing only in run ``trailer_latency``. Everything that fails is listed there: the latency miss in run ``trailer_latency`` on the RTL and on both netlists, coverage and mutants, which cannot be judged while that run fails, and the clock check's skew between subtrees. Setup is +10.1 ps at SS in ``func`` and +110.2 ps in ``shift``, hold +26.9, +15.5 and +6.8 ps at SS, TT and FF, clock-pin slew 36.1 ps at TT, IR drop 1.32%, DRC and LVS clean, and the routed netlist is proved equal to revision 3's RTL and passes every other bench run (sustained 2.977 shots per cycle, peak 4.000, worst latency of the other runs 90 cycles). Standard-cell power is 19.99 mW in the sign-off measure against the goal of at most 20.65 mW, and the clock network draws 4.76 mW. The own checks pass on the final database but the clock check: scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, ``scan_en`` timing, the views read back, and the port-flop skew (33.8 ps at SS). The skew between the gated subtrees and the free clock is 65.6 ps at SS against the 40 ps budget, with every path between them met. The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps (6.8 ps reached). The README gives the list of open items.
+Route-24's sign-off run on ``signoff/pdv_rev4.toml`` gave SIGNOFF PASS, with 28 checks passed and none open. Setup is +1.7 ps at SS in ``func`` and +106.6 ps in ``shift``, hold +27.4, +13.2 and +6.4 ps at SS, TT and FF, clock-pin slew 37.3 ps at TT, the port-flop skew of ``clk`` 36.3 ps at SS, IR drop 1.32%, and DRC and LVS clean. The routed netlist is proved equal to revision 4's RTL, and it passes every bench run, ``trailer_latency`` included (sustained 2.977 shots per cycle, peak 4.000). Coverage is 100% of lines and branches and the mutant score 28 of 30. Standard-cell power is 20.29 mW in the sign-off measure against the goal of at most 20.65 mW, and the clock network draws 5.01 mW. The own checks pass on the final database but the clock check: scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, ``scan_en`` timing and the views read back. The skew between the gated subtrees and the free clock is 64.7 ps at SS against the 40 ps budget, with every path between them met, and stands in ``signoff/pending``. The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps (6.4 ps reached).
+
+Route-24 is not a release. Its flow and the ECO stage's first pass are route-23's, whose first pass was resumed by hand from a database that an earlier stage had written, and its clock pass ran alone on that pass's database (``make eco-clock-pass``). ``make signoff`` on a clean checkout, which runs all of them in one go, has not been run on revision 4. The README gives the list of open items.
 
 Known weaknesses
 ----------------
 
-The skew between the gated subtrees and the free clock is 65.6 ps at SS and 56.1 ps at FF against the 40 ps budget, from the 156 registers of the result queue's record slots, which arrive 52 to 54 ps after the mean at SS. Every path between the subtrees meets setup and hold in the block, but a parent's flat timing that reads the clock a few ps differently has less room on those paths than the budget assumes.
+The skew between the gated subtrees and the free clock is 64.7 ps at SS and 54.7 ps at FF against the 40 ps budget, from the result queue's record slots, whose registers still arrive up to 44 ps after the mean at SS. Every path between the subtrees meets setup and hold in the block, but a parent's flat timing that reads the clock a few ps differently has less room on those paths than the budget assumes.
 
-Revision 3 meets the 96-cycle latency rule behind runs of up to 27 field trailers (94 cycles at worst), but not when its result queue is already full as the port takes a tile end behind more trailers. The queue holds 12 records, of which at most four are tile records or records of fields with shots, and its field records wait behind a tile record until that tile's compare pass ends. Eight empty fields and three fields with shots behind a tile end that is still being compared, followed by a tile end behind six trailers of fields with shots, gave 114 cycles (run ``trailer_latency`` on the RTL, whose streams on route-21's routed netlist gave 105 before this one was added). The queue fills in this way only when more than 11 trailers, or more than three that close fields with shots, follow a tile end before its record leaves. A queue that never fills would need about 96 records and does not fit the frozen outline (``make queue-attempts``). Releases 1.3 and 1.4 miss the rule behind any run of trailers, 141 cycles at worst (``make trailer-latency``). Revision 4 meets it in every stream of the run on its RTL, 83 to 91 cycles.
+Setup at SS is +1.7 ps, on a path into the registers of engine 3 behind a leaf gate that the ECO stage's clock pass moved 33 ps earlier, and the paths from ``shot_data`` to ``shot_ready`` keep +8.8 ps. Their slack depends on the register that the constraints take for the mean clock arrival: read with the constraints before the parasitics, the same database gives -0.6 ps on that port path.
 
-Coverage and mutants of revision 3 were not judged by the sign-off run, because both need every bench run to pass. The four survivors below were found with revision 1's bench (run mutants-2).
+Release 1.5 (revision 3) meets the 96-cycle latency rule behind runs of up to 27 field trailers (94 cycles at worst), but not when its result queue is already full as the port takes a tile end behind more trailers: up to 114 cycles (run ``trailer_latency`` on its RTL). Revision 4 mends this at the port.
+
+Revision 4's mutant run in route-24's sign-off caught 28 of 30 mutants and 18 of 20 in control. Its four survivors, two in each draw, are of the four kinds below, which were found with revision 1's bench (run mutants-2).
 
 Four mutants of the RTL survive the mutant runs, and no test at the ports can catch them (run mutants-2). A write-mask bit stuck at 1 and the scatter-combine's bank 2 mask register never loading both make a bank write back lanes that no shot reached with their own value. The memory clock inverted shifts results by one cycle within the latency bound. The memory gate's hold counter stuck keeps the memory clock running through idle stretches, which costs power only.
 
 An APB write that completes without error is kept, unless a core reset starts within the last three ``pclk`` cycles and five ``clk`` cycles before its completion (Interface, APB access at a core reset). No synchronizer can report such a reset in time, so software that must know reads the register back after a core reset.
 
-Standard-cell power is 12.8% below release 1.1. Most paths at SS end near the 10 ps margin that the leakage recovery keeps, so a parent's flat timing that reads the block's paths a few ps slower than the block alone leaves less room than in release 1.1 (+21.4 ps).
+Standard-cell power is 11.6% below release 1.1. Most paths at SS end near the 10 ps margin that the leakage recovery keeps, so a parent's flat timing that reads the block's paths a few ps slower than the block alone leaves less room than in release 1.1 (+21.4 ps).

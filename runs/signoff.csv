@@ -69,17 +69,17 @@ pdv_rev4,bench_result_latency_cycles,83
 pdv_rev4,bench_stream_end_ns,2703.5
 pdv_rev4,bench_stream_start_ns,357.5
 pdv_rev4,bench_sustained_shots_per_cycle,2.977
-pdv_rev4,cell_area_um2,8513.79
+pdv_rev4,cell_area_um2,8514.37
 pdv_rev4,core_area_um2,27231.9
 pdv_rev4,die_area_um2,28705.8
 pdv_rev4,excepted_endpoints,795
 pdv_rev4,exceptions,14
-pdv_rev4,hold_slack_ns,0.006496
+pdv_rev4,hold_slack_ns,0.006382
 pdv_rev4,max_delays_ns,6
 pdv_rev4,period_ns,1
-pdv_rev4,power_mw,88.1214
-pdv_rev4,setup_slack_ns,0.009666
-pdv_rev4,standard_cell_power_mw,20.3601
+pdv_rev4,power_mw,88.0527
+pdv_rev4,setup_slack_ns,0.001691
+pdv_rev4,standard_cell_power_mw,20.2913
 pdv_rev4,synth_cells,58611
 pdv_rev4,timed_endpoints,42269
-pdv_rev4,wire_length_um,347326
+pdv_rev4,wire_length_um,347149
