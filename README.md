@@ -34,7 +34,7 @@ Revision 4 holds a tile end's beat at the port until the result queue has room f
 
 The own checks on route-24's final database pass but `make check-clocks`: the skew between the gated subtrees and the free clock is 64.7 ps at SS against its 40 ps budget (route-23: 91.5 ps), with every path between the subtrees met. That miss stays in `signoff/pending`.
 
-Route-24 is not a release. Its flow and the ECO stage's first pass are route-23's: the flow from synthesis at `6100b9e`, and the first pass resumed by hand at `17a6edd` from a database that an earlier stage had written. The clock pass then ran alone on that database. `make signoff` on a clean checkout, which runs the flow and both passes in one go, has not been run (`runs/README.rst`, route-23 and route-24). The figures below are route-24's.
+Route-24 is not a release. Its flow and the ECO stage's first pass are route-23's: the flow from synthesis at `6100b9e`, and the first pass resumed by hand at `17a6edd` from a database that an earlier stage had written. The clock pass then ran alone on that database. `signoff run --release` on route-24 passed the release bars as well (29 checks, the figures of `runs/signoff.csv` among them), but `make signoff` on a clean checkout, which runs the flow and both passes in one go, has not been run (`runs/README.rst`, route-23 and route-24). The figures below are route-24's.
 
 **Release 1.5, commit `a1ac941` (run route-21), is revision 3 of the block and is not signed off: one `make signoff` on a clean checkout gave SIGNOFF FAIL on `signoff/pdv_rev3.toml`, only because two rows of `signoff/pending` named the items of `gatesim` wrongly, and with the rows corrected `gatesim` is OPEN, its only failures the latency miss of `trailer_latency` behind a full result queue.** Every other check of its sign-off run passed, and so did every own check on its final database but `make check-clocks` (65.6 ps at SS against 40 ps). Revision 3 keeps the search for a tile's first shot across CTRL `enable` writes, accepts field trailers while a tile is being compared, and reads 0x50445603 from ID (Interface, Registers). Revision 4 and release 1.5 are new runs of the flow from synthesis, in the frozen outline with the same pins (`flow/pins.tcl` places them from the port names and the die alone) and clocks. No release has been made of revision 4. The hand-off note describes its signed-off layout, route-24, and release 1.5 remains the last release.
 
@@ -117,9 +117,9 @@ The test command, which CI runs from a clean checkout:
 
     .ci/run
 
-It calls `make ci`, which writes revision 4's copy (`make rev4-source`) and then runs `make test` beside the flow through placement of revision 4: the testbench, coverage and mutants of revision 1 on the locked sources (`signoff run signoff/pdv.toml --only lock,design,bench,coverage,mutants`) and of revision 4 on its copy (the same on `signoff/pdv_rev4.toml`). It then runs `signoff run --early` on the placed database, the floorplan and scan target check with its bad-input demonstration, and `make stage-key-bad`. The goals need a whole run and are judged in `make signoff`. Revision 4's bench, coverage and mutants pass in `make rev4-test`. On a clean clone of `17a6edd` with an empty HOME, `.ci/run` passed in 32.5 min, beside the ECO stage of route-23 on the same machine; the commits after it change documents, run records and `signoff/pending` only.
+It calls `make ci`, which writes revision 4's copy (`make rev4-source`) and then runs `make test` beside the flow through placement of revision 4: the testbench, coverage and mutants of revision 1 on the locked sources (`signoff run signoff/pdv.toml --only lock,design,bench,coverage,mutants`) and of revision 4 on its copy (the same on `signoff/pdv_rev4.toml`). It then runs `signoff run --early` on the placed database, the floorplan and scan target check with its bad-input demonstration, and `make stage-key-bad`. The goals need a whole run and are judged in `make signoff`. Revision 4's bench, coverage and mutants pass in `make rev4-test`. On a clean clone of `a4356cc` with an empty HOME, `.ci/run` passed in 35.3 min, beside the release-bar run of route-24's sign-off on the same machine; the commits after it change documents and run records only.
 
-The ECO stage works on the routed database with the parasitics extracted from its wires at both corners. It gives hold buffers to every endpoint under 5 ps, with only the new cells placed, and routes again their nets and every net whose M1 or M2 wires cross a new cell's outline widened by one site, and extracts and times again until none is left. Should that routing stop on a pin without an access point, the nets of that pin's cell and those over it are routed again once more. Should it still stop, or leave violations, every signal net loses its wires and the whole block is routed again on its guides. It then swaps cells to SLVT on any path under 5 ps of setup slack, with hold checked after each swap, and last moves every cell with setup slack to spare to RVT in batches, undoing the swaps on any path that falls under 10 ps of setup, under 5 ps of hold at either corner or over a slew or capacitance limit (report `6_eco_power.rpt`). Before routing, hold is repaired to 5 ps only. A second pass, the clock pass (`flow/eco_clock.tcl`, on with `PDV_ECO_CLOCK_STEP=1`, the setting in `flow/eco.mk`), follows in a session of its own on the first pass's database. Every leaf clock gate or split leaf buffer whose registers arrive more than 15 ps after the mean of the `clk` registers takes its clock from a net of its subtree within 30 um whose arrival comes closest to making up the lateness. The changed nets are routed again, and the hold repair, the setup swaps and the leakage recovery run once more. Release 1.5 and route-23 are the first pass alone. `make eco-clock-pass` runs the clock pass alone on a stage whose first pass has run.
+The ECO stage works on the routed database with the parasitics extracted from its wires at both corners. It gives hold buffers to every endpoint under 5 ps, with only the new cells placed, and routes again their nets and every net whose M1 or M2 wires cross a new cell's outline widened by one site, and extracts and times again until none is left. Should that routing stop on a pin without an access point, or leave violations, the round goes on in a new session from the database written before the route, where every signal net loses its wires and the whole block is routed again on its guides. It then swaps cells to SLVT on any path under 5 ps of setup slack, with hold checked after each swap, and last moves every cell with setup slack to spare to RVT in batches, undoing the swaps on any path that falls under 10 ps of setup, under 5 ps of hold at either corner or over a slew or capacitance limit (report `6_eco_power.rpt`). Before routing, hold is repaired to 5 ps only. A second pass, the clock pass (`flow/eco_clock.tcl`, on with `PDV_ECO_CLOCK_STEP=1`, the setting in `flow/eco.mk`), follows in a session of its own on the first pass's database. Every leaf clock gate or split leaf buffer whose registers arrive more than 15 ps after the mean of the `clk` registers takes its clock from a net of its subtree within 30 um whose arrival comes closest to making up the lateness. The changed nets are routed again, and the hold repair, the setup swaps and the leakage recovery run once more. Release 1.5 and route-23 are the first pass alone. `make eco-clock-pass` runs the clock pass alone on a stage whose first pass has run.
 
 Revision 4 is built by the flow itself. `make rev4-source` copies `rtl/`, `tb/`, `model/`, `design.json`, `tests/cases/` and `tests/gen_cases.py` to `build/rev4/src`, applies `eco/*.patch` (revision 2), `rev3/*.patch` (revision 3) and then `rev4/*.patch` there, and replaces the copy only when its content changes. `flow/config.mk` synthesizes that copy. `make rev3-source` writes revision 3's copy in the same way to `build/rev3/src`. `make trailer-latency` runs revision 4's latency streams on the RTL of all four revisions and fails while any of them misses the 96-cycle rule: revisions 1 to 3 miss it, and revision 4 meets it in every stream (see Open). `make queue-attempts` applies the queue sizes of `rev3/attempts` to revision 3's RTL, runs `trailer_latency` on each and synthesizes each into the frozen outline, and fails while any misses the rule or the 47 +- 1.5% window, which both do.
 
