@@ -42,7 +42,7 @@ ci:
 	$(MAKE) --no-print-directory -j 1 place; placed=$$?; \
 	wait $$tests; tested=$$?; cat $(CI_TESTS_LOG); \
 	test $$placed -eq 0 && test $$tested -eq 0
-	$(MAKE) --no-print-directory early check-floorplan check-floorplan-bad stage-key-bad
+	$(MAKE) --no-print-directory early check-floorplan check-floorplan-bad stage-key-bad ref-path-fault
 
 cases:
 	python3 tests/gen_cases.py

@@ -337,3 +337,8 @@ Revision 4 mends the latency miss of revision 3 (F3) at the port, with the queue
      - high
      - The clock step is the ECO stage's second pass, in a session of its own after the first pass's hold repair, setup swaps and leakage recovery. It moves split buffers as well as leaf gates onto a nearer clock net of the same subtree, and repairs hold, setup and leakage again. A clock route that fails goes on in a new session as a hold round's does. Route-24's port registers lie 36.3 ps from the mean at SS. The pass moved one engine's leaf gate 33 ps earlier for 16 ps of lateness, which leaves +1.7 ps of setup at SS on a path into its registers; its setup swaps take only LVT cells, and that path's cells are RVT after the first pass's recovery.
      - route-24's sign-off run (``clocks``), ``make check-clocks``
+   * - G6
+     - With the reference path's word write taken on ``last_valid | beat[0]`` in place of ``last_valid & beat[0]``, a tile end is taken once its reference tile's last beat but one has passed, and the compare pass reads the buffer while its last word is still being written. No run held a reference tile's last beat back long enough to show it, and the benches of revisions 1 to 3 pass with that fault.
+     - medium
+     - Run ``compare`` of revision 4's bench holds the last beat of the first reference tile back until 200 cycles after the first tile end is taken, and every run of that bench checks that no tile record leaves before its reference tile is complete.
+     - ``+test=compare`` (fails with the fault), ``make ref-path-fault``

@@ -133,7 +133,7 @@ Release 1.4 is release 1.3's routed database with ECO 1 (``make eco1``): 18 FIRS
 Status
 ------
 
-Route-24's sign-off run on ``signoff/pdv_rev4.toml`` gave SIGNOFF PASS, with 28 checks passed and none open. Setup is +1.7 ps at SS in ``func`` and +106.6 ps in ``shift``, hold +27.4, +13.2 and +6.4 ps at SS, TT and FF, clock-pin slew 37.3 ps at TT, the port-flop skew of ``clk`` 36.3 ps at SS, IR drop 1.32%, and DRC and LVS clean. The routed netlist is proved equal to revision 4's RTL, and it passes every bench run, ``trailer_latency`` included (sustained 2.977 shots per cycle, peak 4.000). Coverage is 100% of lines and branches and the mutant score 28 of 30. Standard-cell power is 20.29 mW in the sign-off measure against the goal of at most 20.65 mW, and the clock network draws 5.01 mW. The own checks pass on the final database but the clock check: scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, ``scan_en`` timing and the views read back. The skew between the gated subtrees and the free clock is 64.7 ps at SS against the 40 ps budget, with every path between them met, and stands in ``signoff/pending``. The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps (6.4 ps reached).
+Route-24's sign-off run on ``signoff/pdv_rev4.toml`` gave SIGNOFF PASS, with 28 checks passed and none open. Setup is +1.7 ps at SS in ``func`` and +106.6 ps in ``shift``, hold +27.4, +13.2 and +6.4 ps at SS, TT and FF, clock-pin slew 37.3 ps at TT, the port-flop skew of ``clk`` 36.3 ps at SS, IR drop 1.32%, and DRC and LVS clean. The routed netlist is proved equal to revision 4's RTL, and it passes every bench run of the bench at ``2ff4874``, ``trailer_latency`` included (sustained 2.977 shots per cycle, peak 4.000). Coverage is 100% of lines and branches and the mutant score 28 of 30. Standard-cell power is 20.29 mW in the sign-off measure against the goal of at most 20.65 mW, and the clock network draws 5.01 mW. The own checks pass on the final database but the clock check: scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, ``scan_en`` timing and the views read back. The skew between the gated subtrees and the free clock is 64.7 ps at SS against the 40 ps budget, with every path between them met, and stands in ``signoff/pending``. The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps (6.4 ps reached).
 
 Route-24 is not a release. Its flow and the ECO stage's first pass are route-23's, whose first pass was resumed by hand from a database that an earlier stage had written, and its clock pass ran alone on that pass's database (``make eco-clock-pass``). ``signoff run --release`` passed on route-24, but ``make signoff`` on a clean checkout, which runs all of them in one go, has not been run on revision 4. The README gives the list of open items.
 

@@ -439,7 +439,7 @@ The reference model ``model/pdv_model.py`` computes every result record from a s
    * - ``+test=checksum``
      - CRC sum and count, null records in every slot position, missing and duplicated shots
    * - ``+test=compare``
-     - thresholds, differences equal to the threshold, ties for the worst difference
+     - thresholds, differences equal to the threshold, ties for the worst difference. In revision 4 also the last beat of the first reference tile held back until 200 cycles after the first tile end is taken at the port, longer than a compare pass, so that the tile end must wait at the intake for its reference tile
    * - ``+test=backpressure``
      - ``res_ready`` low for long stretches while tiles and trailers continue, records held in the skid buffer past the gate close delay. In revision 4 also a beat offered with ``res_ready`` low behind an issued beat [shot, trailer, null, trailer], which the port must take within four cycles, because the empty field leaves three record slots free
    * - ``+test=sequencing``
@@ -454,7 +454,7 @@ The reference model ``model/pdv_model.py`` computes every result record from a s
    * - ``+test=trailer_latency`` (revisions 2 to 4)
      - tile ends behind runs of field trailers, each tile end held to the 96-cycle rule: eleven trailers between tile ends offered 80 and 84 cycles apart, 27 empty fields four to a beat, four empty fields in one beat, and from revision 3 on the result queue filled behind a tile record before the next tile end is offered, its order slots with empty fields at three moments, its record slots with fields with shots at three, and both in one stream. Revision 4 adds two more streams of that kind, A's field and two fields with shots, and A's field, two fields and eight empty fields, and a tile end offered 14 cycles after A behind 19 trailers, which is held to the bound of a closer tile end when the port takes it less than 80 cycles after A. Beats are checked to be taken no earlier than offered
 
-Revision 1's bench (``tb/pdv_tb.sv``, ``design.json``) runs the first ten. The benches of revisions 2 to 4 are patches (``eco/tb.patch``, ``rev3/tb.patch``, ``rev4/tb.patch``) and run all twelve. ``make trailer-latency`` runs revision 4's streams on all four revisions. They fail on revisions 1 and 2 behind runs of trailers and on revision 3 in the streams that fill its result queue, and revision 4 meets the rule in every one (see the README).
+Revision 1's bench (``tb/pdv_tb.sv``, ``design.json``) runs the first ten. The benches of revisions 2 to 4 are patches (``eco/tb.patch``, ``rev3/tb.patch``, ``rev4/tb.patch``) and run all twelve. Revision 4's bench also checks in every run that no tile record leaves before the last beat of its reference tile has been taken (Interface, Stream order and flow control: a tile end is accepted only once its reference tile is complete). ``make ref-path-fault`` runs ``+test=compare`` on a copy of revision 4's RTL with the reference path's word write taken on ``last_valid | beat[0]`` in place of ``last_valid & beat[0]``, and fails unless the run fails on that check. ``make trailer-latency`` runs revision 4's streams on all four revisions. They fail on revisions 1 and 2 behind runs of trailers and on revision 3 in the streams that fill its result queue, and revision 4 meets the rule in every one (see the README).
 
 The bench prints ``FIGURE sustained_shots_per_cycle``, ``FIGURE peak_shots_per_cycle`` and ``FIGURE result_latency_cycles`` (the worst tile with ``res_ready`` high). Scripts of the project cover a scan shift simulation through every chain, a four-state reset simulation in which no control output is unknown after reset, the idle-power ratio, the SLVT share, and the floorplan targets on the placed design.
 

@@ -50,3 +50,29 @@ trailer-latency: rev4-source rev3-source eco1-source
 		grep -qx "BENCH PASS" $(TRAILER_WORK)/$$revision.run || status=1; \
 	done; \
 	exit $$status
+
+# The fault of the reference path's word write, write_word = last_valid | beat[0] in place of
+# last_valid & beat[0] (pdv_ref_path.v, line 81), passes revision 1's bench. With it a tile end is
+# taken once its reference tile's last beat but one has passed, and the compare pass then reads the
+# buffer while that word is still written. Run compare of revision 4's bench holds that last beat back
+# and checks that no tile record leaves before its reference tile is complete. The target applies the
+# fault to a copy of revision 4's RTL and fails unless run compare fails on that check.
+REF_FAULT_WORK = $(REV4_WORK)/ref_path_fault
+REF_FAULT_LINE = 81
+REF_FAULT_OLD = wire write_word = last_valid & beat\[0\];
+REF_FAULT_NEW = wire write_word = last_valid | beat[0];
+
+.PHONY: ref-path-fault
+
+ref-path-fault: rev4-source
+	rm -rf $(REF_FAULT_WORK)
+	mkdir -p $(REF_FAULT_WORK)/rtl
+	cp $(REV4_SRC)/rtl/*.v $(REF_FAULT_WORK)/rtl/
+	sed -i '$(REF_FAULT_LINE)s/^\( *\)$(REF_FAULT_OLD)$$/\1$(REF_FAULT_NEW)/' $(REF_FAULT_WORK)/rtl/pdv_ref_path.v
+	grep -n -F '$(REF_FAULT_NEW)' $(REF_FAULT_WORK)/rtl/pdv_ref_path.v | grep -q '^$(REF_FAULT_LINE):' || \
+		{ echo "ref-path-fault: line $(REF_FAULT_LINE) of pdv_ref_path.v does not hold the word write"; exit 1; }
+	$(TRAILER_BUILD) --Mdir $(REF_FAULT_WORK)/obj $(REF_FAULT_WORK)/rtl/*.v $(REV4_SRC)/tb/pdv_tb.sv > $(REF_FAULT_WORK)/build.log
+	$(REF_FAULT_WORK)/obj/pdv_tb +test=compare +period_ns=1 > $(REF_FAULT_WORK)/compare.run 2>&1 || true
+	grep "^BENCH" $(REF_FAULT_WORK)/compare.run
+	grep -q "^BENCH FAIL tile record 0 out with .* before its reference tile was complete" $(REF_FAULT_WORK)/compare.run
+	! grep -q -x "BENCH PASS" $(REF_FAULT_WORK)/compare.run

@@ -26,7 +26,7 @@ Run route-24 (revision 4, see below), 206.44 x 139.05 um die, drawn from the fin
 
 - timing at every corner in `func` and `shift`, with setup +1.7 ps at SS;
 - the bench, coverage and mutants on revision 4's RTL;
-- every bench run on the synthesized and routed netlists (`gatesim`);
+- every bench run on the synthesized and routed netlists (`gatesim`), with the bench as it stood at `2ff4874` (see Open for the reference hold added to run `compare` since);
 - equivalence of the routed netlist with revision 4's copy;
 - power, IR drop, DRC and LVS.
 
@@ -44,7 +44,7 @@ The lock check is not applicable in a checkout outside the project's home, and i
 
 ## Targets and results
 
-All figures are from run route-24 (revision 4; commit `2ff4874` for the ECO stage's clock pass, the sign-off run and the own checks). The RTL figures are from the bench on revision 4's RTL in the sign-off run, and the gate-level runs (`gatesim`) pass every bench run on the synthesized and the routed netlist. Power figures are standard-cell power at TT over the streaming window of the workload unless they say otherwise. The sign-off power adds each macro's estimate of the sign-off limits and is the figure at which IR drop is computed (Specification, Power). The figures of releases 1.3 to 1.5 are in the records of route-19 to route-21, and route-23's in its record (`runs/README.rst`).
+All figures are from run route-24 (revision 4; commit `2ff4874` for the ECO stage's clock pass, the sign-off run and the own checks). The RTL figures are from the bench on revision 4's RTL in the sign-off run, and the gate-level runs (`gatesim`) pass every bench run of the bench at `2ff4874` on the synthesized and the routed netlist. Power figures are standard-cell power at TT over the streaming window of the workload unless they say otherwise. The sign-off power adds each macro's estimate of the sign-off limits and is the figure at which IR drop is computed (Specification, Power). The figures of releases 1.3 to 1.5 are in the records of route-19 to route-21, and route-23's in its record (`runs/README.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -89,6 +89,8 @@ Closed with release 1.5: revision 3 as a new run of the flow on a patched copy (
 
 Added after release 1.5: the four streams of run `trailer_latency` that fill the result queue's record slots (`7888c0f`, 114 cycles at worst on the RTL), the third attempt at the latency rule as measured queue sizes (`make queue-attempts`, `rev3/attempts`), the reading of the late clock leaves behind the clock check's miss, and the ECO stage's clock step (runs eco-clock-1 to eco-clock-4). Then revision 4 (`rev4/`, `signoff/pdv_rev4.toml`): the port admission that mends the latency miss, with the queue sizes of revision 3, its streams in run `trailer_latency` (four of them fail on revision 3), run `flags` expecting the tile end's beat to wait at the port, a segment of run `backpressure` that kills the intake's mutant survivor, `make trailer-latency` on all four revisions, and its layout, route-23, whose sign-off run passed every check but the port skew of `clk` at SS. The ECO stage's hold rounds now go on in a new session when a round's routing stops or leaves violations, and route the whole block there (`3c47623`): the router keeps its view of the block from one route to the next in a session, so every retry in the session of a stopped route kept that route's violations (route-23's first stages, leaf-7, eco-clock-1 and eco-clock-4). The stage allows five hold rounds (`17a6edd`). The flow builds revision 4, and release 1.5 stays buildable from its commit with its figures.
 
+Added after route-24: run `compare` of revision 4's bench holds the last beat of the first reference tile back until 200 cycles after the first tile end is taken, and every run checks that no tile record leaves before its reference tile is complete. With the reference path's word write taken on `last_valid | beat[0]` in place of `last_valid & beat[0]` (`rtl/pdv_ref_path.v`, line 81), run `compare` fails: the tile end is taken once the tile's last reference beat but one has passed, and the compare pass reads the buffer while its last word is still being written. Every other run passes with that fault. `make ref-path-fault` shows it, and CI runs it.
+
 Closed with route-24: sign-off of revision 4 (SIGNOFF PASS on `signoff/pdv_rev4.toml`). The ECO stage's clock step is now a second pass of the stage in a session of its own (`2ff4874`), after the first pass's hold repair, setup swaps and leakage recovery. It moves every leaf gate or split buffer whose registers arrive more than 15 ps after the mean onto a nearer clock net, and repairs hold, setup and leakage once more. In route-24 it took the result queue's two late port registers from 54.5 to 36.3 ps off the port mean at SS, and the subtree skew from 91.5 to 64.7 ps.
 
 Open:
@@ -103,6 +105,8 @@ Open:
 - Hold at FF is +6.4 ps, close to the ECO stage's 5 ps target, so the block keeps only that much for the parent's timing. Hold inside a block can read a few ps worse in a parent's flat timing.
 - Fractional-drive cells (`*xp*`) stay out of the flow, as the platform's list of cells not to use has it. The paths allow them on 12,964 cells of route-15 and the router placed them with no violation in 21 minutes, but the new wires took setup at SS to -4.9 ps, and the gain (0.68 mW on route-15) was not needed once the leaf buffers were sized (run downsize-1, `make downsize-probe` and `make downsize-route`).
 - Unchecked in the views: a parent router's access to the M9 straps. The kit has no layout for the SRAM macros, so the GDS holds them as empty cells, which the parent must replace with the memories' layouts.
+- Run `compare` with the reference hold, and the check that no tile record leaves before its reference tile is complete, have run on revision 4's RTL only (`make rev4-test`, bench, coverage and mutants passed with the figures above; `make ref-path-fault`). They have not run on route-24's synthesized and routed netlists, whose build is not on this machine; `make signoff` runs them there.
+- The reference path's word-write fault above still passes the benches of revisions 1 to 3. Revision 1's bench is locked and is kept as it is, and the benches of revisions 2 and 3 are those of their releases.
 - Four mutant survivors of revision 1's bench that no test at the ports can catch (run mutants-2): a write-mask bit stuck at 1 and the scatter-combine's bank 2 mask register never loading both make a bank write back lanes that no shot reached with their own value (the register has no reset and the mutant runs start from all ones, so it holds 1111, and from a start with a zero bit all ten runs fail at the first tile); the memory clock inverted returns each record one cycle sooner, within the 96-cycle bound; the memory gate's hold counter stuck keeps the memory clock running through idle, which costs power only.
 
 The runs are recorded in `runs/README.rst`, the review findings in `doc/design_review.rst`.
@@ -117,11 +121,11 @@ The test command, which CI runs from a clean checkout:
 
     .ci/run
 
-It calls `make ci`, which writes revision 4's copy (`make rev4-source`) and then runs `make test` beside the flow through placement of revision 4: the testbench, coverage and mutants of revision 1 on the locked sources (`signoff run signoff/pdv.toml --only lock,design,bench,coverage,mutants`) and of revision 4 on its copy (the same on `signoff/pdv_rev4.toml`). It then runs `signoff run --early` on the placed database, the floorplan and scan target check with its bad-input demonstration, and `make stage-key-bad`. The goals need a whole run and are judged in `make signoff`. Revision 4's bench, coverage and mutants pass in `make rev4-test`. On a clean clone of `a4356cc` with an empty HOME, `.ci/run` passed in 35.3 min, beside the release-bar run of route-24's sign-off on the same machine; the commits after it change documents and run records only.
+It calls `make ci`, which writes revision 4's copy (`make rev4-source`) and then runs `make test` beside the flow through placement of revision 4: the testbench, coverage and mutants of revision 1 on the locked sources (`signoff run signoff/pdv.toml --only lock,design,bench,coverage,mutants`) and of revision 4 on its copy (the same on `signoff/pdv_rev4.toml`). It then runs `signoff run --early` on the placed database, the floorplan and scan target check with its bad-input demonstration, `make stage-key-bad` and `make ref-path-fault`. The goals need a whole run and are judged in `make signoff`. Revision 4's bench, coverage and mutants pass in `make rev4-test`. On a clean clone of `a4356cc` with an empty HOME, `.ci/run` passed in 35.3 min, beside the release-bar run of route-24's sign-off on the same machine; the commits after it change documents and run records only.
 
 The ECO stage works on the routed database with the parasitics extracted from its wires at both corners. It gives hold buffers to every endpoint under 5 ps, with only the new cells placed, and routes again their nets and every net whose M1 or M2 wires cross a new cell's outline widened by one site, and extracts and times again until none is left. Should that routing stop on a pin without an access point, or leave violations, the round goes on in a new session from the database written before the route, where every signal net loses its wires and the whole block is routed again on its guides. It then swaps cells to SLVT on any path under 5 ps of setup slack, with hold checked after each swap, and last moves every cell with setup slack to spare to RVT in batches, undoing the swaps on any path that falls under 10 ps of setup, under 5 ps of hold at either corner or over a slew or capacitance limit (report `6_eco_power.rpt`). Before routing, hold is repaired to 5 ps only. A second pass, the clock pass (`flow/eco_clock.tcl`, on with `PDV_ECO_CLOCK_STEP=1`, the setting in `flow/eco.mk`), follows in a session of its own on the first pass's database. Every leaf clock gate or split leaf buffer whose registers arrive more than 15 ps after the mean of the `clk` registers takes its clock from a net of its subtree within 30 um whose arrival comes closest to making up the lateness. The changed nets are routed again, and the hold repair, the setup swaps and the leakage recovery run once more. Release 1.5 and route-23 are the first pass alone. `make eco-clock-pass` runs the clock pass alone on a stage whose first pass has run.
 
-Revision 4 is built by the flow itself. `make rev4-source` copies `rtl/`, `tb/`, `model/`, `design.json`, `tests/cases/` and `tests/gen_cases.py` to `build/rev4/src`, applies `eco/*.patch` (revision 2), `rev3/*.patch` (revision 3) and then `rev4/*.patch` there, and replaces the copy only when its content changes. `flow/config.mk` synthesizes that copy. `make rev3-source` writes revision 3's copy in the same way to `build/rev3/src`. `make trailer-latency` runs revision 4's latency streams on the RTL of all four revisions and fails while any of them misses the 96-cycle rule: revisions 1 to 3 miss it, and revision 4 meets it in every stream (see Open). `make queue-attempts` applies the queue sizes of `rev3/attempts` to revision 3's RTL, runs `trailer_latency` on each and synthesizes each into the frozen outline, and fails while any misses the rule or the 47 +- 1.5% window, which both do.
+Revision 4 is built by the flow itself. `make rev4-source` copies `rtl/`, `tb/`, `model/`, `design.json`, `tests/cases/` and `tests/gen_cases.py` to `build/rev4/src`, applies `eco/*.patch` (revision 2), `rev3/*.patch` (revision 3) and then `rev4/*.patch` there, and replaces the copy only when its content changes. `flow/config.mk` synthesizes that copy. `make rev3-source` writes revision 3's copy in the same way to `build/rev3/src`. `make ref-path-fault` runs `+test=compare` of revision 4's bench on a copy of its RTL with the reference path's word-write fault, and fails unless the run fails on the check that no tile record leaves before its reference tile is complete. `make trailer-latency` runs revision 4's latency streams on the RTL of all four revisions and fails while any of them misses the 96-cycle rule: revisions 1 to 3 miss it, and revision 4 meets it in every stream (see Open). `make queue-attempts` applies the queue sizes of `rev3/attempts` to revision 3's RTL, runs `trailer_latency` on each and synthesizes each into the frozen outline, and fails while any misses the rule or the 47 +- 1.5% window, which both do.
 
 `make signoff` runs the flow to GDS, the ECO stage, the whole sign-off run of `signoff/pdv_rev4.toml` with `--record` and every own check on its final database. The own checks are: `check-floorplan`, `scan-check-final`, `xcheck-final`, `idle-power`, `power-breakdown`, `check-vt`, `check-clocks`, `cell-origin`, `scan-enable-timing` and `views-read`, which writes the hand-off views first.
 
