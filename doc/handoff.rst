@@ -1,7 +1,7 @@
 Hand-off note
 =============
 
-Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. The layout to integrate is revision 4 of the block on run route-24, whose sign-off run gave SIGNOFF PASS on ``signoff/pdv_rev4.toml``. Revision 4 holds a tile end at the port until the result queue has room for its record and those ahead of it, so that it meets the 96-cycle latency rule with the result queue full (see Revisions below). It is a layout in the frozen outline, with the pins and clocks of releases 1.0 to 1.5. Route-24 is not a release: it was built in steps, and ``make signoff`` on a clean checkout has not been run on it (Status). The last release, release 1.5 (commit ``a1ac941``, run route-21), is revision 3 and is not signed off, because it misses the latency rule when its result queue is full of field records. The figures here come from route-24. The Specification, Interface and Integration notes hold the full rules.
+Mazama-PDV is handed over as one hard macro, level ``pdv``, for the two write channels of the data-path ASIC. This note gives the receiving team what it needs to place, clock, connect and test the block, and what the block does not yet meet. The layout to integrate is revision 4 of the block on run route-24. Revision 4 is not signed off: ``make check-clocks`` misses the 40 ps skew budget between the gated subtrees and the free clock on route-24 (64.7 ps at SS), and ``make signoff`` has not run on a clean checkout of revision 4 (Status). Revision 4 holds a tile end at the port until the result queue has room for its record and those ahead of it, so that it meets the 96-cycle latency rule with the result queue full (see Revisions below). It is a layout in the frozen outline, with the pins and clocks of releases 1.0 to 1.5, and not a release. The last release, release 1.5 (commit ``a1ac941``, run route-21), is revision 3 and is not signed off, because it misses the latency rule when its result queue is full of field records. The figures here come from route-24. The Specification, Interface and Integration notes hold the full rules.
 
 Outline and pins
 ----------------
@@ -133,7 +133,7 @@ Release 1.4 is release 1.3's routed database with ECO 1 (``make eco1``): 18 FIRS
 Status
 ------
 
-Route-24's sign-off run on ``signoff/pdv_rev4.toml`` gave SIGNOFF PASS, with 28 checks passed and none open. Setup is +1.7 ps at SS in ``func`` and +106.6 ps in ``shift``, hold +27.4, +13.2 and +6.4 ps at SS, TT and FF, clock-pin slew 37.3 ps at TT, the port-flop skew of ``clk`` 36.3 ps at SS, IR drop 1.32%, and DRC and LVS clean. The routed netlist is proved equal to revision 4's RTL, and it passes every bench run of the bench at ``2ff4874``, ``trailer_latency`` included (sustained 2.977 shots per cycle, peak 4.000). Coverage is 100% of lines and branches and the mutant score 28 of 30. Standard-cell power is 20.29 mW in the sign-off measure against the goal of at most 20.65 mW, and the clock network draws 5.01 mW. The own checks pass on the final database but the clock check: scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, ``scan_en`` timing and the views read back. The skew between the gated subtrees and the free clock is 64.7 ps at SS against the 40 ps budget, with every path between them met, and stands in ``signoff/pending``. The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps (6.4 ps reached).
+Revision 4 is not signed off on route-24: the clock check below fails, and ``make signoff`` has not run on a clean checkout (last paragraph). Route-24's sign-off run on ``signoff/pdv_rev4.toml`` gave SIGNOFF PASS, with 28 checks passed and none open, as the result of that run only. Setup is +1.7 ps at SS in ``func`` and +106.6 ps in ``shift``, hold +27.4, +13.2 and +6.4 ps at SS, TT and FF, clock-pin slew 37.3 ps at TT, the port-flop skew of ``clk`` 36.3 ps at SS, IR drop 1.32%, and DRC and LVS clean. The routed netlist is proved equal to revision 4's RTL, and it passes every bench run of the bench at ``2ff4874``, ``trailer_latency`` included (sustained 2.977 shots per cycle, peak 4.000). Coverage is 100% of lines and branches and the mutant score 28 of 30. Standard-cell power is 20.29 mW in the sign-off measure against the goal of at most 20.65 mW, and the clock network draws 5.01 mW. The own checks pass on the final database but the clock check: scan shift on all 16 chains, four-state reset, idle power, power breakdown, Vt mix, ``scan_en`` timing and the views read back. The skew between the gated subtrees and the free clock is 64.7 ps at SS against the 40 ps budget, with every path between them met, and stands in ``signoff/pending``. The leakage recovery spends setup slack down to 10 ps at SS, and hold at FF is repaired on the routed database to 5 ps (6.4 ps reached).
 
 Route-24 is not a release. Its flow and the ECO stage's first pass are route-23's, whose first pass was resumed by hand from a database that an earlier stage had written, and its clock pass ran alone on that pass's database (``make eco-clock-pass``). ``signoff run --release`` passed on route-24, but ``make signoff`` on a clean checkout, which runs all of them in one go, has not been run on revision 4. The README gives the list of open items.
 

@@ -487,4 +487,4 @@ Revision 3 (release 1.5) is revision 2 with two mends, and reads 0x50445603 from
 - Synthesis of revision 3 gives 7,683 flops, 193 more than revision 2, and a starting utilization of 47.9% in the frozen outline. A result queue of 12 whole records gave 8,291 flops and 49.2%, outside the floorplan target, so the records of empty fields are kept as two bits in their order slots.
 - ECO 1's stage (``flow/eco1.tcl``, ``eco/first_fail_*``, the stage targets of ``eco/eco1.mk``) works on release 1.3's database, which the flow no longer builds. It stays in the tree and runs at commit ``66baa9d``.
 
-Revision 4 is revision 3 with the port admission of Tile sequencing, and reads 0x50445604 from ID. ``rev4/rtl.patch``, applied after revision 3's patches, changes ``pdv_intake.v`` (the credits counted for the beats held and the next one, and ``shot_ready`` held low without them) and ``pdv_regs.v`` (ID). The queue sizes, the record formats and every other unit are those of revision 3. The testbench and cases of revision 4 are ``rev4/tb.patch`` and ``rev4/cases.patch`` on top of revision 3's. ``make rev4-source`` writes the copy to ``build/rev4/src``, which the flow synthesizes, and its sign-off configuration is ``signoff/pdv_rev4.toml``. It is laid out by a new run of the flow from synthesis, in the frozen outline and with the pin plan, floorplan scripts and constraints of revision 3 (run route-23), and its signed-off layout is route-23's with the ECO stage's clock pass (run route-24).
+Revision 4 is revision 3 with the port admission of Tile sequencing, and reads 0x50445604 from ID. ``rev4/rtl.patch``, applied after revision 3's patches, changes ``pdv_intake.v`` (the credits counted for the beats held and the next one, and ``shot_ready`` held low without them) and ``pdv_regs.v`` (ID). The queue sizes, the record formats and every other unit are those of revision 3. The testbench and cases of revision 4 are ``rev4/tb.patch`` and ``rev4/cases.patch`` on top of revision 3's. ``make rev4-source`` writes the copy to ``build/rev4/src``, which the flow synthesizes, and its sign-off configuration is ``signoff/pdv_rev4.toml``. It is laid out by a new run of the flow from synthesis, in the frozen outline and with the pin plan, floorplan scripts and constraints of revision 3 (run route-23), and its latest layout, which is not signed off, is route-23's with the ECO stage's clock pass (run route-24).

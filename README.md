@@ -22,7 +22,7 @@ Run route-24 (revision 4, see below), 206.44 x 139.05 um die, drawn from the fin
 | navy outline | SRAM macros: coverage buffers 0 and 1 of banks 0 to 3, and reference buffers 0 and 1 |
 | light grey | signal and clock routing |
 
-**Revision 4 of the block (ID 0x50445604) is signed off on run route-24: its sign-off run on `signoff/pdv_rev4.toml` gave SIGNOFF PASS, with 28 checks passed and none open.** Route-24 is route-23's layout with the ECO stage's clock pass (`make eco-clock-pass` at `2ff4874`), which moved seven late clock branches onto nearer clock nets. The two port registers of the result queue that failed route-23's sign-off now lie 36.3 ps from the port mean at SS, against the 50 ps bar. The run passed these checks:
+**Revision 4 of the block (ID 0x50445604) is not signed off: on its latest layout, run route-24, `make check-clocks` misses the specification's 40 ps skew budget between the gated subtrees and the free clock (64.7 ps at SS, listed in `signoff/pending`), and `make signoff` has not run on a clean checkout of revision 4.** Route-24 is route-23's layout with the ECO stage's clock pass (`make eco-clock-pass` at `2ff4874`), which moved seven late clock branches onto nearer clock nets. The two port registers of the result queue that failed route-23's sign-off run now lie 36.3 ps from the port mean at SS, against the 50 ps bar. Route-24's sign-off run on `signoff/pdv_rev4.toml` gave SIGNOFF PASS, with 28 checks passed and none open. That is the result of the command's run, not the block's status, since sign-off also needs every own check to pass in one `make signoff` from a clean checkout. The run passed these checks:
 
 - timing at every corner in `func` and `shift`, with setup +1.7 ps at SS;
 - the bench, coverage and mutants on revision 4's RTL;
@@ -32,11 +32,11 @@ Run route-24 (revision 4, see below), 206.44 x 139.05 um die, drawn from the fin
 
 Revision 4 holds a tile end's beat at the port until the result queue has room for its record and those ahead of it, so that the 96-cycle latency rule holds with the result queue full (Interface, Stream order and flow control). Run `trailer_latency` passes on its RTL and on route-24's synthesized and routed netlists, and `make trailer-latency` gives 83 to 91 cycles in every latency stream on its RTL, where revision 3 gives up to 114.
 
-The own checks on route-24's final database pass but `make check-clocks`: the skew between the gated subtrees and the free clock is 64.7 ps at SS against its 40 ps budget (route-23: 91.5 ps), with every path between the subtrees met. That miss stays in `signoff/pending`.
+The own checks on route-24's final database pass but `make check-clocks` (see Open).
 
-Route-24 is not a release. Its flow and the ECO stage's first pass are route-23's: the flow from synthesis at `6100b9e`, and the first pass resumed by hand at `17a6edd` from a database that an earlier stage had written. The clock pass then ran alone on that database. `signoff run --release` on route-24 passed the release bars as well (29 checks, the figures of `runs/signoff.csv` among them), but `make signoff` on a clean checkout, which runs the flow and both passes in one go, has not been run (`runs/README.rst`, route-23 and route-24). The figures below are route-24's.
+Route-24 is not a release: it was built in steps (see Open). `signoff run --release` on route-24 passed the release bars as well (29 checks, the figures of `runs/signoff.csv` among them). The figures below are route-24's.
 
-**Release 1.5, commit `a1ac941` (run route-21), is revision 3 of the block and is not signed off: one `make signoff` on a clean checkout gave SIGNOFF FAIL on `signoff/pdv_rev3.toml`, only because two rows of `signoff/pending` named the items of `gatesim` wrongly, and with the rows corrected `gatesim` is OPEN, its only failures the latency miss of `trailer_latency` behind a full result queue.** Every other check of its sign-off run passed, and so did every own check on its final database but `make check-clocks` (65.6 ps at SS against 40 ps). Revision 3 keeps the search for a tile's first shot across CTRL `enable` writes, accepts field trailers while a tile is being compared, and reads 0x50445603 from ID (Interface, Registers). Revision 4 and release 1.5 are new runs of the flow from synthesis, in the frozen outline with the same pins (`flow/pins.tcl` places them from the port names and the die alone) and clocks. No release has been made of revision 4. The hand-off note describes its signed-off layout, route-24, and release 1.5 remains the last release.
+**Release 1.5, commit `a1ac941` (run route-21), is revision 3 of the block and is not signed off: one `make signoff` on a clean checkout gave SIGNOFF FAIL on `signoff/pdv_rev3.toml`, only because two rows of `signoff/pending` named the items of `gatesim` wrongly, and with the rows corrected `gatesim` is OPEN, its only failures the latency miss of `trailer_latency` behind a full result queue.** Every other check of its sign-off run passed, and so did every own check on its final database but `make check-clocks` (65.6 ps at SS against 40 ps). Revision 3 keeps the search for a tile's first shot across CTRL `enable` writes, accepts field trailers while a tile is being compared, and reads 0x50445603 from ID (Interface, Registers). Revision 4 and release 1.5 are new runs of the flow from synthesis, in the frozen outline with the same pins (`flow/pins.tcl` places them from the port names and the die alone) and clocks. No release has been made of revision 4. The hand-off note describes its latest layout, route-24, which is not signed off, and release 1.5 remains the last release.
 
 Releases 1.3 and 1.4 miss the 96-cycle latency rule behind runs of field trailers (141 cycles behind eleven trailers between tile ends taken 80 cycles apart, `make trailer-latency`), and are not signed off on it: their sign-off benches held no stream that reaches the case, and their `SIGNOFF PASS` and release bars stand for the other checks only. Release 1.4, commit `66baa9d` (run route-20), is revision 2, which added FIRST_FAIL as ECO 1 on release 1.3's routed database. Release 1.3, commit `512df4b` (run route-19), is revision 1 (ID 0x50445601). Release 1.2 is commit `7ac4818`, run route-15, and is not signed off: its sign-off run gave SIGNOFF OPEN on the standard-cell power goal (21.50 mW against at most 20.65 mW). Release 1.1 is commit `b5fabe6` (run route-13) and release 1.0 commit `2d4c44d` (run route-11). Each stays buildable from its commit, and all share the outline, pins and clocks.
 
@@ -91,11 +91,11 @@ Added after release 1.5: the four streams of run `trailer_latency` that fill the
 
 Added after route-24: run `compare` of revision 4's bench holds the last beat of the first reference tile back until 200 cycles after the first tile end is taken, and every run checks that no tile record leaves before its reference tile is complete. With the reference path's word write taken on `last_valid | beat[0]` in place of `last_valid & beat[0]` (`rtl/pdv_ref_path.v`, line 81), run `compare` fails: the tile end is taken once the tile's last reference beat but one has passed, and the compare pass reads the buffer while its last word is still being written. Every other run passes with that fault. `make ref-path-fault` shows it, and CI runs it.
 
-Closed with route-24: sign-off of revision 4 (SIGNOFF PASS on `signoff/pdv_rev4.toml`). The ECO stage's clock step is now a second pass of the stage in a session of its own (`2ff4874`), after the first pass's hold repair, setup swaps and leakage recovery. It moves every leaf gate or split buffer whose registers arrive more than 15 ps after the mean onto a nearer clock net, and repairs hold, setup and leakage once more. In route-24 it took the result queue's two late port registers from 54.5 to 36.3 ps off the port mean at SS, and the subtree skew from 91.5 to 64.7 ps.
+Closed with route-24: the port skew of `clk` at SS that failed route-23's sign-off run (36.3 ps against 50 ps), and a sign-off run of revision 4 that gave SIGNOFF PASS on `signoff/pdv_rev4.toml`; revision 4 itself is not signed off (see Open). The ECO stage's clock step is now a second pass of the stage in a session of its own (`2ff4874`), after the first pass's hold repair, setup swaps and leakage recovery. It moves every leaf gate or split buffer whose registers arrive more than 15 ps after the mean onto a nearer clock net, and repairs hold, setup and leakage once more. In route-24 it took the result queue's two late port registers from 54.5 to 36.3 ps off the port mean at SS, and the subtree skew from 91.5 to 64.7 ps.
 
 Open:
 
-- A release of revision 4. Route-24 is signed off, but it was built in steps. The flow and the ECO stage's first pass are route-23's, and the stage's new session was started by hand from a database that an earlier stage had written. The clock pass then ran alone (`make eco-clock-pass`). `make signoff` on a clean checkout, which runs the flow and both passes of the ECO stage in one go, has not been run at `2ff4874` or later.
+- Sign-off and a release of revision 4. Revision 4 is not signed off: `make check-clocks` misses the 40 ps budget on route-24 (next item), and `make signoff` on a clean checkout, which runs the flow and both passes of the ECO stage in one go, has not been run at `2ff4874` or later. Route-24 was built in steps. Its flow and the ECO stage's first pass are route-23's: the flow from synthesis at `6100b9e`, and the first pass resumed by hand at `17a6edd` from a database that an earlier stage had written. The clock pass then ran alone on that pass's database (`make eco-clock-pass`). Route-24's sign-off run gave SIGNOFF PASS, as the result of that run only (`runs/README.rst`, route-23 and route-24).
 - The skew between the gated subtrees and the free clock: 64.7 ps at SS and 54.7 ps at FF on route-24 (route-23: 91.5 and 71.9 ps; route-21: 65.6 and 56.1 ps) against the 40 ps budget (release 1.3: 34.1 ps), though every path between the subtrees meets setup and hold. The latest registers are still the result queue's record slots. The clock pass moved their leaf gates `u_control/_8429_` and `_8431_` 29 ps earlier, against the 70 ps they lacked, and two more of their gates (`_8428_` and `_8433_`) found no clock net within its 30 um reach. Before the pass, all four took their clock from buffers fed over long wires, such as the buffer behind `_8429_` and `_8431_`, fed from a leaf 96 um away. The clock tree stage built those branches on placement estimates.
 - The 96-cycle latency rule on releases 1.3 to 1.5: release 1.5's tile records leave up to 114 cycles after the beat when the result queue is full behind a tile record that is still being compared (run `trailer_latency` on the RTL; route-21's routed netlist was run without the record-slot streams and gave 105), and releases 1.3 and 1.4 miss it behind runs of field trailers, 141 cycles at worst (`make trailer-latency`). Revision 4 meets it on its RTL and on route-24's netlists. The rows stand in `signoff/pending`, so no configuration can pass `signoff run --release`, which allows nothing open.
 - Coverage and mutants of revision 3 (and of revision 2) are not judged, because both checks need every bench run to pass and `trailer_latency` fails. Revision 1's and revision 4's pass in CI (`make rev1-test`, `make rev4-test`), and revision 4's in route-24's sign-off run.
