@@ -121,7 +121,7 @@ The test command, which CI runs from a clean checkout:
 
     .ci/run
 
-It calls `make ci`, which writes revision 4's copy (`make rev4-source`) and then runs `make test` beside the flow through placement of revision 4: the testbench, coverage and mutants of revision 1 on the locked sources (`signoff run signoff/pdv.toml --only lock,design,bench,coverage,mutants`) and of revision 4 on its copy (the same on `signoff/pdv_rev4.toml`). It then runs `signoff run --early` on the placed database, the floorplan and scan target check with its bad-input demonstration, `make stage-key-bad` and `make ref-path-fault`. The goals need a whole run and are judged in `make signoff`. Revision 4's bench, coverage and mutants pass in `make rev4-test`. On a clean clone of `c0350b2` with an empty HOME, `.ci/run` passed in 20.0 min (1,199 s), `make ref-path-fault` included; the commits after it change documents only.
+It calls `make ci`, which writes revision 4's copy (`make rev4-source`) and then runs `make test` beside the flow through placement of revision 4: the testbench, coverage and mutants of revision 1 on the locked sources (`signoff run signoff/pdv.toml --only lock,design,bench,coverage,mutants`) and of revision 4 on its copy (the same on `signoff/pdv_rev4.toml`). It then runs `signoff run --early` on the placed database, the floorplan and scan target check with its bad-input demonstration, `make stage-key-bad` and `make ref-path-fault`. The goals need a whole run and are judged in `make signoff`. Revision 4's bench, coverage and mutants pass in `make rev4-test`. On a clean clone of `c8f6dfc` with an empty HOME, `.ci/run` passed in 19.3 min (1,155 s), `make ref-path-fault` included; the commit after it changes this sentence only.
 
 The ECO stage works on the routed database with the parasitics extracted from its wires at both corners. It gives hold buffers to every endpoint under 5 ps, with only the new cells placed, and routes again their nets and every net whose M1 or M2 wires cross a new cell's outline widened by one site, and extracts and times again until none is left. Should that routing stop on a pin without an access point, or leave violations, the round goes on in a new session from the database written before the route, where every signal net loses its wires and the whole block is routed again on its guides. It then swaps cells to SLVT on any path under 5 ps of setup slack, with hold checked after each swap, and last moves every cell with setup slack to spare to RVT in batches, undoing the swaps on any path that falls under 10 ps of setup, under 5 ps of hold at either corner or over a slew or capacitance limit (report `6_eco_power.rpt`). Before routing, hold is repaired to 5 ps only. A second pass, the clock pass (`flow/eco_clock.tcl`, on with `PDV_ECO_CLOCK_STEP=1`, the setting in `flow/eco.mk`), follows in a session of its own on the first pass's database. Every leaf clock gate or split leaf buffer whose registers arrive more than 15 ps after the mean of the `clk` registers takes its clock from a net of its subtree within 30 um whose arrival comes closest to making up the lateness. The changed nets are routed again, and the hold repair, the setup swaps and the leakage recovery run once more. Release 1.5 and route-23 are the first pass alone. `make eco-clock-pass` runs the clock pass alone on a stage whose first pass has run.
 
